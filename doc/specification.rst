@@ -1,0 +1,643 @@
+Bantayan-DSK specification
+==========================
+
+Bantayan-DSK is the receive deskew and OTU4 framer of one line port of a 100G
+OTN transponder. The optics module sends OTU4 bit-interleaved over ten data
+lanes of 11.18 Gb/s and one deskew lane. The SerDes delivers 16 bits of every
+lane on each ``rx_clk`` cycle. The block removes up to 4,095 bits of skew per
+lane, rebuilds the bit-interleaved stream, moves it into the core clock
+domain, finds the OTU4 frame and hands 128-bit descrambled words to the FEC
+decoder. It is one flat block, ``bantayan_dsk``, in ASAP7 at a 1.0 GHz core
+clock, about 50,000 cells and eleven 64 x 64 SRAMs.
+
+Ports, registers and what is seen at them are in :doc:`interface`. This
+document gives the behaviour and every number that verification needs.
+
+
+Bit order and skew
+------------------
+
+We number bits in time order throughout.
+
+* Each 16-bit lane word carries its earliest bit on bit 0. On ``rx_lane0`` to
+  ``rx_lane9`` and ``rx_dsk``, bit 0 is received first and bit 15 last. This
+  is the order of the SerDes parallel interface; the integration notes repeat
+  it for the chip team.
+* Receive bit time: bit ``i`` of the word taken on ``rx_clk`` cycle ``n`` has
+  receive time ``16n + i``.
+* The OTU4 stream bit ``10t + k`` is bit ``t`` of data lane ``k`` (lane bit
+  time ``t``).
+* Lane ``k`` delivers its lane bit ``t`` at receive time ``t + s_k``, where
+  ``s_k`` is the lane's arrival delay in bits. The deskew lane delivers its
+  bit ``t`` at ``t + s_d``. The transmitter sends all eleven lanes word
+  aligned.
+* The offset of lane ``k`` is ``o_k = s_k - s_d``, positive when the lane
+  arrives after the deskew lane.
+* On the output, ``out_data[127]`` is the earliest bit of each word.
+
+
+Deskew lane
+-----------
+
+The deskew lane repeats a frame of 42 words (672 bits):
+
+.. list-table::
+   :header-rows: 1
+
+   * - words
+     - content
+   * - 0
+     - framing word ``0xF628``, sent most significant bit first
+   * - 1
+     - header; the receiver ignores it
+   * - 2 + 4k to 5 + 4k
+     - sample of data lane ``k`` (k = 0 to 9): the 64 bits that the
+       transmitter sent on lane ``k`` during these same four word times, in
+       time order
+
+So the sample of lane ``k`` in deskew frame ``f`` holds lane bits
+``T .. T + 63`` with ``T = 672f + 32 + 64k``, and carries them on deskew bits
+``T .. T + 63``.
+
+Deskew-lane framer
+~~~~~~~~~~~~~~~~~~
+
+* The framer looks for the framing word at every one of the 16 bit positions
+  of a word.
+* Lock is declared when the framing word is found again exactly 672 bits after
+  a previous find at the same position. Samples are handed on from the frame
+  that gave the second find.
+* In lock, a frame whose framing word differs in any bit is a miss. Four
+  misses in a row drop the lock, raise the event ``dsk_lock_lost`` and start a
+  new search.
+
+
+Delays and the search window
+----------------------------
+
+Each lane ``k`` is delayed by ``d_k`` bits, and the deskew lane by ``D`` bits
+(``DSK_DELAY``, 0 to 4,095, reset 2,048). All lanes are aligned when
+``s_k + d_k = s_d + D`` for every ``k``, so the search looks for
+
+    ``d_k = D - o_k``, with ``0 <= d_k <= 4095``.
+
+The window is therefore ``D - 4095 <= o_k <= D``. With the reset value the
+window is centred on the deskew lane (``-2047 <= o_k <= 2048``). For a system
+whose skew spread is up to 4,095 bits, ``D`` is programmed so that every lane
+falls inside the window: ``D = 4095`` when the deskew lane arrives first, and
+``D = 0`` when it arrives last.
+
+A lane delay of ``d`` bits is made of ``d / 64`` whole words in the delay line
+and ``d mod 64`` bits in the realigner's shifter.
+
+
+Acquisition
+-----------
+
+Delay line fill
+~~~~~~~~~~~~~~~
+
+Every lane, the deskew lane included, packs its bits into 64-bit words and
+writes one word to its delay line every fourth ``rx_clk`` cycle. A lane's ring
+is *full* once 64 words have been written since its last reset or unfreeze.
+
+Freeze
+~~~~~~
+
+A lane ``k`` is searched when it is not locked, not set to manual, searching
+is enabled (``CONTROL.search_enable``), and the deskew framer is locked. Such a
+lane arms when the last bit of its sample has arrived on the deskew lane and
+its ring is full. Its delay line then keeps writing for ``D`` more bits, rounded
+up to whole cycles, and freezes. The frozen lane holds its ring, the packer's
+partial word and the words that the window needs beyond the ring, so that the
+correlator sees every alignment from ``d = 0`` to ``d = 4095``. Several lanes
+can be frozen at one time.
+
+Search
+~~~~~~
+
+The correlator serves frozen lanes one at a time, the lowest lane number
+first. It tests the sample against the lane's frozen bits at all 4,096 delays,
+``CORR_OFFSETS`` consecutive delays per ``rx_clk`` cycle, with the compare and
+the select done in one cycle. A search takes ``4096 / CORR_OFFSETS`` cycles plus
+at most 16 cycles of set-up.
+
+* Exactly one match: the lane's delay becomes ``d_k``, the lane is locked, and
+  the line is unfrozen.
+* No match, or more than one: the line is unfrozen, the event
+  ``search_failed`` of the lane is raised, and the lane arms again on a later
+  sample once its ring is full. A lane that no search finds (a lane outside
+  the window, or a dead lane) stays unlocked and keeps being searched. Its
+  ``search_failed`` event shows this, and the OTU4 framer stays out of frame.
+
+``CORR_OFFSETS`` is a parameter of the top, 8, 16 or 32. The value in use is
+given in :ref:`size`.
+
+Lock time
+~~~~~~~~~
+
+From the first clean deskew frame at the pins, with full rings, the lock of
+all ten lanes takes two frames for the deskew framer (84 cycles), up to one
+frame until the first sample, ``D / 16`` cycles of freeze and ten searches in
+turn. At 16 offsets and the reset ``D`` this is about 84 + 42 + 128 + 10 x 272
+= 2,970 ``rx_clk`` cycles, within the limit of 4,000. The lock time scales
+with ``16 / CORR_OFFSETS``. The rings fill in 256 cycles after reset, so a
+clean deskew lane from reset release adds nothing beyond that.
+
+
+Monitor
+-------
+
+After a lane locks, its output is checked against the deskew lane.
+
+* A lane is monitored once it is locked, not manual, and 320 ``rx_clk``
+  cycles have passed since its unfreeze. By then its delay line has refilled
+  for any delay plus the pipeline, so no word from before the freeze is read.
+* In every deskew frame, each delayed deskew sample is compared with the
+  realigned bits of its lane at the same time (offset 0). The comparison is
+  exact over 64 bits.
+* At the end of each frame the results are judged together:
+
+  - If the deskew framer is out of lock, nothing is counted.
+  - If at least two lanes are monitored and all of them mismatched, the frame
+    is a deskew-lane fault. The lanes' mismatch counts are kept, and the
+    fault count is raised by one.
+  - Otherwise the fault count is cleared. Each monitored lane that
+    mismatched raises its count by one, and each that matched clears it.
+
+* A lane whose count reaches 4 is unlocked, raises ``lane_dropped``, and is
+  searched again. The other lanes keep their delays.
+* When the fault count reaches 32 (32 frames in a row in which every lane
+  mismatched while the deskew framer stayed locked), all lanes are unlocked
+  and searched again, and ``global_search`` is raised. This recovers from a
+  common jump of all data lanes, or of the deskew lane alone. An error burst on
+  the deskew lane shorter than 32 frames, or one that drops the framer's lock,
+  changes no delay.
+* A change of ``D`` by a register write or by a cfg reset, and a write of
+  ``CONTROL.restart``, also unlock all lanes and search them again, and raise
+  ``global_search``.
+
+Manual lanes
+~~~~~~~~~~~~
+
+A lane with ``LANE_CFG.manual`` set uses ``LANE_CFG.manual_delay`` as its
+delay, is reported locked, and is neither searched nor monitored. Clearing
+``manual`` leaves the lane unlocked, so it is searched.
+
+
+Realigner and the stage table
+-----------------------------
+
+Each lane, the deskew lane included, reads its delay line ``d / 64`` words
+behind the write side and shifts by ``d mod 64`` bits, giving 16 bits per
+cycle. The ten data lanes are interleaved into one 160-bit word, registered
+twice on the way east and written to the FIFO in every ``rx_clk`` cycle. In
+the FIFO word, bit ``159 - (10i + k)`` is bit ``t0 + i`` of lane ``k``
+(i = 0 to 15), so the word holds 160 consecutive stream bits with the earliest
+on bit 159.
+
+The path from a lane pin to the FIFO write takes ``d_k`` bits plus a fixed
+latency of ``P`` cycles, the same for every lane. ``P`` must be at most 14.
+The stages are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - unit
+     - cycles
+   * - capture register at the pins
+     - ``lane_frontend``
+     - 1
+   * - history window and packer (up to three cycles until the word is
+       complete)
+     - ``lane_frontend``
+     - 3
+   * - write register into the SRAM
+     - ``delay_line``
+     - 1
+   * - SRAM write to read, and read data
+     - ``delay_line``
+     - 2
+   * - read word register and shifter window
+     - ``realigner``
+     - 2
+   * - shifter output register
+     - ``realigner``
+     - 1
+   * - interleave registers on the way east (two)
+     - ``realigner``
+     - 2
+   * - FIFO write
+     - ``async_fifo``
+     - 1
+   * - total ``P``
+     -
+     - 13
+
+The deskew lane's realigned output feeds the monitor, not the FIFO.
+
+
+Asynchronous FIFO
+-----------------
+
+The FIFO holds eight words of 160 bits in flip-flops. Its write and read
+pointers cross in Gray code through two-stage synchronizers.
+
+* A word is written in every ``rx_clk`` cycle in which the write side is out of
+  reset. When the FIFO is full the word is dropped and ``fifo_overflow`` is
+  raised. At the nominal clocks the reader is faster than the writer, so the
+  FIFO stays below six words.
+* The gearbox reads whenever the FIFO is not empty and it has room. An empty
+  FIFO only pauses the output, so there is no underflow event.
+* Resets: each side's reset is carried into the other side through a
+  synchronizer, and a side is held in reset while either reset is active. Both
+  pointers therefore restart from zero together, and no word written before a
+  reset is read after it.
+
+
+Gearbox
+-------
+
+Four 160-bit words give five 128-bit words. The gearbox keeps the bit order,
+so the earliest bit of each output word is bit 127. At the nominal clocks a
+word leaves in 160 x 698.8 / (128 x 1000) = 87.3% of core cycles.
+
+
+OTU4 framer
+-----------
+
+An OTU4 frame has 4 rows of 4,080 bytes, 130,560 bits, or exactly 1,020
+words of 128 bits. It begins with the frame alignment signal (FAS)
+``F6 F6 F6 28 28 28`` and the multiframe alignment signal (MFAS) byte.
+
+Frame search
+~~~~~~~~~~~~
+
+* Out of frame, every word is searched at all 128 bit positions for the 48-bit
+  FAS. Byte matches of ``0xF6`` and ``0x28`` are computed once per bit position
+  and shared by the position tests.
+* A find at position ``p`` is confirmed if the FAS is found again at the same
+  position exactly 1,020 words later. The framer is then in frame. If the
+  confirmation fails, the search starts again with the next word.
+* In frame, the FAS is checked at the expected place once per frame. A check
+  fails on any wrong bit. Five failures in a row take the framer out of frame
+  and raise ``frame_lost``. A good check clears the count.
+
+Output
+~~~~~~
+
+* In frame, the words are realigned so that each frame starts at
+  ``out_data[127]`` of the word with ``out_sof`` high. Word ``j`` of a frame
+  carries frame bits ``128j`` to ``128j + 127``.
+* ``out_valid`` is high for every word of a frame that begins in frame,
+  starting with the frame of the confirming FAS. Out of frame it is low.
+* The data is descrambled. The FAS bytes pass as received.
+
+Descrambler
+~~~~~~~~~~~
+
+The OTUk scrambler uses the polynomial x^16 + x^12 + x^3 + x + 1 and is reset
+to all ones at the most significant bit of the MFAS byte. We define its
+sequence ``z(0), z(1), ...`` by ``z(0)`` to ``z(15)`` equal to 1 and
+
+    ``z(n + 16) = z(n + 12) xor z(n + 3) xor z(n + 1) xor z(n)``.
+
+Frame bit ``48 + n`` is XORed with ``z(n)`` for ``n`` from 0 to 130,511.
+
+Multiframe
+~~~~~~~~~~
+
+* The MFAS is frame byte 6 (frame bits 48 to 55) after descrambling.
+* Multiframe lock is declared when two frames in a row carry MFAS values that
+  follow each other (modulo 256). Five frames in a row with an unexpected value
+  drop it.
+* ``out_mfas`` is held for all words of a frame, from the ``out_sof`` word on.
+  In multiframe lock it is the expected count (the previous frame's plus one),
+  so a single corrupted MFAS byte does not reach the decoder. Out of lock it is
+  the received value.
+
+
+Registers and crossings
+-----------------------
+
+The AXI4-Lite slave and the registers run on ``cfg_clk``. The register map is
+in :doc:`interface`.
+
+* Configuration for the rx domain (``CONTROL``, ``DSK_DELAY``, ``LANE_CFG``)
+  crosses by a toggle handshake. The cfg side holds the whole set stable in a
+  register, toggles a request, and sends again whenever a register changed
+  while a transfer was under way. The rx side takes the set when it sees the
+  toggle and answers with its own toggle.
+* After a reset of the rx domain or of the cfg domain ends, the cfg side sends
+  the whole set again, so the rx side always applies what the registers read
+  back.
+* Rx status returns by a snapshot handshake. The cfg side requests, the rx
+  side copies its status and its events gathered since the last snapshot into
+  a held register and answers. A snapshot is at most 16 ``cfg_clk`` cycles old.
+* Core status is read directly by the cfg domain, as ``cfg_clk`` is derived
+  from ``core_clk`` and timed with it. Core events are stretched to two core
+  cycles so that a ``cfg_clk`` edge sees them.
+
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - logic
+   * - ``rx_clk``
+     - port, from the SerDes
+     - 1.431 ns
+     - lane front ends, deskew, delay lines, realigner, FIFO write
+   * - ``core_clk``
+     - port, from the chip PLL
+     - 1.000 ns
+     - FIFO read, gearbox, framer, output
+   * - ``cfg_clk``
+     - divide-by-2 of ``core_clk``
+     - 2.000 ns
+     - AXI4-Lite slave and registers
+   * - ``cfg_clk_out``
+     - ``cfg_clk`` forwarded to an output port
+     - 2.000 ns
+     - reference for the AXI4-Lite ports
+   * - ``scan_clk``
+     - port, from the tester
+     - 8.000 ns
+     - scan shift in every domain, controller programming
+
+``rx_clk`` and ``core_clk`` are asynchronous. ``cfg_clk`` and ``core_clk``
+are synchronous and timed together.
+
+Divider and controllers
+~~~~~~~~~~~~~~~~~~~~~~~
+
+* ``cfg_clock_divider`` makes the cfg clock from ``core_clk`` ahead of the
+  controllers: a clock gate passes every other ``core_clk`` pulse, enabled by a
+  toggle register on the same clock. A cfg edge always coincides with a core
+  edge.
+* The toggle register is reset asynchronously only while both ``core_rst_n``
+  and ``cfg_rst_n`` are low, so the cfg clock and ``cfg_clk_out`` keep running
+  through a reset of either domain alone.
+* Three on-chip clock controllers (``occ``) sit at the roots of the rx, core
+  and cfg trees. The cfg controller takes the divided clock, so in capture it
+  gives one or two pulses 2 ns apart and the cfg logic is tested at its own
+  speed.
+* Each controller passes its fast clock in functional mode (``test_mode``
+  low). In test mode with ``scan_en`` high it passes ``scan_clk``. When
+  ``scan_en`` falls, the controller waits until the fall has passed its
+  synchronizer in the fast domain and then passes exactly one or two fast
+  pulses, as its control bit says (0 gives one pulse, 1 gives two). It then
+  passes nothing until ``scan_en`` rises. Both switches happen while both
+  inputs are quiet, so no short pulse reaches the tree.
+* Each control bit is a register on ``scan_clk``, loaded while ``scan_en`` is
+  high from the scan input of the first chain of its domain. It sits at the
+  head of that chain.
+
+Modes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - clocks at the controller outputs
+   * - ``func``
+     - 0
+     - 0
+     - ``rx_clk``, ``core_clk``, ``cfg_clk``
+   * - ``shift``
+     - 1
+     - 1
+     - ``scan_clk_rx``, ``scan_clk_core``, ``scan_clk_cfg``
+   * - ``capture``
+     - 1
+     - 0
+     - ``rx_clk_capture``, ``core_clk_capture``, ``cfg_clk_capture``, and
+       each output also on ``scan_clk``
+
+Every register is clocked in every mode.
+
+Resets
+~~~~~~
+
+* ``rx_rst_n``, ``core_rst_n`` and ``cfg_rst_n`` are active low. Each is
+  asserted asynchronously into a two-stage reset synchronizer in its domain
+  and released synchronously. In test mode the synchronizer is bypassed and
+  the pin drives the domain's reset directly.
+* The synchronizer is followed by two plain registers without a reset pin,
+  and the domain's synchronous resets are taken from the second. The
+  assertion of a reset therefore also reaches the logic on a clock edge, two
+  cycles after the synchronizer, and never inside a setup window.
+* ASAP7's scan flip-flops have no reset pin, so every other register has a
+  synchronous reset or none. The exceptions are the synchronizers' own
+  registers, the divider's toggle register, and the AXI4-Lite ready and valid
+  output registers, which the cfg synchronizer clears asynchronously so that
+  they are low throughout a cfg reset, even one that stops ``cfg_clk``.
+
+What a reset of one domain alone does:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - effect
+   * - ``rx_rst_n``
+     - All rx logic restarts: deskew framer, fills, locks and delays. The FIFO
+       restarts on both sides. The cfg registers keep their values, read
+       ``RX_STATUS.rx_reset`` as 1 and the other rx status as 0, and send the
+       configuration again when the reset ends.
+   * - ``core_rst_n``
+     - The gearbox and framer restart out of frame, ``out_valid`` falls, and
+       the FIFO restarts on both sides. ``CORE_STATUS`` reads
+       ``core_reset`` as 1 and the rest as 0. ``cfg_clk`` keeps running.
+   * - ``cfg_rst_n``
+     - The AXI4-Lite slave accepts nothing and its ready and valid outputs are
+       low. The registers return to their reset values and are sent to the rx
+       domain when the reset ends. If ``D`` had been changed, its return to
+       2,048 starts a new search of all lanes. Events are cleared.
+
+
+Units
+-----
+
+Every unit is one module in one file under ``rtl/``. The instance names below
+are used by the constraints and the floorplan scripts. Buses of lanes hold lane
+``k`` at bits ``[16k+15:16k]`` (lane words) or ``[12k+11:12k]`` (delays).
+Internal resets are synchronous and active high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - module
+     - clock
+     - job
+   * - ``u_occ_rx``, ``u_occ_core``, ``u_occ_cfg``
+     - ``occ``
+     - fast clock, ``scan_clk``
+     - on-chip clock controllers at the tree roots
+   * - ``u_cfg_div``
+     - ``cfg_clock_divider``
+     - ``core_clk`` pin
+     - divide-by-2 for the cfg controller
+   * - ``u_rst_rx``, ``u_rst_core``, ``u_rst_cfg``
+     - ``reset_sync``
+     - own domain
+     - reset synchronizer and the two plain registers
+   * - ``u_rx``
+     - ``rx_datapath``
+     - rx
+     - lane front ends, deskew framer, delay lines, correlator, monitor,
+       realigner
+   * - ``u_fifo``
+     - ``async_fifo``
+     - rx, core
+     - 160 x 8 FIFO
+   * - ``u_gearbox``
+     - ``gearbox_160_128``
+     - core
+     - 160 to 128 bits
+   * - ``u_framer``
+     - ``otu4_framer``
+     - core
+     - FAS search, aligner, descrambler, MFAS, output registers
+   * - ``u_regs``
+     - ``axi_regs``
+     - cfg
+     - AXI4-Lite slave and registers
+   * - ``u_cfg_to_rx``
+     - ``cfg_to_rx``
+     - cfg, rx
+     - configuration toggle handshake
+   * - ``u_rx_to_cfg``
+     - ``rx_to_cfg``
+     - rx, cfg
+     - status snapshot handshake
+
+Inside ``u_rx``, lane ``k`` has ``g_lane[k].u_frontend`` (``lane_frontend``)
+and ``g_lane[k].u_line`` (``delay_line``), the deskew lane has
+``u_dsk_frontend`` and ``u_dsk_line``, and there are ``u_dsk_framer``
+(``dsk_framer``), ``u_correlator`` (``deskew_correlator``) and
+``u_realigner`` (``realigner``). Each ``delay_line`` holds ``u_sram``
+(``sram_64x64_1r1w``), which holds ``u_mem`` (``fakeregfile_64x64``). The
+wrappers ``sync_2ff``, ``clock_gate`` (an ``ICGx2_ASAP7_75t_L`` whose test
+enable is ``scan_en``) and ``clock_mux`` are used wherever those functions
+appear.
+
+Unit ports
+~~~~~~~~~~
+
+``rx_datapath`` (parameter ``CORR_OFFSETS``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``clk``, ``rst``, ``scan_en``
+     - in
+     - 1
+     - rx clock, reset, test enable of the clock gates
+   * - ``lane_data``, ``dsk_data``
+     - in
+     - 160, 16
+     - the lane and deskew pins
+   * - ``dsk_delay``, ``search_enable``, ``restart_toggle``, ``manual``, ``manual_delay``
+     - in
+     - 12, 1, 1, 10, 120
+     - configuration, held stable between updates; a change of
+       ``restart_toggle`` is a restart
+   * - ``fifo_data``
+     - out
+     - 160
+     - interleaved word, written to the FIFO every cycle
+   * - ``lane_locked``, ``lane_delay``, ``dsk_locked``
+     - out
+     - 10, 120, 1
+     - status
+   * - ``search_failed``, ``lane_dropped``, ``dsk_lock_lost``, ``global_search``
+     - out
+     - 10, 10, 1, 1
+     - events, one-cycle pulses
+
+``async_fifo``: ``wr_clk``, ``wr_rst``, ``wr_data[159:0]``, ``overflow``
+(one-cycle pulse on the write side); ``rd_clk``, ``rd_rst``, ``rd_en``,
+``rd_data[159:0]``, ``rd_empty``.
+
+``gearbox_160_128``: ``clk``, ``rst``, ``fifo_data[159:0]``, ``fifo_empty``,
+``fifo_read``, ``word[127:0]``, ``word_valid``.
+
+``otu4_framer``: ``clk``, ``rst``, ``word[127:0]``, ``word_valid``,
+``out_data[127:0]``, ``out_valid``, ``out_sof``, ``out_mfas[7:0]`` (output
+registers, wired straight to the ports), ``in_frame``, ``mf_locked``,
+``frame_lost``, ``frame_found`` (two-cycle pulses).
+
+``axi_regs``: ``clk``, ``rst``, ``rst_n_async`` (clears the ready and valid
+registers), the ``s_axi_*`` ports; out to ``cfg_to_rx`` the configuration set
+``{restart_toggle, search_enable, dsk_delay, manual, manual_delay}`` and
+``config_write`` (a pulse after each write to it); in from ``rx_to_cfg`` the
+rx status and event pulses and ``rx_in_reset``; in from the core domain
+``in_frame``, ``mf_locked``, ``frame_lost``, ``frame_found`` and
+``core_in_reset``.
+
+``cfg_to_rx`` (parameter ``WIDTH``): ``cfg_clk``, ``cfg_rst``,
+``cfg_data``, ``cfg_send``; ``rx_clk``, ``rx_rst``, ``rx_data``,
+``rx_reset_value``. It sends again on its own after either reset ends, and
+``rx_data`` returns to ``rx_reset_value`` during an rx reset.
+
+``rx_to_cfg`` (parameters ``STATUS_WIDTH``, ``EVENT_WIDTH``): ``rx_clk``,
+``rx_rst``, ``rx_status``, ``rx_events``; ``cfg_clk``, ``cfg_rst``,
+``cfg_status``, ``cfg_events`` (one-cycle pulses), ``rx_in_reset``.
+
+``occ``: ``fast_clk``, ``scan_clk``, ``test_mode``, ``scan_en``,
+``scan_in``, ``clk_out``, ``scan_out``.
+
+``cfg_clock_divider``: ``core_clk``, ``core_rst_n``, ``cfg_rst_n``,
+``div_clk``.
+
+``reset_sync``: ``clk``, ``rst_n_in``, ``test_mode``, ``rst_n_sync``
+(asserted asynchronously, released on a clock edge), ``rst`` (synchronous,
+active high, from the second plain register).
+
+
+.. _size:
+
+Size
+----
+
+The planned size is about 50,000 cells with eleven macros. The first
+synthesis sets ``CORR_OFFSETS`` and this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells (estimate before synthesis)
+   * - lane front ends (11)
+     - 4,000
+   * - deskew framer and sample store
+     - 1,200
+   * - correlator at 16 offsets
+     - 3,000
+   * - delay-line control (11)
+     - 1,800
+   * - realigner and interleave
+     - 8,500
+   * - FIFO and gearbox
+     - 4,000
+   * - framer and descrambler
+     - 7,000
+   * - registers and crossings
+     - 3,000
+   * - controllers, divider, resets
+     - 400

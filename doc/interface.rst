@@ -169,7 +169,8 @@ AXI4-Lite slave
 * While ``cfg_rst_n`` is low all ready and valid outputs are low, also before
   the first ``cfg_clk_out`` edge. A transfer may start on the first
   ``cfg_clk_out`` edge after ``cfg_rst_n`` has risen; the slave accepts it as
-  soon as its synchronized reset has ended, within four ``cfg_clk_out`` cycles.
+  soon as its synchronized reset has ended, within eight ``cfg_clk_out``
+  cycles.
 * During a reset of the rx or core domain alone the slave works normally; the
   reads of that domain's status are given in the register table.
 
@@ -218,6 +219,10 @@ Addresses are byte offsets. Fields not listed read 0.
      - ``CORE_EVENTS``
      - W1C
      - 0 ``frame_lost``; 1 ``frame_found``. All reset to 0.
+   * - 0x01C
+     - ``CAPABILITY``
+     - RO
+     - 5:0 ``corr_offsets``, the ``CORR_OFFSETS`` of the build
    * - 0x040 + 4k (k = 0 to 9)
      - ``LANE_CFG``
      - RW
@@ -229,3 +234,11 @@ Addresses are byte offsets. Fields not listed read 0.
 
 Rx status and events are read from the latest snapshot, at most 16
 ``cfg_clk`` cycles old. Core status is read directly.
+
+* ``RX_STATUS.rx_reset`` follows ``rx_rst_n`` after the reset synchronizer
+  and two or three ``cfg_clk`` cycles, and stays set until the first snapshot
+  after the reset. A read close to either edge of an rx reset can show either
+  value.
+* Rx events raised in the last few cycles before an rx or cfg reset can be
+  lost.
+* ``LANE_DELAY.delay`` reads 0 for an unlocked lane that is not manual.

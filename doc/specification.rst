@@ -66,7 +66,11 @@ Deskew-lane framer
   of a word.
 * Lock is declared when the framing word is found again exactly 672 bits after
   a previous find at the same position. Samples are handed on from the frame
-  that gave the second find.
+  that gave the second find, except that lanes 0 and 1 arm too early for it
+  (see "Freeze") and take their first sample from the next frame.
+* The framer keeps one candidate per bit position. A false framing word at
+  the same position within a frame replaces the true candidate and delays
+  the lock by one frame.
 * In lock, a frame whose framing word differs in any bit is a miss. Four
   misses in a row drop the lock, raise the event ``dsk_lock_lost`` and start a
   new search.
@@ -106,12 +110,32 @@ Freeze
 
 A lane ``k`` is searched when it is not locked, not set to manual, searching
 is enabled (``CONTROL.search_enable``), and the deskew framer is locked. Such a
-lane arms when the last bit of its sample has arrived on the deskew lane and
-its ring is full. Its delay line then keeps writing for ``D`` more bits, rounded
-up to whole cycles, and freezes. The frozen lane holds its ring, the packer's
-partial word and the words that the window needs beyond the ring, so that the
-correlator sees every alignment from ``d = 0`` to ``d = 4095``. Several lanes
-can be frozen at one time.
+lane arms when its ring is full and the framer is at aligned word ``4k - 4`` of
+a frame (word 38 of the previous frame for lane 0). It then uses the sample in
+words ``2 + 4k`` to ``5 + 4k`` that follow. We arm nine words ahead of the
+sample's end because, with ``D = 0``, the line may have to stop writing two
+cycles before the sample's last bit reaches the pins, well before the framer
+has aligned that bit.
+
+Let ``E`` be the receive time of the sample's last bit on the deskew lane. The
+delay line keeps writing until the word that holds receive bit ``E + D`` is
+complete in the packer, and freezes instead of writing that word. The packer
+keeps it. A searched lane always reads its ring at delay 4,095, which is the
+word that the next write overwrites, so the last read before the freeze leaves
+the overwritten word in the read port. The frozen lane thus holds 66
+consecutive words (4,224 bits):
+
+* the word in the read port, which the last write replaced in the ring,
+* the 64 words of the ring,
+* the word in the packer, which holds bit ``E + D`` at its bit ``e``
+  (0 to 63).
+
+The frozen bits run from receive time ``E + D - e - 4160`` to
+``E + D - e + 63``. The delays ``d = 0`` to ``4095`` need bits ``E + D - 4158``
+to ``E + D``, which always lie inside, so every alignment is tested. The
+search writes the packer's word into the slot of the oldest ring word once it
+has read that word, so the line gives all 66 words through its read port.
+Several lanes can be frozen at one time.
 
 Search
 ~~~~~~
@@ -150,15 +174,16 @@ Monitor
 
 After a lane locks, its output is checked against the deskew lane.
 
-* A lane is monitored once it is locked, not manual, and 320 ``rx_clk``
-  cycles have passed since its unfreeze. By then its delay line has refilled
+* A lane is monitored once it is locked, not manual, and 80 words have been
+  written since its unfreeze (317 to 320 ``rx_clk`` cycles). By then its delay line has refilled
   for any delay plus the pipeline, so no word from before the freeze is read.
 * In every deskew frame, each delayed deskew sample is compared with the
   realigned bits of its lane at the same time (offset 0). The comparison is
   exact over 64 bits.
 * At the end of each frame the results are judged together:
 
-  - If the deskew framer is out of lock, nothing is counted.
+  - If the deskew framer is out of lock, nothing is counted and the fault
+    count is cleared.
   - If at least two lanes are monitored and all of them mismatched, the frame
     is a deskew-lane fault. The lanes' mismatch counts are kept, and the
     fault count is raised by one.
@@ -175,7 +200,15 @@ After a lane locks, its output is checked against the deskew lane.
   changes no delay.
 * A change of ``D`` by a register write or by a cfg reset, and a write of
   ``CONTROL.restart``, also unlock all lanes and search them again, and raise
-  ``global_search``.
+  ``global_search``. The restart crosses as a toggle bit, so a cfg reset after
+  an odd number of restart writes returns the bit to 0 and also restarts the
+  search.
+* A restart, a change of ``D`` or setting ``manual`` aborts a lane that is
+  armed, frozen or being searched. Clearing ``search_enable`` only stops new
+  arming. A restart in the same cycle as a search result also raises that
+  lane's ``search_failed``.
+* An unlocked lane that is not manual runs at ``d = 4095`` and reports a delay
+  of 0.
 
 Manual lanes
 ~~~~~~~~~~~~
@@ -188,17 +221,33 @@ delay, is reported locked, and is neither searched nor monitored. Clearing
 Realigner and the stage table
 -----------------------------
 
-Each lane, the deskew lane included, reads its delay line ``d / 64`` words
-behind the write side and shifts by ``d mod 64`` bits, giving 16 bits per
-cycle. The ten data lanes are interleaved into one 160-bit word, registered
-twice on the way east and written to the FIFO in every ``rx_clk`` cycle. In
-the FIFO word, bit ``159 - (10i + k)`` is bit ``t0 + i`` of lane ``k``
-(i = 0 to 15), so the word holds 160 consecutive stream bits with the earliest
-on bit 159.
+Each lane, the deskew lane included, reads one word from its delay line every
+fourth cycle, on the edge after the write. A delay of ``d = 64q + 16a + b``
+bits (``a`` from 0 to 3, ``b`` from 0 to 15) is made as follows:
+
+* the read address is ``q + 1`` words behind the next write address,
+* a register keeps bits 16 to 63 of the previous word read, so seven 16-bit
+  chunks are at hand, and a chunk register takes the one that lies ``a``
+  chunks behind the current chunk,
+* a bit shifter delays the chunk stream by ``b`` bits, using the chunk and
+  the one before it.
+
+A searched lane runs at ``d = 4095``, as the freeze needs, and a manual lane
+at its manual delay. The deskew lane runs at ``D``, and its realigned output
+feeds the monitor, not the FIFO.
+
+The ten data lanes are interleaved into one 160-bit word, registered twice on
+the way east and written to the FIFO in every ``rx_clk`` cycle. In the FIFO
+word, bit ``159 - (10i + k)`` is bit ``t0 + i`` of lane ``k`` (i = 0 to 15),
+so the word holds 160 consecutive stream bits with the earliest on bit 159.
 
 The path from a lane pin to the FIFO write takes ``d_k`` bits plus a fixed
-latency of ``P`` cycles, the same for every lane. ``P`` must be at most 14.
-The stages are:
+latency of ``P`` cycles, the same for every lane. With ``d_k = 0``, a lane
+word taken by the capture register on one edge is written to the FIFO on the
+``P``-th edge, counting that edge as the first. The read side takes each
+64-bit word at a fixed point after its first 16 bits were captured, so ``P``
+is the same for all four lane words of a packed word. ``P`` must be at most
+14, and it is 12:
 
 .. list-table::
    :header-rows: 1
@@ -209,20 +258,20 @@ The stages are:
    * - capture register at the pins
      - ``lane_frontend``
      - 1
-   * - history window and packer (up to three cycles until the word is
-       complete)
+   * - packer shift register, then three more lane words until the packed
+       word is complete (for the first 16 bits of a word)
      - ``lane_frontend``
-     - 3
-   * - write register into the SRAM
+     - 4
+   * - SRAM write
      - ``delay_line``
      - 1
-   * - SRAM write to read, and read data
+   * - SRAM read into the macro's output register
      - ``delay_line``
-     - 2
-   * - read word register and shifter window
+     - 1
+   * - chunk register
      - ``realigner``
-     - 2
-   * - shifter output register
+     - 1
+   * - bit shifter output register
      - ``realigner``
      - 1
    * - interleave registers on the way east (two)
@@ -233,9 +282,7 @@ The stages are:
      - 1
    * - total ``P``
      -
-     - 13
-
-The deskew lane's realigned output feeds the monitor, not the FIFO.
+     - 12
 
 
 Asynchronous FIFO
@@ -250,10 +297,14 @@ pointers cross in Gray code through two-stage synchronizers.
   FIFO stays below six words.
 * The gearbox reads whenever the FIFO is not empty and it has room. An empty
   FIFO only pauses the output, so there is no underflow event.
-* Resets: each side's reset is carried into the other side through a
-  synchronizer, and a side is held in reset while either reset is active. Both
-  pointers therefore restart from zero together, and no word written before a
-  reset is read after it.
+* Resets: each side's reset is carried into the other side as a request
+  through a synchronizer, and the other side echoes it back. A side stays held
+  until its request has been echoed and the other side's request has ended,
+  and the pointers clear only while both sides are held. Each side's copy of
+  the other's pointer is cleared during its own hold. Both pointers therefore
+  restart from zero together, even after a reset of one cycle, and no word
+  written before a reset is read after it. No ``fifo_overflow`` is raised
+  during a reset.
 
 
 Gearbox
@@ -291,7 +342,9 @@ Output
   ``out_data[127]`` of the word with ``out_sof`` high. Word ``j`` of a frame
   carries frame bits ``128j`` to ``128j + 127``.
 * ``out_valid`` is high for every word of a frame that begins in frame,
-  starting with the frame of the confirming FAS. Out of frame it is low.
+  starting with the frame of the confirming FAS. Out of frame it is low. While
+  ``out_valid`` is low, ``out_data`` carries no defined value.
+* After a core reset the first word starts no search.
 * The data is descrambled. The FAS bytes pass as received.
 
 Descrambler
@@ -311,11 +364,13 @@ Multiframe
 * The MFAS is frame byte 6 (frame bits 48 to 55) after descrambling.
 * Multiframe lock is declared when two frames in a row carry MFAS values that
   follow each other (modulo 256). Five frames in a row with an unexpected value
-  drop it.
+  drop it. The first frame after the frame lock only records its MFAS. Leaving
+  frame clears the multiframe lock.
 * ``out_mfas`` is held for all words of a frame, from the ``out_sof`` word on.
   In multiframe lock it is the expected count (the previous frame's plus one),
   so a single corrupted MFAS byte does not reach the decoder. Out of lock it is
-  the received value.
+  the received value. A frame that declares or drops the lock already shows
+  the new choice.
 
 
 Registers and crossings
@@ -397,7 +452,17 @@ Divider and controllers
   inputs are quiet, so no short pulse reaches the tree.
 * Each control bit is a register on ``scan_clk``, loaded while ``scan_en`` is
   high from the scan input of the first chain of its domain. It sits at the
-  head of that chain.
+  head of that chain: ``scan_in[0]`` for rx, ``scan_in[10]`` for core and
+  ``scan_in[15]`` for cfg. Chains 0 to 9 are rx, 10 to 14 core and 15 cfg.
+  The controllers' other registers, the divider's toggle register and the
+  reset synchronizers are on no chain.
+* The tester keeps the fast clocks running during shift, holds ``scan_clk``
+  low for at least three fast cycles after every change of ``scan_en`` (6 ns
+  for cfg), and leaves at least six fast cycles between the fall and the rise
+  of ``scan_en`` (12 ns for cfg).
+* The cfg pulses are whole core pulses, 500 ps high, 2 ns apart.
+* The controllers' and the divider's clock gates have their test enable tied
+  low. Every other clock gate opens on ``scan_en`` for shift.
 
 Modes
 ~~~~~
@@ -430,8 +495,9 @@ Resets
 
 * ``rx_rst_n``, ``core_rst_n`` and ``cfg_rst_n`` are active low. Each is
   asserted asynchronously into a two-stage reset synchronizer in its domain
-  and released synchronously. In test mode the synchronizer is bypassed and
-  the pin drives the domain's reset directly.
+  and released synchronously. In test mode the synchronizer is bypassed: the
+  pin drives ``rst_n_sync`` directly, and the synchronous reset follows it
+  through the two plain registers.
 * The synchronizer is followed by two plain registers without a reset pin,
   and the domain's synchronous resets are taken from the second. The
   assertion of a reset therefore also reaches the logic on a clock edge, two
@@ -582,7 +648,7 @@ Unit ports
 registers, wired straight to the ports), ``in_frame``, ``mf_locked``,
 ``frame_lost``, ``frame_found`` (two-cycle pulses).
 
-``axi_regs``: ``clk``, ``rst``, ``rst_n_async`` (clears the ready and valid
+``axi_regs`` (parameter ``CORR_OFFSETS``): ``clk``, ``rst``, ``rst_n_async`` (clears the ready and valid
 registers), the ``s_axi_*`` ports; out to ``cfg_to_rx`` the configuration set
 ``{restart_toggle, search_enable, dsk_delay, manual, manual_delay}`` and
 ``config_write`` (a pulse after each write to it); in from ``rx_to_cfg`` the

@@ -1,0 +1,37 @@
+set constraints [file dirname [info script]]
+source $constraints/clocks.sdc
+
+# TEST PINS
+# Test mode: the controllers switch to scan_clk and the reset synchronizers are bypassed.
+set_case_analysis 1 [get_ports test_mode]
+
+# Shift: every controller passes scan_clk and blocks its fast clock.
+set_case_analysis 1 [get_ports scan_en]
+
+# CONTROLLER OUTPUTS
+# Each controller passes scan_clk alone during shift.
+create_generated_clock -name scan_clk_rx -source [get_ports scan_clk] -divide_by 1 \
+  [get_pins u_occ_rx.u_mux.u_cell/Y]
+
+# As above, at the core controller.
+create_generated_clock -name scan_clk_core -source [get_ports scan_clk] -divide_by 1 \
+  [get_pins u_occ_core.u_mux.u_cell/Y]
+
+# As above, at the cfg controller.
+create_generated_clock -name scan_clk_cfg -source [get_ports scan_clk] -divide_by 1 \
+  [get_pins u_occ_cfg.u_mux.u_cell/Y]
+
+# FORWARDED CLOCK
+create_generated_clock -name scan_clk_cfg_out -source [get_pins u_occ_cfg.u_mux.u_cell/Y] \
+  -master_clock scan_clk_cfg -divide_by 1 [get_ports cfg_clk_out]
+
+# CLOCK FAMILIES
+set rx_clocks {rx_clk}
+set core_clocks {core_clk cfg_clk}
+set scan_clocks {scan_clk scan_clk_rx scan_clk_core scan_clk_cfg scan_clk_cfg_out}
+set core_domain_clock scan_clk_core
+set forwarded_clock scan_clk_cfg_out
+
+source $constraints/margins.sdc
+source $constraints/interfaces.sdc
+source $constraints/crossings.sdc

@@ -1,0 +1,85 @@
+{
+  "top": "bantayan_dsk",
+  "files": [
+    "rtl/sync_2ff.sv",
+    "rtl/clock_gate.sv",
+    "rtl/clock_mux.sv",
+    "rtl/reset_sync.sv",
+    "rtl/occ.sv",
+    "rtl/cfg_clock_divider.sv",
+    "rtl/lane_frontend.sv",
+    "rtl/dsk_framer.sv",
+    "rtl/sram_64x64_1r1w.sv",
+    "rtl/delay_line.sv",
+    "rtl/deskew_correlator.sv",
+    "rtl/lane_monitor.sv",
+    "rtl/realigner.sv",
+    "rtl/rx_datapath.sv",
+    "rtl/async_fifo.sv",
+    "rtl/gearbox_160_128.sv",
+    "rtl/fas_search.sv",
+    "rtl/frame_aligner.sv",
+    "rtl/otu4_descrambler.sv",
+    "rtl/otu4_framer.sv",
+    "rtl/cfg_to_rx.sv",
+    "rtl/rx_to_cfg.sv",
+    "rtl/axi_regs.sv",
+    "rtl/bantayan_dsk.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "rx_clk",
+      "period_ns": 1.431,
+      "target_ns": 1.431
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 8.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rx_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": null,
+  "spec": "doc/specification.rst",
+  "model": "model/bantayan_model.py",
+  "macros": [
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

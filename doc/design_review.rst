@@ -1,0 +1,142 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements alone:
+once for ordinary operation, once for limits, errors and mode changes, and
+once against the budgets. A second pass over the plan added DR-11 to DR-15.
+Each row gives the failing case, its severity, the fix now in the
+specification, and the bench run or flow run that covers it. Bench runs are
+named by their plusargs, as the sign-off command names them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-1
+     - high
+     - The deskew lane arrives first and lane 4 3,000 bits later. With a
+       fixed deskew delay of 2,048 bits the freeze comes before lane 4's copy
+       arrives, no search matches, and the delay would be negative.
+     - ``D`` is a register (0 to 4,095, reset 2,048) and places the window at
+       ``D - 4095 <= o_k <= D``; the lane delay is ``D - o_k``. A lane that
+       no search finds stays unlocked, is searched again and raises
+       ``search_failed``.
+     - ``test=window_dsk_early``, ``test=window_dsk_late``
+   * - DR-2
+     - medium
+     - A 64-bit sample fits only 4,033 alignments in a frozen 4,096-bit
+       line, and word packing loses up to 63 more. A lane 2,000 bits early
+       never matches.
+     - The frozen window keeps the packer's partial word and the words
+       beyond the ring, so all 4,096 delays are tested. The specification
+       gives the exact ranges.
+     - ``test=window_dsk_early``, ``test=window_dsk_late`` (lanes at
+       ``d = 0`` and ``d = 4095`` and at every packer phase)
+   * - DR-3
+     - high
+     - The deskew framer locks soon after reset, before a line holds a full
+       ring. The frozen window holds stale words, and every retry fails the
+       same way.
+     - A sample arms the freeze only when 64 words have been written since
+       the last reset or unfreeze.
+     - ``test=reset_lock``
+   * - DR-4
+     - medium
+     - A lane locks at a delay of 3,948 bits. For 61 words after the
+       unfreeze the realigner reads words from before the freeze, the
+       monitor sees mismatches and drops the lock for ever.
+     - The monitor of a lane starts 320 cycles after its unfreeze.
+     - ``test=max_delay``
+   * - DR-5
+     - medium
+     - An error burst on the deskew lane alone makes every data lane
+       mismatch, all lanes are searched again, and the output stops for
+       about 2,700 cycles.
+     - A frame in which every monitored lane mismatches, or in which the
+       deskew framer is out of lock, counts against no lane.
+     - ``test=dsk_burst``
+   * - DR-6
+     - medium
+     - A core reset alone resets the divider, so ``cfg_clk`` stops, the
+       registers cannot be read and a ready may stay high.
+     - The divider's toggle register is reset only while both the core and
+       cfg resets are low. Reads during a core or rx reset give the values
+       in the register table.
+     - ``test=resets``
+   * - DR-7
+     - medium
+     - After an even number of writes the request toggle is back at 0, so
+       an rx reset clears the rx copy and no new request is seen. A cfg
+       reset in mid-handshake can latch a mix of old and reset bits.
+     - Each domain's reset is carried into the cfg domain, and the whole
+       configuration is sent again after an rx or cfg reset ends.
+     - ``test=resets``
+   * - DR-8
+     - medium
+     - The SRAMs were budgeted at 2 mW each, but their Liberty gives about
+       3.9 mW each with both port clocks running, and sign-off adds 2 mW.
+     - Each SRAM port clock is gated to the cycles that use it, and the grid
+       is designed for the Liberty's power plus 2 mW per macro.
+     - power and ir checks of the full sign-off run (not yet run)
+   * - DR-9
+     - none
+     - The chip's own grid drop adds to the block's.
+     - No change to the limit of 3% per rail, which the requirements give to
+       this flat block. The supply pins are full-length straps, and the
+       integration notes give the measured drop.
+     - ir check of the full sign-off run (not yet run); integration notes
+   * - DR-10
+     - medium
+     - The rx tree fed from the east end of a 145 um lane row estimates at
+       340 to 380 ps against 350 ps, and the cfg tree at 380 to 440 ps
+       against 420 ps.
+     - Controller cells and clock buffers may be SLVT, the rx trunk runs on
+       M7 to the middle of the lane row, and the registers sit in the
+       north-east near the core root.
+     - the insertion and skew script after the clock tree (not yet run)
+   * - DR-11
+     - high
+     - All ten lanes restart with new skews while the deskew lane stays
+       locked. Every lane mismatches in every frame, which was read as a
+       deskew-lane fault for ever, so the block never searches again. A
+       return of ``D`` to its reset value has the same effect.
+     - Thirty-two fault frames in a row, a change of ``D`` or a write of
+       ``CONTROL.restart`` unlock all lanes and search them again
+       (``global_search``).
+     - ``test=monitor``
+   * - DR-12
+     - medium
+     - In capture the cfg gate passed every other core pulse, so the cfg
+       logic received at most one pulse and no cfg path was tested at speed.
+     - The divider sits ahead of the controllers, and the cfg domain has its
+       own controller, which gives one or two pulses 2 ns apart.
+     - controller pulse simulation (``make occ-sim``)
+   * - DR-13
+     - medium
+     - A joint core and cfg reset stops ``cfg_clk``. The AXI outputs had
+       synchronous resets, so ``awready`` stayed high through the reset and
+       an address was taken and lost after it.
+     - The AXI ready and valid registers are cleared asynchronously by the
+       cfg reset synchronizer.
+     - ``test=resets``
+   * - DR-14
+     - medium
+     - An asynchronously asserted reset reached synchronous-reset registers
+       inside their setup window, so live outputs such as ``out_valid``
+       could go metastable while the decoder kept sampling them.
+     - Each synchronizer is followed by two plain registers, and the
+       synchronous resets are taken from the second.
+     - ``test=resets``; four-state reset simulation (not yet run)
+   * - DR-15
+     - medium
+     - The time order of the bits within a 16-bit lane word was not stated.
+       A SerDes that puts the earliest bit on bit 0 would reverse every
+       deskew word, and the framer would never lock.
+     - Bit 0 is the earliest bit of every lane word. The integration notes
+       ask the chip team to confirm this against the SerDes.
+     - every bench run drives bit 0 first

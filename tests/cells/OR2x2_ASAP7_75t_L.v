@@ -1,0 +1,10 @@
+// Behavioural model of the ASAP7 two-input OR.
+module OR2x2_ASAP7_75t_L (
+  input  A,
+  input  B,
+  output Y
+);
+
+  assign Y = A | B;
+
+endmodule

@@ -61,7 +61,35 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "bantayan_dsk_tb",
+    "files": [
+      "tb/bench_pkg.sv",
+      "tb/lane_source.sv",
+      "tb/output_checker.sv",
+      "tb/bantayan_dsk_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/otu4_tx_frame.hex",
+      "tests/cases/otu4_rx_frame.hex",
+      "tests/cases/skew_cases.hex",
+      "tests/cases/framer_schedule.hex"
+    ],
+    "seconds": 3,
+    "plusargs": [
+      "+test=workload",
+      "+test=skew_early",
+      "+test=skew_late",
+      "+test=reset_lock",
+      "+test=dsk_burst",
+      "+test=resets",
+      "+test=framer",
+      "+test=monitor_lane",
+      "+test=monitor_global"
+    ],
+    "timescale": "1ns/1ps"
+  },
   "spec": "doc/specification.rst",
   "model": "model/bantayan_model.py",
   "macros": [

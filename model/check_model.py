@@ -1,0 +1,144 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import sys
+
+import numpy as np
+
+from cases import skew_cases
+from make_cases import generate
+from bantayan_model import (acquire, deskew_frames, fifo_words, frame_output, gearbox, monitor,
+                      realign)
+from transmitter import (DSK_FRAME_BITS, KEY_BITS, KEY_FIRST_BIT, LANES, Otu4Source,
+                         bits_value, deskew_bits, frame_key, lane_bits, mfas_value, receive)
+
+FRAMES = 5
+MFAS_BASE = 254
+failures = []
+
+
+def fail(message):
+    failures.append(message)
+    print("FAIL " + message)
+
+
+def check_files(directory):
+    for name, lines in generate().items():
+        path = os.path.join(directory, name)
+        if not os.path.exists(path):
+            fail("%s is missing" % path)
+            continue
+        with open(path) as handle:
+            if handle.read() != "\n".join(lines) + "\n":
+                fail("%s differs from what the model writes" % path)
+
+
+def expected_delays(directory, case_index):
+    with open(os.path.join(directory, "skew_cases.hex")) as handle:
+        values = [int(line, 16) for line in handle if not line.startswith("//")]
+    row = values[case_index * 24:(case_index + 1) * 24]
+    return [None if value == 0xFFFF else value for value in row[12:22]]
+
+
+def link(source, case, start_offset):
+    """Lane words at the pins through deskew, realignment, gearbox and framer."""
+    stream = source.stream(0, FRAMES)
+    lanes = [lane_bits(stream, lane) for lane in range(LANES)]
+    dsk = deskew_bits(lanes)
+    span = len(lanes[0]) + 8192
+    received = [receive(lanes[lane], case.arrivals[lane], span) for lane in range(LANES)]
+    dsk_received = receive(dsk, case.dsk_arrival, span)
+    delays = acquire(received, dsk_received, case.dsk_delay)
+    if None in delays:
+        return delays, None
+    start = case.dsk_delay + case.dsk_arrival + start_offset
+    aligned = realign(received, delays, start, len(lanes[0]) - start_offset)
+    outputs, _ = frame_output(gearbox(fifo_words(aligned)))
+    return delays, outputs
+
+
+def check_case(directory, source, index, case, start_offset):
+    delays, outputs = link(source, case, start_offset)
+    if delays != expected_delays(directory, index):
+        fail("case %s: delays %s, case file %s" % (case.name, delays,
+                                                  expected_delays(directory, index)))
+    if outputs is None:
+        return
+    if len(outputs) != FRAMES - 3:
+        fail("case %s: %d frames out, expected %d" % (case.name, len(outputs), FRAMES - 3))
+    previous = None
+    for start, plain, out_mfas in outputs:
+        key = bits_value(plain[KEY_FIRST_BIT:KEY_FIRST_BIT + KEY_BITS]
+                         ^ source.template[KEY_FIRST_BIT:KEY_FIRST_BIT + KEY_BITS])
+        frame = next((f for f in range(FRAMES) if frame_key(f) == key), None)
+        if frame is None or not np.array_equal(plain, source.plain_frame(frame)):
+            fail("case %s: output frame at bit %d is not a transmitted frame" % (case.name, start))
+            continue
+        if previous is not None and frame != previous + 1:
+            fail("case %s: frame %d follows frame %d" % (case.name, frame, previous))
+        if out_mfas != mfas_value(frame, MFAS_BASE):
+            fail("case %s: out_mfas %d in frame %d" % (case.name, out_mfas, frame))
+        previous = frame
+
+
+def check_monitor(source):
+    """A deskew-lane burst under 32 frames changes nothing; 32 frames search all lanes."""
+    case = skew_cases()[0]
+    stream = source.stream(0, 4)
+    lanes = [lane_bits(stream, lane) for lane in range(LANES)]
+    span = len(lanes[0])
+    received = [receive(lanes[lane], case.arrivals[lane], span) for lane in range(LANES)]
+    delays = case.window_delays()
+    sample_mask = np.ones(DSK_FRAME_BITS, dtype=np.uint8)
+    sample_mask[:32] = 0
+
+    for burst, expected in [(0, []), (31, []), (32, ["global_search"])]:
+        corrupt = {frame: sample_mask for frame in range(12, 12 + burst)}
+        dsk = receive(deskew_bits(lanes, corrupt=corrupt), case.dsk_arrival, span)
+        frames = deskew_frames(dsk)
+        events = [event for _, event, _ in monitor(received, dsk, delays, case.dsk_delay,
+                                                   frames[8:-8])]
+        if events != expected:
+            fail("sample burst of %d frames gave %s" % (burst, events))
+
+    whole = np.ones(DSK_FRAME_BITS, dtype=np.uint8)
+    dsk = receive(deskew_bits(lanes, corrupt={frame: whole for frame in range(12, 22)}),
+                  case.dsk_arrival, span)
+    frames = deskew_frames(dsk)
+    events = monitor(received, dsk, delays, case.dsk_delay, frames[8:-8])
+    gap = [b - a for a, b in zip(frames, frames[1:]) if b - a != DSK_FRAME_BITS]
+    if events or not gap:
+        fail("framing burst: events %s, lock gaps %s" % (events, gap))
+
+    common = [receive(lanes[lane], case.arrivals[lane] + 150, span) for lane in range(LANES)]
+    dsk = receive(deskew_bits(lanes), case.dsk_arrival, span)
+    frames = deskew_frames(dsk)
+    events = monitor(common, dsk, delays, case.dsk_delay, frames[8:])
+    if [event for _, event, _ in events] != ["global_search"]:
+        fail("common jump of all data lanes gave %s" % events)
+
+    jumped = list(received)
+    jumped[4] = receive(lanes[4], case.arrivals[4] + 333, span)
+    dsk = receive(deskew_bits(lanes), case.dsk_arrival, span)
+    events = monitor(jumped, dsk, delays, case.dsk_delay, deskew_frames(dsk)[10:-8])
+    if [(event, lane) for _, event, lane in events[:1]] != [("lane_dropped", 4)]:
+        fail("lane 4 jump gave %s" % events)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("cases", nargs="?", default="tests/cases")
+    arguments = parser.parse_args()
+    check_files(arguments.cases)
+    source = Otu4Source(mfas_base=MFAS_BASE)
+    for index, case in enumerate(skew_cases()):
+        check_case(arguments.cases, source, index, case, 1 + 7 * index % 15)
+    check_monitor(source)
+    if failures:
+        print("MODEL FAIL: %d" % len(failures))
+        sys.exit(1)
+    print("MODEL PASS")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,1076 @@
+// Self-checking top-level testbench of bantayan_dsk, one scenario per +test run.
+module bantayan_dsk_tb;
+
+  import bench_pkg::*;
+
+  // REGISTER MAP
+  localparam logic [11:0] ID = 12'h000;
+  localparam logic [11:0] CONTROL = 12'h004;
+  localparam logic [11:0] DSK_DELAY = 12'h008;
+  localparam logic [11:0] RX_STATUS = 12'h00c;
+  localparam logic [11:0] RX_EVENTS = 12'h010;
+  localparam logic [11:0] CORE_STATUS = 12'h014;
+  localparam logic [11:0] CORE_EVENTS = 12'h018;
+  localparam logic [11:0] CAPABILITY = 12'h01c;
+  localparam logic [11:0] LANE_CFG = 12'h040;
+  localparam logic [11:0] LANE_DELAY = 12'h080;
+
+  localparam logic [31:0] ID_VALUE = 32'h4253_4b01;
+  localparam logic [31:0] RESET_FLAG = 32'h8000_0000;
+  localparam logic [31:0] ALL_LOCKED = 32'h0001_03ff;   // dsk_locked and every lane
+  localparam logic [31:0] SEARCH_FAILED = 32'h0000_03ff;
+  localparam logic [31:0] LANE_DROPPED = 32'h03ff_0000;
+  localparam logic [31:0] DSK_LOCK_LOST = 32'h1000_0000;
+  localparam logic [31:0] GLOBAL_SEARCH = 32'h2000_0000;
+  localparam logic [31:0] FIFO_OVERFLOW = 32'h4000_0000;
+  localparam logic [31:0] RX_EVENT_BITS = 32'h73ff_03ff;
+  localparam logic [31:0] IN_FRAME = 32'h1;
+  localparam logic [31:0] MF_LOCKED = 32'h2;
+  localparam logic [31:0] FRAME_LOST = 32'h1;
+  localparam logic [31:0] FRAME_FOUND = 32'h2;
+
+  localparam int AXI_TIMEOUT = 64;
+  localparam real FRAME_NS = 1168.0;             // one OTU4 frame at the nominal rx clock
+  localparam real LOCK_TIMEOUT_NS = 12000.0;
+
+  // CLOCKS, RESETS AND PINS
+  real          core_period;
+  logic         core_clk = 1'b0;
+  logic         rx_clk = 1'b0;
+  logic         scan_clk = 1'b0;
+  logic         rx_rst_n = 1'b1;
+  logic         core_rst_n = 1'b1;
+  logic         cfg_rst_n = 1'b1;
+
+  logic [159:0] lanes;
+  logic [15:0]  dsk;
+
+  logic [127:0] out_data;
+  logic         out_valid;
+  logic         out_sof;
+  logic [7:0]   out_mfas;
+  logic         cfg_clk_out;
+  logic [15:0]  scan_out;
+
+  logic [11:0]  s_axi_awaddr = '0;
+  logic         s_axi_awvalid = 1'b0;
+  logic         s_axi_awready;
+  logic [31:0]  s_axi_wdata = '0;
+  logic [3:0]   s_axi_wstrb = '0;
+  logic         s_axi_wvalid = 1'b0;
+  logic         s_axi_wready;
+  logic [1:0]   s_axi_bresp;
+  logic         s_axi_bvalid;
+  logic         s_axi_bready = 1'b0;
+  logic [11:0]  s_axi_araddr = '0;
+  logic         s_axi_arvalid = 1'b0;
+  logic         s_axi_arready;
+  logic [31:0]  s_axi_rdata;
+  logic [1:0]   s_axi_rresp;
+  logic         s_axi_rvalid;
+  logic         s_axi_rready = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period)) begin
+      core_period = 1.0;
+    end
+    forever begin
+      #(core_period / 2.0) core_clk = ~core_clk;
+    end
+  end
+
+  // 1.431 ns, split so that both phases fall on the 1 ps grid
+  initial begin
+    #0.3;
+    forever begin
+      rx_clk = 1'b1;
+      #0.715;
+      rx_clk = 1'b0;
+      #0.716;
+    end
+  end
+
+  // DESIGN
+  bantayan_dsk dut (
+    .rx_lane0     (lanes[15:0]),
+    .rx_lane1     (lanes[31:16]),
+    .rx_lane2     (lanes[47:32]),
+    .rx_lane3     (lanes[63:48]),
+    .rx_lane4     (lanes[79:64]),
+    .rx_lane5     (lanes[95:80]),
+    .rx_lane6     (lanes[111:96]),
+    .rx_lane7     (lanes[127:112]),
+    .rx_lane8     (lanes[143:128]),
+    .rx_lane9     (lanes[159:144]),
+    .rx_dsk       (dsk),
+    .rx_clk       (rx_clk),
+    .out_data     (out_data),
+    .out_valid    (out_valid),
+    .out_sof      (out_sof),
+    .out_mfas     (out_mfas),
+    .s_axi_awaddr (s_axi_awaddr),
+    .s_axi_araddr (s_axi_araddr),
+    .s_axi_awvalid(s_axi_awvalid),
+    .s_axi_wvalid (s_axi_wvalid),
+    .s_axi_bready (s_axi_bready),
+    .s_axi_arvalid(s_axi_arvalid),
+    .s_axi_rready (s_axi_rready),
+    .s_axi_wdata  (s_axi_wdata),
+    .s_axi_wstrb  (s_axi_wstrb),
+    .s_axi_awready(s_axi_awready),
+    .s_axi_wready (s_axi_wready),
+    .s_axi_bvalid (s_axi_bvalid),
+    .s_axi_arready(s_axi_arready),
+    .s_axi_rvalid (s_axi_rvalid),
+    .s_axi_bresp  (s_axi_bresp),
+    .s_axi_rresp  (s_axi_rresp),
+    .s_axi_rdata  (s_axi_rdata),
+    .cfg_clk_out  (cfg_clk_out),
+    .cfg_rst_n    (cfg_rst_n),
+    .scan_clk     (scan_clk),
+    .scan_en      (1'b0),
+    .test_mode    (1'b0),
+    .scan_in      (16'h0000),
+    .scan_out     (scan_out),
+    .rx_rst_n     (rx_rst_n),
+    .core_clk     (core_clk),
+    .core_rst_n   (core_rst_n)
+  );
+
+  lane_source u_source (
+    .clk  (rx_clk),
+    .lanes(lanes),
+    .dsk  (dsk)
+  );
+
+  output_checker u_checker (
+    .clk          (core_clk),
+    .data         (out_data),
+    .valid        (out_valid),
+    .sof          (out_sof),
+    .mfas         (out_mfas),
+    .current_frame(u_source.current_frame())
+  );
+
+  // ERRORS
+  int errors = 0;
+
+  function automatic void error(string message);
+    errors++;
+    if (errors <= 20) begin
+      $display("ERROR %0.1f ns: %s", $realtime, message);
+    end
+  endfunction
+
+  task automatic finish_bench();
+    int total = errors + u_checker.errors;
+    $display("frames checked %0d, errors %0d", u_checker.frames_checked, total);
+    if (total == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", total);
+    end
+    $finish;
+  endtask
+
+  task automatic fail_now(string message);
+    error(message);
+    finish_bench();
+  endtask
+
+  // CFG CLOCK AND AXI4-LITE PORT RULES
+  longint cfg_cycle = 0;
+  bit     cfg_in_reset = 1'b0;        // set once the bench's cfg reset has been asserted
+
+  always @(posedge cfg_clk_out) begin
+    cfg_cycle <= cfg_cycle + 1;
+  end
+
+  // While cfg_rst_n is low every ready and valid output must be low.
+  always @(posedge core_clk or negedge core_clk) begin
+    if (cfg_in_reset && (s_axi_awready || s_axi_wready || s_axi_bvalid || s_axi_arready || s_axi_rvalid)) begin
+      error("AXI4-Lite ready or valid high during cfg reset");
+    end
+  end
+
+  task automatic assert_cfg_reset();
+    cfg_rst_n = 1'b0;
+    #0.1;
+    cfg_in_reset = 1'b1;
+  endtask
+
+  task automatic release_cfg_reset();
+    cfg_in_reset = 1'b0;
+    cfg_rst_n = 1'b1;
+  endtask
+
+  // AXI4-LITE MASTER
+  // One process per channel pair carries out the transfers that the test
+  // tasks request. Inputs change and outputs are sampled on the falling edge
+  // of cfg_clk_out, so a ready seen there completes the handshake on the next
+  // rising edge.
+  bit          write_request = 1'b0;
+  logic [11:0] write_address;
+  logic [31:0] write_value;
+  logic [3:0]  write_strobe;
+  longint      write_accept_cycle;
+  bit          read_request = 1'b0;
+  logic [11:0] read_address;
+  logic [31:0] read_value;
+  int          read_hold;
+  longint      read_accept_cycle;
+
+  initial begin
+    forever begin
+      int waited;
+      wait (write_request);
+      @(negedge cfg_clk_out);
+      s_axi_awaddr = write_address;
+      s_axi_wdata = write_value;
+      s_axi_wstrb = write_strobe;
+      s_axi_awvalid = 1'b1;
+      s_axi_wvalid = 1'b1;
+      s_axi_bready = 1'b1;
+      waited = 0;
+      while (!(s_axi_awready && s_axi_wready)) begin
+        if (s_axi_awready != s_axi_wready) begin
+          error($sformatf("awready %0d and wready %0d apart at %03x", s_axi_awready, s_axi_wready, write_address));
+        end
+        @(negedge cfg_clk_out);
+        waited++;
+        if (waited == AXI_TIMEOUT) begin
+          fail_now($sformatf("write to %03x not accepted", write_address));
+        end
+      end
+      write_accept_cycle = cfg_cycle + 1;
+      @(negedge cfg_clk_out);
+      s_axi_awvalid = 1'b0;
+      s_axi_wvalid = 1'b0;
+      if (s_axi_awready || s_axi_wready) begin
+        error($sformatf("write ready held after the write to %03x", write_address));
+      end
+      waited = 0;
+      while (!s_axi_bvalid) begin
+        @(negedge cfg_clk_out);
+        waited++;
+        if (waited == AXI_TIMEOUT) begin
+          fail_now($sformatf("no write response from %03x", write_address));
+        end
+      end
+      if (s_axi_bresp != 2'b00) begin
+        error($sformatf("write response %0d from %03x", s_axi_bresp, write_address));
+      end
+      @(negedge cfg_clk_out);
+      s_axi_bready = 1'b0;
+      if (s_axi_bvalid) begin
+        error($sformatf("bvalid held after the response from %03x", write_address));
+      end
+      write_request = 1'b0;
+    end
+  end
+
+  initial begin
+    forever begin
+      int waited;
+      wait (read_request);
+      @(negedge cfg_clk_out);
+      s_axi_araddr = read_address;
+      s_axi_arvalid = 1'b1;
+      s_axi_rready = read_hold == 0;
+      waited = 0;
+      while (!s_axi_arready) begin
+        @(negedge cfg_clk_out);
+        waited++;
+        if (waited == AXI_TIMEOUT) begin
+          fail_now($sformatf("read of %03x not accepted", read_address));
+        end
+      end
+      read_accept_cycle = cfg_cycle + 1;
+      @(negedge cfg_clk_out);
+      s_axi_arvalid = 1'b0;
+      if (s_axi_arready) begin
+        error($sformatf("arready held after the read of %03x", read_address));
+      end
+      waited = 0;
+      while (!s_axi_rvalid) begin
+        @(negedge cfg_clk_out);
+        waited++;
+        if (waited == AXI_TIMEOUT) begin
+          fail_now($sformatf("no read data from %03x", read_address));
+        end
+      end
+      read_value = s_axi_rdata;
+      if (s_axi_rresp != 2'b00) begin
+        error($sformatf("read response %0d from %03x", s_axi_rresp, read_address));
+      end
+      repeat (read_hold) begin
+        @(negedge cfg_clk_out);
+        if (!s_axi_rvalid || s_axi_rdata != read_value) begin
+          error($sformatf("read data from %03x not held while rready was low", read_address));
+        end
+      end
+      s_axi_rready = 1'b1;
+      @(negedge cfg_clk_out);
+      s_axi_rready = 1'b0;
+      if (s_axi_rvalid) begin
+        error($sformatf("rvalid held after the data from %03x was taken", read_address));
+      end
+      read_request = 1'b0;
+    end
+  end
+
+  task automatic axi_write_strobe(logic [11:0] address, logic [31:0] value, logic [3:0] strobe);
+    write_address = address;
+    write_value = value;
+    write_strobe = strobe;
+    write_request = 1'b1;
+    wait (!write_request);
+  endtask
+
+  task automatic axi_write(logic [11:0] address, logic [31:0] value);
+    axi_write_strobe(address, value, 4'hf);
+  endtask
+
+  task automatic axi_read_held(logic [11:0] address, output logic [31:0] value, input int hold);
+    read_address = address;
+    read_hold = hold;
+    read_request = 1'b1;
+    wait (!read_request);
+    value = read_value;
+  endtask
+
+  task automatic axi_read(logic [11:0] address, output logic [31:0] value);
+    axi_read_held(address, value, 0);
+  endtask
+
+  // REGISTER HELPERS
+  task automatic expect_register(logic [11:0] address, logic [31:0] mask, logic [31:0] expected, string what);
+    logic [31:0] value;
+    axi_read(address, value);
+    if ((value & mask) != (expected & mask)) begin
+      error($sformatf("%s: %03x reads %08x, expected %08x under mask %08x", what, address, value, expected, mask));
+    end
+  endtask
+
+  task automatic wait_register(logic [11:0] address, logic [31:0] mask, logic [31:0] expected,
+                               real timeout_ns, string what);
+    logic [31:0] value;
+    real         limit = $realtime + timeout_ns;
+    do begin
+      axi_read(address, value);
+      if ($realtime > limit) begin
+        fail_now($sformatf("%s: %03x still reads %08x, waiting for %08x under mask %08x",
+                           what, address, value, expected, mask));
+      end
+    end while ((value & mask) != (expected & mask));
+  endtask
+
+  // Reads the events, checks the bits under care and clears what was set.
+  task automatic expect_events(logic [31:0] expected, logic [31:0] care, string what);
+    logic [31:0] value;
+    axi_read(RX_EVENTS, value);
+    if ((value & care) != (expected & care)) begin
+      error($sformatf("%s: RX_EVENTS %08x, expected %08x under mask %08x", what, value, expected, care));
+    end
+    if (value != 0) begin
+      axi_write(RX_EVENTS, value);
+    end
+  endtask
+
+  task automatic expect_core_events(logic [31:0] expected, string what);
+    logic [31:0] value;
+    axi_read(CORE_EVENTS, value);
+    if (value != expected) begin
+      error($sformatf("%s: CORE_EVENTS %08x, expected %08x", what, value, expected));
+    end
+    if (value != 0) begin
+      axi_write(CORE_EVENTS, value);
+    end
+  endtask
+
+  // SKEW CASES
+  int case_index;
+
+  task automatic load_case(int index);
+    case_index = index;
+    u_source.dsk_arrival = int'(case_value(index, 1));
+    for (int lane = 0; lane < 10; lane++) begin
+      u_source.arrival[lane] = int'(case_value(index, 2 + lane));
+    end
+  endtask
+
+  function automatic logic [11:0] case_dsk_delay(int index);
+    return case_value(index, 0)[11:0];
+  endfunction
+
+  function automatic logic [15:0] expected_delay(int index, int lane);
+    return case_value(index, 12 + lane);
+  endfunction
+
+  function automatic logic [9:0] expected_locks(int index);
+    logic [9:0] locks;
+    for (int lane = 0; lane < 10; lane++) begin
+      locks[lane] = expected_delay(index, lane) != NO_DELAY;
+    end
+    return locks;
+  endfunction
+
+  task automatic check_delays(int index, string what);
+    for (int lane = 0; lane < 10; lane++) begin
+      logic [15:0] delay = expected_delay(index, lane);
+      if (delay == NO_DELAY) begin
+        expect_register(LANE_DELAY + 12'(4 * lane), 32'h0001_0000, 32'h0, $sformatf("%s lane %0d", what, lane));
+      end else begin
+        expect_register(LANE_DELAY + 12'(4 * lane), 32'hffff_ffff, {15'd0, 1'b1, 4'd0, delay[11:0]},
+                        $sformatf("%s lane %0d", what, lane));
+      end
+    end
+  endtask
+
+  // RESETS
+  // The resets start high so that their assertion is an edge, also for a
+  // netlist that starts from random state.
+  task automatic power_on(bit release_rx);
+    #2;
+    rx_rst_n = 1'b0;
+    core_rst_n = 1'b0;
+    assert_cfg_reset();
+    #20;
+    core_rst_n = 1'b1;
+    release_cfg_reset();
+    if (release_rx) begin
+      @(negedge rx_clk);
+      rx_rst_n = 1'b1;
+    end
+    repeat (8) @(posedge cfg_clk_out);
+    u_checker.restart_structure();
+    u_checker.check_structure = 1'b1;
+  endtask
+
+  longint rx_release_cycle;
+
+  task automatic release_rx();
+    @(negedge rx_clk);
+    rx_rst_n = 1'b1;
+    rx_release_cycle = u_source.cycle;
+  endtask
+
+  // WAITS
+  task automatic wait_locked(logic [9:0] locks, real timeout_ns, string what);
+    wait_register(RX_STATUS, ALL_LOCKED, {15'd0, 1'b1, 6'd0, locks}, timeout_ns, what);
+  endtask
+
+  task automatic wait_good_frames(int frames, real timeout_ns, string what);
+    real limit = $realtime + timeout_ns;
+    u_checker.tolerate(frames);
+    while (u_checker.mode != u_checker.STRICT) begin
+      #100;
+      if ($realtime > limit) begin
+        fail_now($sformatf("%s: no %0d correct frames within %0.0f ns", what, frames, timeout_ns));
+      end
+    end
+  endtask
+
+  // Polls RX_STATUS until the checker has seen more frames, and checks that
+  // the given lanes and the deskew framer stay locked throughout.
+  task automatic hold_locked(logic [9:0] locks, longint frames, string what);
+    longint target = u_checker.frames_checked + frames;
+    real    limit = $realtime + FRAME_NS * (frames + 3);
+    logic [31:0] value;
+    while (u_checker.frames_checked < target) begin
+      axi_read(RX_STATUS, value);
+      if ((value & ALL_LOCKED) != {15'd0, 1'b1, 6'd0, locks}) begin
+        fail_now($sformatf("%s: RX_STATUS %08x, expected lanes %03x and the deskew lane locked", what, value, locks));
+      end
+      if ($realtime > limit) begin
+        fail_now($sformatf("%s: output stopped", what));
+      end
+    end
+  endtask
+
+  task automatic bring_up(int index, bit release_with_core);
+    load_case(index);
+    power_on(release_with_core);
+    if (case_dsk_delay(index) != 12'h800) begin
+      axi_write(DSK_DELAY, {20'd0, case_dsk_delay(index)});
+    end
+    if (!release_with_core) begin
+      release_rx();
+    end
+    wait_locked(expected_locks(index), LOCK_TIMEOUT_NS, "lock after reset");
+    check_delays(index, "after reset");
+    expect_events(32'h0, SEARCH_FAILED | LANE_DROPPED | DSK_LOCK_LOST | FIFO_OVERFLOW, "after lock");
+  endtask
+
+  // WORKLOAD
+  task automatic run_workload();
+    longint first_clean;
+    longint first_clean_cycle;
+    longint lock_cycle;
+    logic [31:0] value;
+    real power_from;
+
+    mfas_base = 248;
+    load_case(0);
+    power_on(0);
+    release_rx();
+
+    // The deskew lane carries zeros until the rings are long full, so that the
+    // lock time counts from the first clean deskew frame.
+    first_clean = (16 * (rx_release_cycle + 512) - u_source.dsk_arrival + 671) / 672;
+    u_source.dead_frames = first_clean;
+    first_clean_cycle = (672 * first_clean + u_source.dsk_arrival) / 16;
+    u_checker.tolerate(1);
+
+    wait_locked(10'h3ff, LOCK_TIMEOUT_NS, "workload lock");
+    lock_cycle = u_source.cycle;
+    axi_read(CAPABILITY, value);
+    if (!(value inside {32'd8, 32'd16, 32'd32})) begin
+      error($sformatf("CAPABILITY reads %08x", value));
+    end
+    $display("FIGURE lock_cycles %0d", lock_cycle - first_clean_cycle);
+    $display("FIGURE offsets %0d", value[5:0]);
+
+    check_delays(0, "workload");
+    expect_events(32'h0, RX_EVENT_BITS, "workload lock");
+    wait_good_frames(1, 8 * FRAME_NS, "workload framing");
+    expect_register(CORE_STATUS, 32'hffff_ffff, IN_FRAME | MF_LOCKED, "workload in frame");
+    expect_core_events(FRAME_FOUND, "workload framing");
+
+    power_from = $realtime;
+    $display("FIGURE power_from_ns %0.0f", power_from);
+    u_checker.start_duty(8);
+    while (u_checker.duty_state != 3) begin
+      hold_locked(10'h3ff, 1, "workload traffic");
+    end
+    $display("FIGURE power_to_ns %0.0f", $realtime);
+    $display("FIGURE duty_pct %0.2f", 100.0 * real'(u_checker.duty_valid) / real'(u_checker.duty_cycles));
+
+    expect_events(32'h0, RX_EVENT_BITS, "workload end");
+    expect_core_events(32'h0, "workload end");
+    expect_register(CORE_STATUS, 32'hffff_ffff, IN_FRAME | MF_LOCKED, "workload end");
+  endtask
+
+  // SKEW AT THE ENDS OF THE WINDOW
+  // Each case starts from an rx reset, with D written to the registers before
+  // it, so the applied D is also the read-back one.
+  task automatic run_skew(int first_case, int last_case);
+    for (int index = first_case; index <= last_case; index++) begin
+      if (index == first_case) begin
+        bring_up(index, 1'b0);
+      end else begin
+        u_checker.tolerate(1);
+        rx_rst_n = 1'b0;
+        load_case(index);
+        #30;
+        release_rx();
+        wait_locked(10'h3ff, LOCK_TIMEOUT_NS, $sformatf("case %0d lock", index));
+        check_delays(index, $sformatf("case %0d", index));
+        expect_events(32'h0, SEARCH_FAILED | LANE_DROPPED | DSK_LOCK_LOST | FIFO_OVERFLOW,
+                      $sformatf("case %0d lock", index));
+      end
+      expect_register(DSK_DELAY, 32'hffff_ffff, {20'd0, case_dsk_delay(index)}, "D read-back");
+      wait_good_frames(1, 8 * FRAME_NS, $sformatf("case %0d data", index));
+      hold_locked(10'h3ff, 1, $sformatf("case %0d data", index));
+    end
+  endtask
+
+  // LOCK FROM RESET RELEASE, LANE AT THE LARGEST DELAY
+  task automatic run_reset_lock();
+    logic [31:0] value;
+    bring_up(8, 1'b1);
+    $display("FIGURE reset_lock_cycles %0d", u_source.cycle - rx_release_cycle);
+    expect_events(32'h0, RX_EVENT_BITS, "lock from reset");
+
+    // The lane at d = 4095 must stay locked well past the monitor's hold-off.
+    wait_good_frames(1, 8 * FRAME_NS, "lock from reset data");
+    hold_locked(10'h3ff, 3, "largest delay");
+    expect_register(LANE_DELAY + 12'h00c, 32'hffff_ffff, 32'h0001_0fff, "largest delay");
+    expect_register(LANE_DELAY + 12'h01c, 32'hffff_ffff, 32'h0001_0000, "smallest delay");
+    expect_events(32'h0, RX_EVENT_BITS, "largest delay");
+  endtask
+
+  // ERROR BURSTS ON THE DESKEW LANE
+  task automatic run_dsk_burst();
+    logic [31:0] value;
+    longint      first;
+    bit          saw_unlocked = 1'b0;
+
+    bring_up(0, 1'b0);
+    wait_good_frames(1, 8 * FRAME_NS, "burst framing");
+
+    // Ten whole frames inverted: the deskew framer drops lock and finds it again.
+    first = u_source.current_dsk_frame() + 4;
+    u_source.burst_samples_only = 1'b0;
+    u_source.burst_first = first;
+    u_source.burst_last = first + 9;
+    while (u_source.current_dsk_frame() < first + 9 + 8 || !value[16]) begin
+      axi_read(RX_STATUS, value);
+      if (value[9:0] != 10'h3ff) begin
+        fail_now($sformatf("framing burst: RX_STATUS %08x, lanes dropped", value));
+      end
+      saw_unlocked |= !value[16];
+    end
+    if (!saw_unlocked) begin
+      error("framing burst: deskew framer never out of lock");
+    end
+    expect_events(DSK_LOCK_LOST, RX_EVENT_BITS, "framing burst");
+
+    // 31 frames with every sample inverted and the framing intact: one frame
+    // short of the deskew-lane fault limit, so no lane may move.
+    first = u_source.current_dsk_frame() + 4;
+    u_source.burst_samples_only = 1'b1;
+    u_source.burst_first = first;
+    u_source.burst_last = first + 30;
+    while (u_source.current_dsk_frame() < first + 30 + 8) begin
+      axi_read(RX_STATUS, value);
+      if ((value & ALL_LOCKED) != ALL_LOCKED) begin
+        fail_now($sformatf("sample burst: RX_STATUS %08x", value));
+      end
+    end
+    expect_events(32'h0, RX_EVENT_BITS, "sample burst");
+    hold_locked(10'h3ff, 1, "after bursts");
+    check_delays(0, "after bursts");
+  endtask
+
+  // REGISTER ACCESS RULES
+  task automatic check_registers();
+    logic [31:0] value;
+    logic [31:0] read_value;
+    longint      write_cycle;
+    longint      read_cycle;
+
+    expect_register(ID, 32'hffff_ffff, ID_VALUE, "ID");
+    expect_register(CONTROL, 32'hffff_ffff, 32'h1, "CONTROL reset");
+    expect_register(DSK_DELAY, 32'hffff_ffff, 32'h800, "DSK_DELAY reset");
+    expect_register(RX_STATUS, 32'hffff_ffff, RESET_FLAG, "RX_STATUS in rx reset");
+    expect_register(LANE_DELAY + 12'h024, 32'hffff_ffff, 32'h0, "LANE_DELAY in rx reset");
+    for (int lane = 0; lane < 10; lane++) begin
+      expect_register(LANE_CFG + 12'(4 * lane), 32'hffff_ffff, 32'h0, "LANE_CFG reset");
+    end
+    expect_register(12'h020, 32'hffff_ffff, 32'h0, "unmapped");
+    expect_register(12'h0a8, 32'hffff_ffff, 32'h0, "unmapped");
+    axi_write(12'h03c, 32'hffff_ffff);
+    expect_register(12'h03c, 32'hffff_ffff, 32'h0, "unmapped after write");
+    axi_write(ID, 32'h0);
+    expect_register(ID, 32'hffff_ffff, ID_VALUE, "ID after write");
+    axi_write(CAPABILITY, 32'h0);
+    axi_read(CAPABILITY, value);
+    if (!(value inside {32'd8, 32'd16, 32'd32})) begin
+      error($sformatf("CAPABILITY reads %08x", value));
+    end
+
+    // Byte strobes
+    axi_write_strobe(LANE_CFG + 12'h024, 32'hffff_ffff, 4'b0001);
+    expect_register(LANE_CFG + 12'h024, 32'hffff_ffff, 32'h0000_00ff, "LANE_CFG byte 0");
+    axi_write_strobe(LANE_CFG + 12'h024, 32'hffff_fa5a, 4'b0110);
+    expect_register(LANE_CFG + 12'h024, 32'hffff_ffff, 32'h0001_0aff, "LANE_CFG bytes 1 and 2");
+    axi_write_strobe(DSK_DELAY, 32'h0000_0123, 4'b1101);
+    expect_register(DSK_DELAY, 32'hffff_ffff, 32'h0000_0823, "DSK_DELAY byte 0");
+    axi_write(LANE_CFG + 12'h024, 32'h0);
+    axi_write(DSK_DELAY, 32'h0000_0fff);
+    expect_register(DSK_DELAY, 32'hffff_ffff, 32'h0000_0fff, "DSK_DELAY all ones");
+    axi_write(CONTROL, 32'hffff_fffe);
+    expect_register(CONTROL, 32'hffff_ffff, 32'h0, "CONTROL restart reads 0");
+    axi_write(CONTROL, 32'h1);
+
+    // A read and a write on one address, presented together
+    fork
+      axi_write(DSK_DELAY, 32'h0000_0456);
+      axi_read(DSK_DELAY, read_value);
+    join
+    write_cycle = write_accept_cycle;
+    read_cycle = read_accept_cycle;
+    if (read_cycle <= write_cycle && read_value != 32'h0fff) begin
+      error($sformatf("read accepted with or before the write returned %08x", read_value));
+    end
+    if (read_cycle > write_cycle && read_value != 32'h0456) begin
+      error($sformatf("read accepted after the write returned %08x", read_value));
+    end
+    expect_register(DSK_DELAY, 32'hffff_ffff, 32'h0000_0456, "DSK_DELAY after the pair");
+
+    // Read data held while rready is low
+    axi_read_held(ID, value, 5);
+    if (value != ID_VALUE) begin
+      error($sformatf("held read of ID gave %08x", value));
+    end
+
+    // No second write is accepted while the first response waits for bready
+    @(negedge cfg_clk_out);
+    s_axi_awaddr = DSK_DELAY;
+    s_axi_wdata = 32'h0000_0800;
+    s_axi_wstrb = 4'hf;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid = 1'b1;
+    s_axi_bready = 1'b0;
+    repeat (AXI_TIMEOUT) begin
+      if (s_axi_awready) break;
+      @(negedge cfg_clk_out);
+    end
+    @(negedge cfg_clk_out);
+    s_axi_awaddr = LANE_CFG;
+    s_axi_wdata = 32'h0001_0001;
+    repeat (6) begin
+      if (!s_axi_bvalid) begin
+        @(negedge cfg_clk_out);
+        continue;
+      end
+      if (s_axi_awready || s_axi_wready) begin
+        error("second write accepted before the first response was taken");
+      end
+      @(negedge cfg_clk_out);
+    end
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_bready = 1'b1;
+    while (!s_axi_bvalid) @(negedge cfg_clk_out);
+    @(negedge cfg_clk_out);
+    s_axi_bready = 1'b0;
+    expect_register(DSK_DELAY, 32'hffff_ffff, 32'h0000_0800, "DSK_DELAY restored");
+    expect_register(LANE_CFG, 32'hffff_ffff, 32'h0, "second write dropped");
+  endtask
+
+  // RESET OF EACH DOMAIN ALONE
+  task automatic count_cfg_edges(real span_ns, string what);
+    longint edges_before = cfg_cycle;
+    #(span_ns);
+    if (cfg_cycle - edges_before < longint'(span_ns / (4.0 * core_period))) begin
+      error($sformatf("%s: cfg_clk_out stopped", what));
+    end
+  endtask
+
+  task automatic run_resets();
+    logic [31:0] value;
+    logic [11:0] delay_2;
+    logic [11:0] delay_8;
+    longint      first_edge;
+
+    // Registers while the rx domain is held in reset
+    load_case(0);
+    power_on(0);
+    check_registers();
+    release_rx();
+    wait_locked(10'h3ff, LOCK_TIMEOUT_NS, "resets lock");
+    check_delays(0, "resets lock");
+    wait_good_frames(1, 8 * FRAME_NS, "resets framing");
+
+    // Rx reset after two writes: lanes 2 and 8 go manual at their own delays.
+    delay_2 = expected_delay(0, 2)[11:0];
+    delay_8 = expected_delay(0, 8)[11:0];
+    axi_write(LANE_CFG + 12'h008, {15'd0, 1'b1, 4'd0, delay_2});
+    axi_write(LANE_CFG + 12'h020, {15'd0, 1'b1, 4'd0, delay_8});
+    hold_locked(10'h3ff, 1, "manual lanes");
+    u_checker.tolerate(1);
+    @(negedge rx_clk);
+    rx_rst_n = 1'b0;
+    count_cfg_edges(60.0, "rx reset");
+    expect_register(RX_STATUS, 32'hffff_ffff, RESET_FLAG, "RX_STATUS during rx reset");
+    expect_register(LANE_DELAY + 12'h008, 32'hffff_ffff, 32'h0, "LANE_DELAY during rx reset");
+    expect_register(ID, 32'hffff_ffff, ID_VALUE, "ID during rx reset");
+    expect_register(LANE_CFG + 12'h008, 32'hffff_ffff, {15'd0, 1'b1, 4'd0, delay_2}, "LANE_CFG during rx reset");
+    release_rx();
+    @(posedge cfg_clk_out);
+    axi_read(RX_STATUS, value);
+    if (value != RESET_FLAG && (value[31] || value[16] || (value[9:0] & ~10'h104) != 0)) begin
+      error($sformatf("first read after rx reset: RX_STATUS %08x", value));
+    end
+    // The manual lanes report lock from the resent configuration, long before
+    // any search could finish.
+    wait_register(RX_STATUS, 32'h8000_03ff, 32'h0000_0104, 200.0, "manual lanes after rx reset");
+    expect_register(LANE_DELAY + 12'h020, 32'hffff_ffff, {15'd0, 1'b1, 4'd0, delay_8}, "manual lane 8");
+    wait_locked(10'h3ff, LOCK_TIMEOUT_NS, "lock after rx reset");
+    check_delays(0, "after rx reset");
+    wait_good_frames(1, 10 * FRAME_NS, "framing after rx reset");
+
+    // Core reset alone, with the registers polled throughout
+    axi_write(CORE_EVENTS, FRAME_LOST | FRAME_FOUND);
+    expect_core_events(32'h0, "before core reset");
+    u_checker.mode = u_checker.TOLERANT;
+    u_checker.check_structure = 1'b0;
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    count_cfg_edges(40.0, "core reset");
+    if (out_valid) begin
+      error("out_valid high during core reset");
+    end
+    expect_register(CORE_STATUS, 32'hffff_ffff, RESET_FLAG, "CORE_STATUS during core reset");
+    expect_register(RX_STATUS, ALL_LOCKED, ALL_LOCKED, "RX_STATUS during core reset");
+    expect_register(ID, 32'hffff_ffff, ID_VALUE, "ID during core reset");
+    repeat (20) begin
+      @(posedge core_clk);
+      if (out_valid) begin
+        error("out_valid high during core reset");
+      end
+    end
+    core_rst_n = 1'b1;
+    u_checker.restart_structure();
+    u_checker.check_structure = 1'b1;
+    @(posedge cfg_clk_out);
+    axi_read(CORE_STATUS, value);
+    if (value != RESET_FLAG && value != 32'h0) begin
+      error($sformatf("first read after core reset: CORE_STATUS %08x", value));
+    end
+    wait_good_frames(1, 8 * FRAME_NS, "framing after core reset");
+    expect_core_events(FRAME_FOUND, "after core reset");
+    expect_events(32'h0, LANE_DROPPED | DSK_LOCK_LOST | FIFO_OVERFLOW, "after core reset");
+    check_delays(0, "after core reset");
+
+    // Cfg reset while a new D crosses to the rx domain; D must return to 2,048
+    // on both sides. A request held during the reset must not be accepted.
+    u_checker.tolerate(1);
+    axi_write(DSK_DELAY, 32'h0000_08fc);
+    assert_cfg_reset();
+    @(negedge cfg_clk_out);
+    s_axi_araddr = ID;
+    s_axi_arvalid = 1'b1;
+    count_cfg_edges(40.0, "cfg reset");
+    s_axi_arvalid = 1'b0;
+    release_cfg_reset();
+    @(posedge cfg_clk_out);
+    first_edge = cfg_cycle;
+    expect_register(DSK_DELAY, 32'hffff_ffff, 32'h800, "first read after cfg reset");
+    if (read_accept_cycle - first_edge > 8) begin
+      error($sformatf("first read after cfg reset accepted %0d cycles after the first edge", read_accept_cycle - first_edge));
+    end
+    expect_core_events(32'h0, "after cfg reset");
+    expect_register(LANE_CFG + 12'h008, 32'hffff_ffff, 32'h0, "LANE_CFG after cfg reset");
+    wait_locked(10'h3ff, 2 * LOCK_TIMEOUT_NS, "lock after cfg reset");
+    check_delays(0, "after cfg reset");
+    expect_events(32'h0, LANE_DROPPED | DSK_LOCK_LOST | FIFO_OVERFLOW, "after cfg reset");
+    wait_good_frames(1, 10 * FRAME_NS, "framing after cfg reset");
+  endtask
+
+  // FRAMER LOSS AND REGAIN, MULTIFRAME, FIFO OVERFLOW
+  task automatic run_framer();
+    logic [31:0] value;
+    longint      first;
+    bit          saw_out_of_frame = 1'b0;
+    bit          saw_mf_unlocked = 1'b0;
+    real         nominal_period;
+
+    mfas_base = 100;
+    bring_up(0, 1'b0);
+    wait_good_frames(2, 10 * FRAME_NS, "framer framing");
+    expect_core_events(FRAME_FOUND, "framer framing");
+
+    // Scheduled FAS and MFAS errors, with the expected output from the model
+    first = u_source.current_frame() + 2;
+    for (int row = 0; row < SCHEDULE_ROWS; row++) begin
+      int slot = int'((first + row) % MAX_FRAMES);
+      fas_error[slot] = framer_schedule[row][63:16];
+      mfas_error[slot] = framer_schedule[row][15:8];
+      frame_expect[slot] = int'(framer_schedule[row][7:4]);
+      mfas_mode[slot] = int'(framer_schedule[row][3:0]);
+    end
+    while (u_checker.last_frame < first + SCHEDULE_ROWS) begin
+      axi_read(CORE_STATUS, value);
+      saw_out_of_frame |= !value[0];
+      saw_mf_unlocked |= !value[1];
+      if (u_source.current_frame() > first + SCHEDULE_ROWS + 4) begin
+        fail_now("framer schedule: output stopped");
+      end
+    end
+    if (!saw_out_of_frame || !saw_mf_unlocked) begin
+      error($sformatf("framer schedule: out of frame seen %0d, out of multiframe seen %0d",
+                      saw_out_of_frame, saw_mf_unlocked));
+    end
+    expect_register(CORE_STATUS, 32'hffff_ffff, IN_FRAME | MF_LOCKED, "after schedule");
+    expect_core_events(FRAME_LOST | FRAME_FOUND, "after schedule");
+    expect_events(32'h0, RX_EVENT_BITS, "after schedule");
+
+    // A slow core clock lets the FIFO overflow; the framer must lose the frame
+    // and find it again once the clock is back.
+    u_checker.tolerate(1);
+    nominal_period = core_period;
+    core_period = 1.6 * nominal_period;
+    wait_register(RX_EVENTS, FIFO_OVERFLOW, FIFO_OVERFLOW, 4000.0, "overflow");
+    #500;
+    core_period = nominal_period;
+
+    // Overflow events still on their way through the snapshot are cleared
+    // only once the FIFO has drained.
+    #300;
+    axi_write(RX_EVENTS, FIFO_OVERFLOW);
+    wait_good_frames(1, 12 * FRAME_NS, "framing after overflow");
+    expect_core_events(FRAME_LOST | FRAME_FOUND, "after overflow");
+    hold_locked(10'h3ff, 1, "after overflow");
+    expect_events(32'h0, RX_EVENT_BITS, "after overflow");
+  endtask
+
+  // MONITOR: ONE LANE AT A TIME, MANUAL LANES
+  task automatic run_monitor_lane();
+    logic [31:0] value;
+    bit          saw_dropped;
+
+    bring_up(0, 1'b0);
+    wait_good_frames(1, 8 * FRAME_NS, "monitor framing");
+
+    // Lane 4 jumps by 333 bits and is searched again alone.
+    u_checker.tolerate(1);
+    load_case(9);
+    saw_dropped = 1'b0;
+    do begin
+      axi_read(RX_STATUS, value);
+      if ((value[9:0] | 10'h010) != 10'h3ff || !value[16]) begin
+        fail_now($sformatf("lane 4 jump: RX_STATUS %08x", value));
+      end
+      saw_dropped |= !value[4];
+    end while (!(saw_dropped && value[4]));
+    check_delays(9, "lane 4 jump");
+    expect_events(32'h0001_0000 << 4, RX_EVENT_BITS, "lane 4 jump");
+    wait_good_frames(1, 10 * FRAME_NS, "framing after lane 4 jump");
+
+    // Lane 6 moves outside the window: dropped, then every search fails.
+    u_checker.tolerate(1);
+    load_case(13);
+    wait_register(RX_EVENTS, 32'h0000_0040, 32'h0000_0040, LOCK_TIMEOUT_NS, "lane 6 search_failed");
+    expect_events(32'h0040_0040, RX_EVENT_BITS, "lane 6 outside");
+    wait_register(RX_EVENTS, 32'h0000_0040, 32'h0000_0040, LOCK_TIMEOUT_NS, "lane 6 fails again");
+    expect_register(RX_STATUS, ALL_LOCKED, ALL_LOCKED & ~32'h40, "lane 6 outside");
+    check_delays(13, "lane 6 outside");
+    wait_register(CORE_STATUS, IN_FRAME, 32'h0, 8 * FRAME_NS, "out of frame with lane 6 outside");
+    load_case(0);
+    wait_locked(10'h3ff, LOCK_TIMEOUT_NS, "lane 6 back");
+    check_delays(0, "lane 6 back");
+    axi_write(RX_EVENTS, RX_EVENT_BITS);
+    wait_good_frames(1, 10 * FRAME_NS, "framing after lane 6");
+
+    // Manual lane 1 with a wrong delay: reported locked, not monitored.
+    u_checker.tolerate(1);
+    axi_write(LANE_CFG + 12'h004, {15'd0, 1'b1, 4'd0, expected_delay(0, 1)[11:0] + 12'd5});
+    #(4 * FRAME_NS);
+    expect_register(LANE_DELAY + 12'h004, 32'hffff_ffff, {15'd0, 1'b1, 4'd0, expected_delay(0, 1)[11:0] + 12'd5}, "manual lane 1");
+    expect_register(RX_STATUS, ALL_LOCKED, ALL_LOCKED, "manual lane 1");
+    expect_events(32'h0, LANE_DROPPED | SEARCH_FAILED, "manual lane 1");
+
+    // Clearing manual leaves the lane unlocked, so it is searched again.
+    axi_write(LANE_CFG + 12'h004, 32'h0);
+    saw_dropped = 1'b0;
+    do begin
+      axi_read(RX_STATUS, value);
+      saw_dropped |= !value[1];
+      if ((value[9:0] | 10'h002) != 10'h3ff) begin
+        fail_now($sformatf("manual lane 1 cleared: RX_STATUS %08x", value));
+      end
+    end while (!(saw_dropped && value[1]));
+    check_delays(0, "manual lane 1 cleared");
+    expect_events(32'h0, LANE_DROPPED | SEARCH_FAILED | GLOBAL_SEARCH, "manual lane 1 cleared");
+    wait_good_frames(1, 10 * FRAME_NS, "framing after manual lane");
+  endtask
+
+  // MONITOR: GLOBAL SEARCHES
+  // After a common jump every lane must stay locked until 32 faulty frames
+  // have passed, and then all must be unlocked together.
+  task automatic wait_global(int index, string what);
+    logic [31:0] value;
+    longint      start = u_source.cycle;
+    do begin
+      axi_read(RX_STATUS, value);
+      if (u_source.cycle - start > 4000) begin
+        fail_now($sformatf("%s: no global search", what));
+      end
+    end while (value[9:0] == 10'h3ff);
+    if (value[9:0] != 10'h000) begin
+      error($sformatf("%s: RX_STATUS %08x, expected every lane unlocked", what, value));
+    end
+    wait_locked(10'h3ff, LOCK_TIMEOUT_NS, what);
+    check_delays(index, what);
+  endtask
+
+  task automatic run_monitor_global();
+    logic [31:0] value;
+    longint      start;
+
+    bring_up(0, 1'b0);
+    wait_good_frames(1, 8 * FRAME_NS, "global framing");
+    u_checker.tolerate(1);
+
+    // All ten data lanes jump by 150 bits.
+    load_case(10);
+    start = u_source.cycle;
+    do begin
+      axi_read(RX_STATUS, value);
+    end while (value[9:0] == 10'h3ff && u_source.cycle - start < 4000);
+    if (u_source.cycle - start < 31 * DSK_FRAME_WORDS) begin
+      error($sformatf("common jump: lanes unlocked after %0d rx cycles, before 32 frames", u_source.cycle - start));
+    end
+    if (value[9:0] != 10'h000) begin
+      error($sformatf("common jump: RX_STATUS %08x, expected every lane unlocked", value));
+    end
+    wait_locked(10'h3ff, LOCK_TIMEOUT_NS, "common jump");
+    check_delays(10, "common jump");
+    expect_events(GLOBAL_SEARCH, LANE_DROPPED | GLOBAL_SEARCH | DSK_LOCK_LOST, "common jump");
+
+    // The deskew lane alone jumps (against the original data lanes).
+    load_case(11);
+    wait_global(11, "deskew jump");
+    expect_events(GLOBAL_SEARCH | DSK_LOCK_LOST, LANE_DROPPED | GLOBAL_SEARCH | DSK_LOCK_LOST, "deskew jump");
+
+    // A new D starts a search of all lanes.
+    axi_write(DSK_DELAY, {20'd0, case_dsk_delay(12)});
+    load_case(12);
+    wait_global(12, "new D");
+    expect_events(GLOBAL_SEARCH, LANE_DROPPED | GLOBAL_SEARCH | DSK_LOCK_LOST, "new D");
+
+    // Restart with searching disabled: no lane may lock until it is enabled.
+    axi_write(CONTROL, 32'h2);
+    expect_register(CONTROL, 32'hffff_ffff, 32'h0, "search disabled");
+    start = u_source.cycle;
+    while (u_source.cycle - start < 1500) begin
+      axi_read(RX_STATUS, value);
+      if (u_source.cycle - start > 100 && value[9:0] != 10'h000) begin
+        fail_now($sformatf("search disabled: RX_STATUS %08x", value));
+      end
+    end
+    expect_events(GLOBAL_SEARCH, RX_EVENT_BITS & ~FIFO_OVERFLOW, "search disabled");
+    axi_write(CONTROL, 32'h1);
+    wait_locked(10'h3ff, LOCK_TIMEOUT_NS, "search enabled");
+    check_delays(12, "search enabled");
+
+    // CONTROL.restart alone
+    axi_write(CONTROL, 32'h3);
+    wait_global(12, "restart");
+    expect_events(GLOBAL_SEARCH, RX_EVENT_BITS & ~FIFO_OVERFLOW, "restart");
+    wait_good_frames(1, 10 * FRAME_NS, "framing after global searches");
+  endtask
+
+  // SEQUENCE
+  string test;
+
+  initial begin
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "workload";
+    end
+    $readmemh("tests/cases/otu4_tx_frame.hex", tx_template);
+    $readmemh("tests/cases/otu4_rx_frame.hex", rx_template);
+    $readmemh("tests/cases/skew_cases.hex", skew_cases);
+    $readmemh("tests/cases/framer_schedule.hex", framer_schedule);
+    clear_frames();
+    mfas_base = 0;
+    if (test == "workload") begin
+      u_source.dead_frames = 64'h7fff_ffff_ffff;
+    end
+    u_source.start();
+
+    case (test)
+      "workload":       run_workload();
+      "skew_early":     run_skew(1, 4);
+      "skew_late":      run_skew(5, 7);
+      "reset_lock":     run_reset_lock();
+      "dsk_burst":      run_dsk_burst();
+      "resets":         run_resets();
+      "framer":         run_framer();
+      "monitor_lane":   run_monitor_lane();
+      "monitor_global": run_monitor_global();
+      default:          fail_now($sformatf("unknown test %s", test));
+    endcase
+    finish_bench();
+  end
+
+  // WATCHDOG
+  initial begin
+    #300us;
+    fail_now("watchdog: run did not finish");
+  end
+
+endmodule

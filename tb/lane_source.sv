@@ -1,0 +1,116 @@
+// Transmitter and skewed lanes, giving the lane words that the SerDes presents on each rx cycle.
+module lane_source (
+  input  logic         clk,
+  output logic [159:0] lanes,      // lane k on [16k+15:16k], bit 0 earliest
+  output logic [15:0]  dsk
+);
+
+  import bench_pkg::*;
+
+  localparam int RING = 1024;
+  localparam longint FIRST_CYCLE = 600;   // receive time starts late enough for any arrival delay
+
+  longint      cycle;                // receive time of the word on the pins is 16 * cycle
+  int          arrival [10];         // s_k in bits
+  int          dsk_arrival;          // s_d in bits
+  longint      dead_frames;          // deskew frames below this are sent as zeros
+  longint      burst_first;          // deskew frames corrupted on the line
+  longint      burst_last;
+  bit          burst_samples_only;
+
+  logic [15:0] lane_ring [10][RING];
+  logic [15:0] dsk_ring [RING];
+
+  // TRANSMITTER
+  // Transmit word g carries stream bits 160g to 160g + 159, which are lane
+  // bits 16g to 16g + 15 of every lane.
+  task automatic transmit(longint index);
+    longint       frame = index / CHUNKS_PER_FRAME;
+    int           first_bit = int'(index % CHUNKS_PER_FRAME) * 160;
+    int           word = first_bit / 128;
+    int           offset = first_bit % 128;
+    logic [255:0] pair;
+    logic [159:0] chunk;
+    longint       dsk_frame = index / DSK_FRAME_WORDS;
+    int           dsk_word = int'(index % DSK_FRAME_WORDS);
+    int           slot = int'(index % RING);
+    logic [15:0]  dsk_value;
+
+    pair = {tx_word(int'(frame), word), tx_word(int'(frame), word + 1)};
+    chunk = pair[255 - offset -: 160];
+    for (int lane = 0; lane < 10; lane++) begin
+      for (int bit_index = 0; bit_index < 16; bit_index++) begin
+        lane_ring[lane][slot][bit_index] = chunk[159 - (10 * bit_index + lane)];
+      end
+    end
+
+    if (dsk_word == 0) begin
+      dsk_value = FRAMING_WORD;
+    end else if (dsk_word == 1) begin
+      dsk_value = dsk_frame[15:0];
+    end else begin
+      dsk_value = lane_ring[(dsk_word - 2) / 4][slot];
+    end
+    if (dsk_frame >= burst_first && dsk_frame <= burst_last
+        && (!burst_samples_only || dsk_word >= 2)) begin
+      dsk_value = ~dsk_value;
+    end
+    if (dsk_frame < dead_frames) begin
+      dsk_value = '0;
+    end
+    dsk_ring[slot] = dsk_value;
+  endtask
+
+  // RECEIVER SIDE OF THE LINE
+  // Lane 10 is the deskew lane.
+  function automatic logic [15:0] arriving(int lane, longint first_bit);
+    longint      word = first_bit >>> 4;
+    int          shift = int'(first_bit & 15);
+    int          low = int'(word % RING);
+    int          high = int'((word + 1) % RING);
+    logic [31:0] pair;
+    if (lane == 10) begin
+      pair = {dsk_ring[high], dsk_ring[low]};
+    end else begin
+      pair = {lane_ring[lane][high], lane_ring[lane][low]};
+    end
+    return pair[shift +: 16];
+  endfunction
+
+  initial begin
+    cycle = FIRST_CYCLE;
+    dead_frames = 0;
+    burst_first = -1;
+    burst_last = -2;
+    burst_samples_only = 0;
+    dsk_arrival = 0;
+    for (int lane = 0; lane < 10; lane++) begin
+      arrival[lane] = 0;
+    end
+  end
+
+  task automatic start();
+    for (longint index = 0; index <= cycle + 2; index++) begin
+      transmit(index);
+    end
+  endtask
+
+  // Words change on the falling edge, half a cycle clear of the capture edge.
+  always @(negedge clk) begin
+    cycle <= cycle + 1;
+    transmit(cycle + 3);
+    for (int lane = 0; lane < 10; lane++) begin
+      lanes[16 * lane +: 16] <= arriving(lane, 16 * (cycle + 1) - arrival[lane]);
+    end
+    dsk <= arriving(10, 16 * (cycle + 1) - dsk_arrival);
+  end
+
+  function automatic longint current_frame();
+    return (cycle + 3) / CHUNKS_PER_FRAME;
+  endfunction
+
+  function automatic longint current_dsk_frame();
+    return (cycle + 3) / DSK_FRAME_WORDS;
+  endfunction
+
+endmodule

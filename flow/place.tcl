@@ -1,0 +1,47 @@
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $threads
+
+read_db $build_dir/4_global_place.odb
+read_slow_libs
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+
+read_sdc $::env(SDC_FILE)
+set_timing_derate -early [expr {1.0 - $setup_derate}]
+set_timing_derate -late [expr {1.0 + $setup_derate}]
+set_timing_derate -cell_delay -early [expr {1.0 - $sram_derate}] [get_lib_cells */$sram_master]
+set_timing_derate -cell_delay -late [expr {1.0 + $sram_derate}] [get_lib_cells */$sram_master]
+
+# REPAIR
+# The mission-mode SDC holds scan_en and test_mode constant, and the repair
+# skips constant nets, so the scan enable tree would stay one net on
+# thousands of pins. They are released for the electrical repair only.
+estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_tie_fanout -separation 1.0 [lindex $tie_lo 0]/[lindex $tie_lo 1]
+repair_tie_fanout -separation 1.0 [lindex $tie_hi 0]/[lindex $tie_hi 1]
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+
+# DETAILED PLACEMENT
+# The legalizer takes the channels' partial blockages as hard ones and cannot
+# move the capture registers at a channel's south end 28 um out of it. They
+# have done their work in global placement, so they are removed here.
+set block [ord::get_db_block]
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+write_db $build_dir/5_place.odb
+write_def $build_dir/5_place.def
+
+estimate_parasitics -placement
+source [file join [file dirname [info script]] report.tcl]

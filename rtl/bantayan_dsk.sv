@@ -1,6 +1,6 @@
 // SFI-S receive deskew and OTU4 framer of one line port.
 module bantayan_dsk #(
-  parameter int CORR_OFFSETS = 16
+  parameter int CORR_OFFSETS = 32
 ) (
   input  logic [15:0]  rx_lane0,
   input  logic [15:0]  rx_lane1,

@@ -195,9 +195,16 @@ After a lane locks, its output is checked against the deskew lane.
 * When the fault count reaches 32 (32 frames in a row in which every lane
   mismatched while the deskew framer stayed locked), all lanes are unlocked
   and searched again, and ``global_search`` is raised. This recovers from a
-  common jump of all data lanes, or of the deskew lane alone. An error burst on
-  the deskew lane shorter than 32 frames, or one that drops the framer's lock,
-  changes no delay.
+  jump of the deskew lane alone, and from a loss of signal after which the
+  lanes return with new skews, because every lane then mismatches from the
+  frame in which the deskew framer locks again. An error burst on the deskew
+  lane shorter than 32 frames, or one that drops the framer's lock, changes
+  no delay.
+* A change that reaches the pins of all data lanes at once without a loss of
+  signal shows on lane ``k`` only ``d_k`` bits later. When the delays differ
+  by more than about three frames, some lanes still match while others
+  mismatch, so the first lanes are dropped one by one and searched again at
+  their new delays. Either way the block locks again by itself.
 * A change of ``D`` by a register write or by a cfg reset, and a write of
   ``CONTROL.restart``, also unlock all lanes and search them again, and raise
   ``global_search``. The restart crosses as a toggle bit, so a cfg reset after

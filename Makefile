@@ -88,3 +88,18 @@ ci-flow: global_place
 clean:
 	rm -rf $(BUILD_DIR)/1_synth.v $(BUILD_DIR)/*.odb $(BUILD_DIR)/*.def $(BUILD_DIR)/*.png $(BUILD_DIR)/abc.constr \
 	  $(STAMPS) $(LOGS) $(BUILD_DIR)/reports
+
+# CONTINUOUS INTEGRATION
+# The sign-off command's source checks with mutants, the flow through global
+# placement with the floorplan check, and the early sign-off run on the
+# globally placed database.
+SIGNOFF_CONFIG := signoff/bantayan_dsk.toml
+SIGNOFF_JOBS ?= 8
+.PHONY: ci ci-source ci-early
+ci: ci-source ci-flow ci-early
+
+ci-source:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci_source -j $(SIGNOFF_JOBS)
+
+ci-early: global_place
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/4_global_place.odb --out build/signoff/ci_early -j $(SIGNOFF_JOBS)

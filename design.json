@@ -86,7 +86,8 @@
       "+test=resets",
       "+test=framer",
       "+test=monitor_lane",
-      "+test=monitor_global"
+      "+test=monitor_global",
+      "+test=registers"
     ],
     "timescale": "1ns/1ps"
   },

@@ -26,7 +26,7 @@ named by their plusargs, as the sign-off command names them.
        ``D - 4095 <= o_k <= D``; the lane delay is ``D - o_k``. A lane that
        no search finds stays unlocked, is searched again and raises
        ``search_failed``.
-     - ``test=window_dsk_early``, ``test=window_dsk_late``
+     - ``test=skew_early``, ``test=skew_late``
    * - DR-2
      - medium
      - A 64-bit sample fits only 4,033 alignments in a frozen 4,096-bit
@@ -35,7 +35,7 @@ named by their plusargs, as the sign-off command names them.
      - The frozen window keeps the packer's partial word and the words
        beyond the ring, so all 4,096 delays are tested. The specification
        gives the exact ranges.
-     - ``test=window_dsk_early``, ``test=window_dsk_late`` (lanes at
+     - ``test=skew_early``, ``test=skew_late`` (lanes at
        ``d = 0`` and ``d = 4095`` and at every packer phase)
    * - DR-3
      - high
@@ -51,7 +51,7 @@ named by their plusargs, as the sign-off command names them.
        unfreeze the realigner reads words from before the freeze, the
        monitor sees mismatches and drops the lock for ever.
      - The monitor of a lane starts 320 cycles after its unfreeze.
-     - ``test=max_delay``
+     - ``test=reset_lock`` (a lane at ``d = 4095`` stays locked)
    * - DR-5
      - medium
      - An error burst on the deskew lane alone makes every data lane
@@ -67,7 +67,7 @@ named by their plusargs, as the sign-off command names them.
      - The divider's toggle register is reset only while both the core and
        cfg resets are low. Reads during a core or rx reset give the values
        in the register table.
-     - ``test=resets``
+     - ``test=resets``, ``test=registers``
    * - DR-7
      - medium
      - After an even number of writes the request toggle is back at 0, so
@@ -75,7 +75,7 @@ named by their plusargs, as the sign-off command names them.
        reset in mid-handshake can latch a mix of old and reset bits.
      - Each domain's reset is carried into the cfg domain, and the whole
        configuration is sent again after an rx or cfg reset ends.
-     - ``test=resets``
+     - ``test=resets``, ``test=registers``
    * - DR-8
      - medium
      - The SRAMs were budgeted at 2 mW each, but their Liberty gives about
@@ -108,7 +108,7 @@ named by their plusargs, as the sign-off command names them.
      - Thirty-two fault frames in a row, a change of ``D`` or a write of
        ``CONTROL.restart`` unlock all lanes and search them again
        (``global_search``).
-     - ``test=monitor``
+     - ``test=monitor_global``
    * - DR-12
      - medium
      - In capture the cfg gate passed every other core pulse, so the cfg
@@ -123,7 +123,7 @@ named by their plusargs, as the sign-off command names them.
        an address was taken and lost after it.
      - The AXI ready and valid registers are cleared asynchronously by the
        cfg reset synchronizer.
-     - ``test=resets``
+     - ``test=resets``, ``test=registers``
    * - DR-14
      - medium
      - An asynchronously asserted reset reached synchronous-reset registers

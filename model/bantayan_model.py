@@ -136,13 +136,11 @@ class FramerVariant:
     """Readings of the specification where two are possible.
 
     output_losing_frame: the frame whose FAS check is the fifth failure is
-    still output. mfas_drop_shows_count: the frame that drops multiframe lock
-    shows the expected count rather than the received value.
+    still output.
     """
 
-    def __init__(self, output_losing_frame=False, mfas_drop_shows_count=False):
+    def __init__(self, output_losing_frame=False):
         self.output_losing_frame = output_losing_frame
-        self.mfas_drop_shows_count = mfas_drop_shows_count
 
 
 def descramble(frame_bits):
@@ -214,7 +212,7 @@ class MultiframeTracker:
             if self.unexpected == MFAS_LOSS_FRAMES:
                 self.locked = False
                 self.previous = received
-                return self.expected if self.variant.mfas_drop_shows_count else received
+                return received
             self.previous = received
             return self.expected
         if self.previous is not None and received == (self.previous + 1) & 0xFF:

@@ -1,10 +1,13 @@
 import numpy as np
 
 from bantayan_model import DELAY_RANGE
+from transmitter import SAMPLE_BITS
 
 WORKLOAD_DELAYS = [1210, 3377, 640, 2951, 2048, 395, 3701, 1777, 303, 2600]
 WORKLOAD_DSK_ARRIVAL = 2200
 DEFAULT_DSK_DELAY = 2048
+SECOND_DSK_DELAY = 2300
+NARROW_JUMP = 150
 
 
 class SkewCase:
@@ -84,14 +87,28 @@ def skew_cases():
     jump = list(base)
     jump[4] += 333
     cases.append(SkewCase("lane_jump", DEFAULT_DSK_DELAY, WORKLOAD_DSK_ARRIVAL, jump))
-    cases.append(SkewCase("all_jump", DEFAULT_DSK_DELAY, WORKLOAD_DSK_ARRIVAL,
-                          [arrival + 150 for arrival in base]))
     cases.append(SkewCase("dsk_jump", DEFAULT_DSK_DELAY, WORKLOAD_DSK_ARRIVAL - 250, base))
-    cases.append(SkewCase("dsk_jump_2300", 2300, WORKLOAD_DSK_ARRIVAL - 250, base))
+    cases.append(SkewCase("dsk_jump_2300", SECOND_DSK_DELAY, WORKLOAD_DSK_ARRIVAL - 250, base))
     outside = list(jump)
     outside[6] = WORKLOAD_DSK_ARRIVAL + DEFAULT_DSK_DELAY + 200
     cases.append(SkewCase("outside", DEFAULT_DSK_DELAY, WORKLOAD_DSK_ARRIVAL, outside))
+
+    # Loss of signal at D = 2300: every data lane comes back 390 bits earlier
+    # against the deskew lane, then every lane with its own new arrival.
+    cases.append(SkewCase("loss_common", SECOND_DSK_DELAY, WORKLOAD_DSK_ARRIVAL - 250 + 490,
+                          [arrival + 100 for arrival in base]))
+    narrow_delays = [int(value) for value in np.random.default_rng(3).integers(1100, 2500, 10)]
+    narrow = from_delays("loss_narrow", SECOND_DSK_DELAY, 2600, narrow_delays)
+    cases.append(narrow)
+    cases.append(SkewCase("narrow_jump", SECOND_DSK_DELAY, narrow.dsk_arrival,
+                          [arrival + NARROW_JUMP for arrival in narrow.arrivals]))
     return cases
+
+
+def change_spread(delays):
+    """Spread in bits of the aligned times at which a common jump reaches the lane samples."""
+    reach = [delay - SAMPLE_BITS * lane for lane, delay in enumerate(delays)]
+    return max(reach) - min(reach)
 
 
 # Relative frames of the framer schedule: FAS byte with a wrong bit (None for
@@ -109,6 +126,20 @@ FRAMER_SCHEDULE = [
     (2, 0x00),
     (None, 0x00),
     (None, 0x00),
+    (None, 0x00),
+    (None, 0x10),
+    (None, 0x10),
+    (None, 0x10),
+    (None, 0x10),
+    (None, 0x00),
+    (None, 0x20),
+    (None, 0x20),
+    (None, 0x20),
+    (None, 0x20),
+    (None, 0x20),
+    (None, 0x00),
+    (None, 0x00),
+    (None, 0x08),
     (None, 0x00),
 ]
 

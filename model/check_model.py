@@ -5,7 +5,7 @@ import sys
 
 import numpy as np
 
-from cases import skew_cases
+from cases import NARROW_JUMP, change_spread, skew_cases
 from make_cases import generate
 from bantayan_model import (acquire, deskew_frames, fifo_words, frame_output, gearbox, monitor,
                       realign)
@@ -110,12 +110,7 @@ def check_monitor(source):
     if events or not gap:
         fail("framing burst: events %s, lock gaps %s" % (events, gap))
 
-    common = [receive(lanes[lane], case.arrivals[lane] + 150, span) for lane in range(LANES)]
-    dsk = receive(deskew_bits(lanes), case.dsk_arrival, span)
-    frames = deskew_frames(dsk)
-    events = monitor(common, dsk, delays, case.dsk_delay, frames[8:])
-    if [event for _, event, _ in events] != ["global_search"]:
-        fail("common jump of all data lanes gave %s" % events)
+    check_common_jump(source)
 
     jumped = list(received)
     jumped[4] = receive(lanes[4], case.arrivals[4] + 333, span)
@@ -123,6 +118,45 @@ def check_monitor(source):
     events = monitor(jumped, dsk, delays, case.dsk_delay, deskew_frames(dsk)[10:-8])
     if [(event, lane) for _, event, lane in events[:1]] != [("lane_dropped", 4)]:
         fail("lane 4 jump gave %s" % events)
+
+
+def check_common_jump(source):
+    """A jump of all data lanes at one pin time, at every phase of the deskew frame.
+
+    Frames in which some lanes still match raise the counts of the others, so
+    global_search alone needs the change to reach every lane's sample within
+    three deskew frames. The narrow case meets that and the workload does not.
+    """
+    cases = skew_cases()
+    narrow = next(case for case in cases if case.name == "loss_narrow")
+    if change_spread(narrow.window_delays()) > 3 * DSK_FRAME_BITS:
+        fail("narrow case spreads its change over %d bits" % change_spread(narrow.window_delays()))
+    stream = source.stream(0, 5)
+    lanes = [lane_bits(stream, lane) for lane in range(LANES)]
+    span = len(lanes[0])
+    dsk = receive(deskew_bits(lanes), narrow.dsk_arrival, span)
+    frames = [start for start in deskew_frames(dsk) if 9000 < start < span - 9000]
+    for switch in range(20000, 20000 + DSK_FRAME_BITS, 16):
+        jumped = []
+        for lane in range(LANES):
+            before = receive(lanes[lane], narrow.arrivals[lane], span)
+            after = receive(lanes[lane], narrow.arrivals[lane] + NARROW_JUMP, span)
+            jumped.append(np.concatenate([before[:switch], after[switch:]]))
+        events = monitor(jumped, dsk, narrow.window_delays(), narrow.dsk_delay, frames)
+        if [(event, lane) for _, event, lane in events] != [("global_search", None)]:
+            fail("narrow jump at receive time %d gave %s" % (switch, events))
+
+    workload = cases[0]
+    jumped = []
+    for lane in range(LANES):
+        before = receive(lanes[lane], workload.arrivals[lane], span)
+        after = receive(lanes[lane], workload.arrivals[lane] + NARROW_JUMP, span)
+        jumped.append(np.concatenate([before[:20000], after[20000:]]))
+    dsk = receive(deskew_bits(lanes), workload.dsk_arrival, span)
+    frames = [start for start in deskew_frames(dsk) if 9000 < start < span - 9000]
+    events = monitor(jumped, dsk, workload.window_delays(), workload.dsk_delay, frames)
+    if not any(event == "lane_dropped" for _, event, _ in events):
+        fail("workload jump gave %s, expected lanes dropped first" % events)
 
 
 def main():

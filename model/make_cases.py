@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
 import argparse
-import itertools
 import os
 import sys
 
@@ -78,7 +77,7 @@ def schedule_outputs(variant, mfas_base, start_offset):
 
 
 def schedule_lines():
-    variants = [FramerVariant(*flags) for flags in itertools.product([False, True], repeat=2)]
+    variants = [FramerVariant(output_losing_frame) for output_losing_frame in (False, True)]
     runs = [schedule_outputs(variant, 0, 5000) for variant in variants]
     check_mfas_independent_of_base()
 
@@ -107,21 +106,22 @@ def schedule_lines():
 
 def check_mfas_independent_of_base():
     """The out_mfas classes of the schedule hold for every starting count."""
-    reference = {}
+    reference = None
     for base in range(256):
-        for flags in itertools.product([False, True], repeat=2):
-            tracker = MultiframeTracker(FramerVariant(*flags))
-            shown = []
-            for frame in range(WARM_UP_FRAMES + len(FRAMER_SCHEDULE)):
-                row = frame - WARM_UP_FRAMES
-                mfas_xor = FRAMER_SCHEDULE[row][1] if row >= 0 else 0
-                count = mfas_value(frame, base)
-                out = tracker.frame(count ^ mfas_xor)
-                if row >= 0:
-                    shown.append("count" if out == count else "received"
-                                 if out == count ^ mfas_xor else "other")
-            if reference.setdefault(flags, shown) != shown:
-                sys.exit("out_mfas of the schedule depends on the starting count %d" % base)
+        tracker = MultiframeTracker(FramerVariant())
+        shown = []
+        for frame in range(WARM_UP_FRAMES + len(FRAMER_SCHEDULE)):
+            row = frame - WARM_UP_FRAMES
+            mfas_xor = FRAMER_SCHEDULE[row][1] if row >= 0 else 0
+            count = mfas_value(frame, base)
+            out = tracker.frame(count ^ mfas_xor)
+            if row >= 0:
+                shown.append("count" if out == count else "received"
+                             if out == count ^ mfas_xor else "other")
+        if reference is None:
+            reference = shown
+        if reference != shown:
+            sys.exit("out_mfas of the schedule depends on the starting count %d" % base)
 
 
 # FRAME TEMPLATES

@@ -901,6 +901,7 @@ module bantayan_dsk_tb;
   task automatic run_monitor_lane();
     logic [31:0] value;
     bit          saw_dropped;
+    longint      start;
 
     bring_up(0, 1'b0);
     wait_good_frames(1, 8 * FRAME_NS, "monitor framing");
@@ -922,12 +923,18 @@ module bantayan_dsk_tb;
 
     // Lane 6 moves outside the window: dropped, then every search fails.
     u_checker.tolerate(1);
-    load_case(13);
+    load_case(12);
     wait_register(RX_EVENTS, 32'h0000_0040, 32'h0000_0040, LOCK_TIMEOUT_NS, "lane 6 search_failed");
-    expect_events(32'h0040_0040, RX_EVENT_BITS, "lane 6 outside");
+    expect_register(RX_EVENTS, RX_EVENT_BITS, 32'h0040_0040, "lane 6 outside");
+
+    // Strobed clears of lane_dropped in byte 2
+    axi_write_strobe(RX_EVENTS, 32'hffff_ffff, 4'b1011);
+    expect_register(RX_EVENTS, LANE_DROPPED, 32'h0040_0000, "lane_dropped kept without byte 2");
+    axi_write_strobe(RX_EVENTS, 32'hffff_ffff, 4'b0100);
+    expect_register(RX_EVENTS, LANE_DROPPED, 32'h0, "lane_dropped cleared with byte 2");
     wait_register(RX_EVENTS, 32'h0000_0040, 32'h0000_0040, LOCK_TIMEOUT_NS, "lane 6 fails again");
     expect_register(RX_STATUS, ALL_LOCKED, ALL_LOCKED & ~32'h40, "lane 6 outside");
-    check_delays(13, "lane 6 outside");
+    check_delays(12, "lane 6 outside");
     wait_register(CORE_STATUS, IN_FRAME, 32'h0, 8 * FRAME_NS, "out of frame with lane 6 outside");
     load_case(0);
     wait_locked(10'h3ff, LOCK_TIMEOUT_NS, "lane 6 back");
@@ -956,6 +963,32 @@ module bantayan_dsk_tb;
     check_delays(0, "manual lane 1 cleared");
     expect_events(32'h0, LANE_DROPPED | SEARCH_FAILED | GLOBAL_SEARCH, "manual lane 1 cleared");
     wait_good_frames(1, 10 * FRAME_NS, "framing after manual lane");
+
+    // Lane 4 is the only monitored lane, so its mismatches are never a
+    // deskew-lane fault: it is dropped after four frames.
+    for (int lane = 0; lane < 10; lane++) begin
+      if (lane != 4) begin
+        axi_write(LANE_CFG + 12'(4 * lane), {15'd0, 1'b1, 4'd0, expected_delay(0, lane)[11:0]});
+      end
+    end
+    hold_locked(10'h3ff, 1, "one lane monitored");
+    expect_events(32'h0, RX_EVENT_BITS, "one lane monitored");
+    u_checker.tolerate(1);
+    load_case(9);
+    start = u_source.cycle;
+    do begin
+      axi_read(RX_STATUS, value);
+      if ((value & ALL_LOCKED) != (ALL_LOCKED & ~32'h10) && (value & ALL_LOCKED) != ALL_LOCKED) begin
+        fail_now($sformatf("one lane monitored: RX_STATUS %08x", value));
+      end
+      if (u_source.cycle - start > 16 * DSK_FRAME_WORDS) begin
+        fail_now("one lane monitored: lane 4 not dropped within 16 frames");
+      end
+    end while (value[4]);
+    wait_locked(10'h3ff, LOCK_TIMEOUT_NS, "one lane monitored");
+    check_delays(9, "one lane monitored");
+    expect_events(32'h0001_0000 << 4, RX_EVENT_BITS, "one lane monitored");
+    wait_good_frames(1, 10 * FRAME_NS, "framing with one lane monitored");
   endtask
 
   // MONITOR: GLOBAL SEARCHES
@@ -977,39 +1010,75 @@ module bantayan_dsk_tb;
     check_delays(index, what);
   endtask
 
+  task automatic wait_delays(int index, real timeout_ns, string what);
+    logic [31:0] value;
+    logic [15:0] delay;
+    real         limit = $realtime + timeout_ns;
+    int          lane = 0;
+    while (lane < 10) begin
+      delay = expected_delay(index, lane);
+      axi_read(LANE_DELAY + 12'(4 * lane), value);
+      if (value == {15'd0, 1'b1, 4'd0, delay[11:0]}) begin
+        lane++;
+      end else if ($realtime > limit) begin
+        fail_now($sformatf("%s: lane %0d reads %08x, waiting for delay %0d and lock", what, lane, value, delay));
+      end
+    end
+  endtask
+
+  // Every lane, the deskew lane included, carries noise for twelve deskew
+  // frames and comes back with the arrivals of the case. The lanes may be
+  // found again by a global search or dropped and searched one at a time,
+  // so only the outcome is checked.
+  task automatic signal_loss(int index, string what);
+    logic [31:0] value;
+    longint      first = u_source.cycle + 8;
+    longint      last = first + 12 * DSK_FRAME_WORDS - 1;
+    bit          saw_unlocked = 1'b0;
+
+    u_checker.tolerate(2);
+    u_source.outage_first = first;
+    u_source.outage_last = last;
+    wait (u_source.cycle >= (first + last) / 2);
+    load_case(index);
+    while (u_source.cycle <= last) begin
+      axi_read(RX_STATUS, value);
+      saw_unlocked |= !value[16];
+    end
+    if (!saw_unlocked) begin
+      error($sformatf("%s: deskew framer still locked at the end of the loss", what));
+    end
+
+    wait_delays(index, 2 * LOCK_TIMEOUT_NS, what);
+    check_delays(index, what);
+    expect_register(RX_STATUS, 32'hffff_ffff, ALL_LOCKED, what);
+    axi_read(RX_EVENTS, value);
+    $display("note %0.1f ns: %s: locked again %0d rx cycles after the loss, RX_EVENTS %08x",
+             $realtime, what, u_source.cycle - last, value);
+    expect_events(DSK_LOCK_LOST, DSK_LOCK_LOST | FIFO_OVERFLOW, what);
+    wait_good_frames(2, 12 * FRAME_NS, what);
+    hold_locked(10'h3ff, 2, what);
+    expect_events(32'h0, RX_EVENT_BITS, $sformatf("%s, settled", what));
+  endtask
+
   task automatic run_monitor_global();
     logic [31:0] value;
     longint      start;
 
     bring_up(0, 1'b0);
     wait_good_frames(1, 8 * FRAME_NS, "global framing");
-    u_checker.tolerate(1);
 
-    // All ten data lanes jump by 150 bits.
+    // The deskew lane alone jumps. The output stays correct until the fault
+    // count runs out, so the checker must not turn strict on those frames.
+    u_checker.tolerate(MAX_FRAMES);
     load_case(10);
-    start = u_source.cycle;
-    do begin
-      axi_read(RX_STATUS, value);
-    end while (value[9:0] == 10'h3ff && u_source.cycle - start < 4000);
-    if (u_source.cycle - start < 31 * DSK_FRAME_WORDS) begin
-      error($sformatf("common jump: lanes unlocked after %0d rx cycles, before 32 frames", u_source.cycle - start));
-    end
-    if (value[9:0] != 10'h000) begin
-      error($sformatf("common jump: RX_STATUS %08x, expected every lane unlocked", value));
-    end
-    wait_locked(10'h3ff, LOCK_TIMEOUT_NS, "common jump");
-    check_delays(10, "common jump");
-    expect_events(GLOBAL_SEARCH, LANE_DROPPED | GLOBAL_SEARCH | DSK_LOCK_LOST, "common jump");
-
-    // The deskew lane alone jumps (against the original data lanes).
-    load_case(11);
-    wait_global(11, "deskew jump");
+    wait_global(10, "deskew jump");
     expect_events(GLOBAL_SEARCH | DSK_LOCK_LOST, LANE_DROPPED | GLOBAL_SEARCH | DSK_LOCK_LOST, "deskew jump");
 
     // A new D starts a search of all lanes.
-    axi_write(DSK_DELAY, {20'd0, case_dsk_delay(12)});
-    load_case(12);
-    wait_global(12, "new D");
+    axi_write(DSK_DELAY, {20'd0, case_dsk_delay(11)});
+    load_case(11);
+    wait_global(11, "new D");
     expect_events(GLOBAL_SEARCH, LANE_DROPPED | GLOBAL_SEARCH | DSK_LOCK_LOST, "new D");
 
     // Restart with searching disabled: no lane may lock until it is enabled.
@@ -1025,13 +1094,265 @@ module bantayan_dsk_tb;
     expect_events(GLOBAL_SEARCH, RX_EVENT_BITS & ~FIFO_OVERFLOW, "search disabled");
     axi_write(CONTROL, 32'h1);
     wait_locked(10'h3ff, LOCK_TIMEOUT_NS, "search enabled");
-    check_delays(12, "search enabled");
+    check_delays(11, "search enabled");
 
     // CONTROL.restart alone
     axi_write(CONTROL, 32'h3);
-    wait_global(12, "restart");
+    wait_global(11, "restart");
     expect_events(GLOBAL_SEARCH, RX_EVENT_BITS & ~FIFO_OVERFLOW, "restart");
     wait_good_frames(1, 10 * FRAME_NS, "framing after global searches");
+
+    // Loss of signal: a common change of the data lanes, then new skews
+    signal_loss(13, "loss with a common change");
+    signal_loss(14, "loss with new skews");
+
+    // All ten data lanes jump by 150 bits at one pin cycle. The change
+    // reaches every lane's sample within three deskew frames, so no lane
+    // counts four mismatches before every frame is a deskew-lane fault.
+    u_checker.tolerate(1);
+    load_case(15);
+    start = u_source.cycle;
+    do begin
+      axi_read(RX_STATUS, value);
+      if (u_source.cycle - start > 40 * DSK_FRAME_WORDS) begin
+        fail_now($sformatf("common jump: RX_STATUS %08x 40 frames after the jump", value));
+      end
+    end while (value[9:0] == 10'h3ff);
+    if (u_source.cycle - start < 31 * DSK_FRAME_WORDS) begin
+      error($sformatf("common jump: lanes unlocked after %0d rx cycles, before 32 frames", u_source.cycle - start));
+    end
+    if (value[9:0] != 10'h000) begin
+      error($sformatf("common jump: RX_STATUS %08x, expected every lane unlocked", value));
+    end
+    wait_locked(10'h3ff, LOCK_TIMEOUT_NS, "common jump");
+    check_delays(15, "common jump");
+    expect_events(GLOBAL_SEARCH, SEARCH_FAILED | LANE_DROPPED | GLOBAL_SEARCH | DSK_LOCK_LOST, "common jump");
+    wait_good_frames(1, 10 * FRAME_NS, "framing after the common jump");
+  endtask
+
+  // W1C RACE
+  // Reads and W1C writes of CORE_EVENTS are offered in every cycle, so the
+  // slave takes them in pairs as fast as it can. An event that meets a write
+  // in the same cycle must survive, so every frame_found is seen by exactly
+  // one read: a read that finds the bit set after it was clear, or after a
+  // write since the previous read.
+  bit          race_active = 1'b0;
+  longint      race_read_edge;
+  longint      race_previous_read_edge;
+  bit          race_previous_bit;
+  longint      race_write_edges [$];
+  int          race_events;
+  int          race_lone_writes;
+  longint      race_seen_edge;
+  longint      race_sof_edge;
+
+  always @(negedge cfg_clk_out) begin
+    if (race_active) begin
+      longint edge_number = cfg_cycle + 1;
+      if (s_axi_rvalid && s_axi_rready) begin
+        bit cleared = 1'b0;
+        foreach (race_write_edges[i]) begin
+          cleared |= race_write_edges[i] >= race_previous_read_edge && race_write_edges[i] < race_read_edge;
+        end
+        if (s_axi_rdata[1] && (!race_previous_bit || cleared)) begin
+          race_events++;
+          race_seen_edge = race_read_edge;
+        end
+        race_previous_bit = s_axi_rdata[1];
+        race_previous_read_edge = race_read_edge;
+      end
+      if (s_axi_awvalid && s_axi_awready && s_axi_wvalid && s_axi_wready) begin
+        race_write_edges.push_back(edge_number);
+        if (!(s_axi_arvalid && s_axi_arready)) begin
+          race_lone_writes++;
+        end
+      end
+      if (s_axi_arvalid && s_axi_arready) begin
+        race_read_edge = edge_number;
+      end
+    end
+  end
+
+  task automatic race_attempt(int attempt);
+    logic [31:0] value;
+    real         limit;
+
+    axi_write(CORE_EVENTS, FRAME_LOST | FRAME_FOUND);
+    u_checker.tolerate(1);
+    u_checker.check_structure = 1'b0;
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    repeat (4 + attempt) @(negedge core_clk);
+    core_rst_n = 1'b1;
+    u_checker.restart_structure();
+    u_checker.check_structure = 1'b1;
+    limit = $realtime + 3 * FRAME_NS;
+    fork
+      begin
+        do @(posedge core_clk); while (!(out_valid && out_sof));
+        race_sof_edge = cfg_cycle;
+      end
+    join_none
+    #(0.8 * FRAME_NS);
+
+    race_events = 0;
+    race_previous_bit = 1'b0;
+    race_previous_read_edge = 0;
+    race_read_edge = 0;
+    race_write_edges.delete();
+    @(negedge cfg_clk_out);
+    s_axi_awaddr = CORE_EVENTS;
+    s_axi_wdata = FRAME_FOUND;
+    s_axi_wstrb = 4'b0001;
+    s_axi_araddr = CORE_EVENTS;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid = 1'b1;
+    s_axi_arvalid = 1'b1;
+    s_axi_bready = 1'b1;
+    s_axi_rready = 1'b1;
+    race_active = 1'b1;
+    while (race_events == 0 && $realtime < limit) begin
+      @(negedge cfg_clk_out);
+    end
+    repeat (32) @(negedge cfg_clk_out);
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_arvalid = 1'b0;
+    repeat (4) @(negedge cfg_clk_out);
+    race_active = 1'b0;
+    s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
+
+    axi_read(CORE_STATUS, value);
+    if (race_events != 1) begin
+      error($sformatf("W1C race %0d: frame_found seen %0d times, CORE_STATUS %08x", attempt, race_events, value));
+    end
+  endtask
+
+  // REGISTER FIELDS, STROBES AND A JOINT RESET
+  task automatic run_registers();
+    logic [31:0] value;
+    longint      first_edge;
+    longint      accept_edge;
+    int          waited;
+    logic [7:0]  phases;
+    int          attempts;
+    int          period = 8;
+
+    bring_up(0, 1'b0);
+    wait_good_frames(1, 8 * FRAME_NS, "registers framing");
+
+    // Every field in use
+    expect_register(RX_STATUS, 32'hffff_ffff, ALL_LOCKED, "RX_STATUS locked");
+    expect_register(CORE_STATUS, 32'hffff_ffff, IN_FRAME | MF_LOCKED, "CORE_STATUS in frame");
+    expect_register(CORE_EVENTS, 32'hffff_ffff, FRAME_FOUND, "CORE_EVENTS after framing");
+    expect_register(CONTROL, 32'hffff_ffff, 32'h1, "CONTROL");
+    expect_register(DSK_DELAY, 32'hffff_ffff, 32'h800, "DSK_DELAY");
+    expect_register(CAPABILITY, 32'hffff_ffc0, 32'h0, "CAPABILITY");
+    check_delays(0, "registers");
+
+    // Byte strobes
+    axi_write_strobe(CORE_EVENTS, 32'hffff_ffff, 4'b1110);
+    expect_register(CORE_EVENTS, 32'hffff_ffff, FRAME_FOUND, "CORE_EVENTS without byte 0");
+    axi_write_strobe(CORE_EVENTS, 32'hffff_ffff, 4'b0000);
+    expect_register(CORE_EVENTS, 32'hffff_ffff, FRAME_FOUND, "CORE_EVENTS without strobes");
+    axi_write_strobe(CORE_EVENTS, 32'hffff_ffff, 4'b0001);
+    expect_register(CORE_EVENTS, 32'hffff_ffff, 32'h0, "CORE_EVENTS byte 0");
+    axi_write_strobe(CONTROL, 32'h0000_0002, 4'b1110);
+    expect_register(CONTROL, 32'hffff_ffff, 32'h1, "CONTROL without byte 0");
+    axi_write_strobe(DSK_DELAY, 32'hffff_08ff, 4'b0010);
+    expect_register(DSK_DELAY, 32'hffff_ffff, 32'h800, "DSK_DELAY byte 1");
+    axi_write_strobe(LANE_CFG + 12'h00c, 32'h0001_0a5c, 4'b0010);
+    expect_register(LANE_CFG + 12'h00c, 32'hffff_ffff, 32'h0000_0a00, "LANE_CFG byte 1");
+    axi_write_strobe(LANE_CFG + 12'h00c, 32'hff01_0a5c, 4'b1001);
+    expect_register(LANE_CFG + 12'h00c, 32'hffff_ffff, 32'h0000_0a5c, "LANE_CFG bytes 0 and 3");
+    hold_locked(10'h3ff, 1, "strobed writes");
+    expect_events(32'h0, RX_EVENT_BITS, "strobed writes");
+
+    // W1C and a new event in the same cycle. The event lies a fixed number
+    // of cycles before the first out_sof, so the distance from out_sof back
+    // to the write before the read that saw it, taken modulo the write
+    // period, shows where the event fell. Attempts go on until every phase
+    // has been seen, so one of them put the write on the event's cycle.
+    race_lone_writes = 0;
+    phases = '0;
+    attempts = 0;
+    while (attempts < 4 || phases != (8'hff >> (8 - period))) begin
+      if (attempts == 16) begin
+        fail_now($sformatf("W1C race: phases %b after %0d attempts", phases, attempts));
+      end
+      race_attempt(attempts);
+      period = int'(race_write_edges[1] - race_write_edges[0]);
+      if (period < 1 || period > 8) begin
+        fail_now($sformatf("W1C race: writes taken every %0d cycles", period));
+      end
+      phases[int'((race_sof_edge - race_seen_edge + longint'(8 * period)) % period)] = 1'b1;
+      attempts++;
+    end
+    $display("note %0.1f ns: W1C race: writes every %0d cycles, %0d attempts", $realtime, period, attempts);
+    if (race_lone_writes != 0) begin
+      error($sformatf("W1C race: %0d writes taken without a read in the same cycle", race_lone_writes));
+    end
+    wait_good_frames(1, 4 * FRAME_NS, "framing after the W1C race");
+
+    // Core and cfg reset together while a write is offered. The write must
+    // wait for the reset and be taken within eight cycles of the first edge.
+    u_checker.tolerate(1);
+    u_checker.check_structure = 1'b0;
+    @(negedge cfg_clk_out);
+    core_rst_n = 1'b0;
+    assert_cfg_reset();
+    #3;
+    s_axi_awaddr = LANE_CFG + 12'h00c;
+    s_axi_wdata = 32'h0000_0123;
+    s_axi_wstrb = 4'hf;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid = 1'b1;
+    s_axi_bready = 1'b1;
+    #40;
+    core_rst_n = 1'b1;
+    release_cfg_reset();
+    u_checker.restart_structure();
+    u_checker.check_structure = 1'b1;
+    @(posedge cfg_clk_out);
+    first_edge = cfg_cycle;
+    waited = 0;
+    @(negedge cfg_clk_out);
+    while (!(s_axi_awready && s_axi_wready)) begin
+      @(negedge cfg_clk_out);
+      waited++;
+      if (waited == AXI_TIMEOUT) begin
+        fail_now("write offered through the joint reset not accepted");
+      end
+    end
+    accept_edge = cfg_cycle + 1;
+    if (accept_edge - first_edge > 8) begin
+      error($sformatf("write after the joint reset accepted %0d cycles after the first edge", accept_edge - first_edge));
+    end
+    @(negedge cfg_clk_out);
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    waited = 0;
+    while (!s_axi_bvalid) begin
+      @(negedge cfg_clk_out);
+      waited++;
+      if (waited == AXI_TIMEOUT) begin
+        fail_now("no response to the write after the joint reset");
+      end
+    end
+    if (s_axi_bresp != 2'b00) begin
+      error($sformatf("write response %0d after the joint reset", s_axi_bresp));
+    end
+    @(negedge cfg_clk_out);
+    s_axi_bready = 1'b0;
+    expect_register(LANE_CFG + 12'h00c, 32'hffff_ffff, 32'h0000_0123, "write after the joint reset");
+    expect_register(LANE_CFG + 12'h010, 32'hffff_ffff, 32'h0, "LANE_CFG after the joint reset");
+    expect_register(RX_STATUS, 32'hffff_ffff, ALL_LOCKED, "RX_STATUS after the joint reset");
+    wait_good_frames(1, 8 * FRAME_NS, "framing after the joint reset");
+    expect_core_events(FRAME_FOUND, "after the joint reset");
+    hold_locked(10'h3ff, 1, "after the joint reset");
+    expect_events(32'h0, RX_EVENT_BITS, "after the joint reset");
+    check_delays(0, "after the joint reset");
   endtask
 
   // SEQUENCE
@@ -1062,6 +1383,7 @@ module bantayan_dsk_tb;
       "framer":         run_framer();
       "monitor_lane":   run_monitor_lane();
       "monitor_global": run_monitor_global();
+      "registers":      run_registers();
       default:          fail_now($sformatf("unknown test %s", test));
     endcase
     finish_bench();

@@ -17,6 +17,8 @@ module lane_source (
   longint      burst_first;          // deskew frames corrupted on the line
   longint      burst_last;
   bit          burst_samples_only;
+  longint      outage_first;         // pin cycles in which every lane carries noise
+  longint      outage_last;
 
   logic [15:0] lane_ring [10][RING];
   logic [15:0] dsk_ring [RING];
@@ -77,8 +79,21 @@ module lane_source (
     return pair[shift +: 16];
   endfunction
 
+  // Noise is a hash of the cycle and lane rather than $urandom, so that a
+  // netlist run that reseeds the generator sees the same line.
+  function automatic logic [15:0] noise(int lane, longint at);
+    logic [63:0] value;
+    value = 64'(at) * 64'h9e37_79b9_7f4a_7c15 ^ 64'(lane + 1) * 64'hbf58_476d_1ce4_e5b9;
+    value = value ^ (value >> 31);
+    value = value * 64'h94d0_49bb_1331_11eb;
+    value = value ^ (value >> 29);
+    return value[47:32];
+  endfunction
+
   initial begin
     cycle = FIRST_CYCLE;
+    outage_first = -1;
+    outage_last = -2;
     dead_frames = 0;
     burst_first = -1;
     burst_last = -2;
@@ -99,10 +114,17 @@ module lane_source (
   always @(negedge clk) begin
     cycle <= cycle + 1;
     transmit(cycle + 3);
-    for (int lane = 0; lane < 10; lane++) begin
-      lanes[16 * lane +: 16] <= arriving(lane, 16 * (cycle + 1) - arrival[lane]);
+    if (cycle + 1 >= outage_first && cycle + 1 <= outage_last) begin
+      for (int lane = 0; lane < 10; lane++) begin
+        lanes[16 * lane +: 16] <= noise(lane, cycle + 1);
+      end
+      dsk <= noise(10, cycle + 1);
+    end else begin
+      for (int lane = 0; lane < 10; lane++) begin
+        lanes[16 * lane +: 16] <= arriving(lane, 16 * (cycle + 1) - arrival[lane]);
+      end
+      dsk <= arriving(10, 16 * (cycle + 1) - dsk_arrival);
     end
-    dsk <= arriving(10, 16 * (cycle + 1) - dsk_arrival);
   end
 
   function automatic longint current_frame();

@@ -683,34 +683,75 @@ rx status and event pulses and ``rx_in_reset``; in from the core domain
 active high, from the second plain register).
 
 
+Floorplan
+---------
+
+The core holds the synthesized standard cells and the eleven SRAMs at 53%
+utilization, in a rectangle of 2.2:1 with its long edge south. At 32
+offsets the standard cells take 4,602 um2 and the SRAMs 2,575 um2, so the
+core is 172.3 x 78.6 um inside a margin of 2.16 um (8 rows and 45 M4 pitches,
+which puts the SRAMs' M4 pins on track when they sit on the core edge).
+
+* The eleven SRAMs (8.36 x 28 um, pins on one 28 um edge) stand in one row
+  flush with the south core edge, in lane order from the west, with the
+  deskew lane's at the east end. Even lanes are mirrored (MY) and face the
+  next odd lane (R0) across a shared channel of 10.37 um. The channel holds
+  the two SRAMs' interface registers (78 inputs and 64 outputs each) and the
+  hold buffers that their inputs will need, at about 68% density. The
+  deskew lane's SRAM faces east.
+* Each SRAM has a halo of 1.0 um beside it and 1.08 um above. Channel rows
+  are shorter than the tap cell's minimum, so their taps are placed by
+  script.
+* Lane pins lie below the channels of their SRAMs. From west to east the
+  south edge carries ``rx_lane0`` to ``rx_lane9``, ``rx_dsk``, ``rx_clk``,
+  and then the 138 output pins in the 13 um east of the SRAM row. AXI4-Lite
+  pins take the east half of the north edge, test pins and ``rx_rst_n`` the
+  west half, and ``core_clk`` and ``core_rst_n`` the east edge. Pins are on
+  M5 (south and north) and M4 (east).
+* The lane front ends, delay-line control and realigner fill the band above
+  the SRAM row. The interleaved word runs east to the FIFO, and the gearbox,
+  framer and output registers take the east end above the output pins.
+* The power grid has M1 and M2 rails, M5 and M6 stripes at 5.4 um, and M7 and
+  M8 stripes at 10.8 um, with the supply pins as full-length M8 straps.
+  Signals use M2 to M7.
+
+Clock trees
+-----------
+
+Each controller is the root of its domain and sits beside its clock pin:
+``u_occ_rx`` by ``rx_clk`` on the south edge, ``u_occ_core``, the divider
+and ``u_occ_cfg`` by ``core_clk`` on the east edge. The SRAM clock pins are
+on the register tree behind their clock gates. The insertion delay must be
+at most 350 ps on ``core_clk`` and ``rx_clk`` and 420 ps on ``cfg_clk``,
+controllers included, and the skew at most 80 ps per domain.
+
+
 .. _size:
 
 Size
 ----
 
-The planned size is about 50,000 cells with eleven macros. The first
-synthesis sets ``CORR_OFFSETS`` and this table.
+The plan asked for about 50,000 cells. The first synthesis of the whole RTL
+gave 31,324 cells at 16 offsets, so ``CORR_OFFSETS`` is 32, the value
+nearest that figure, and the planned size is corrected to about 33,000
+cells before the clock tree and hold repair. No function was added or left
+out to move the figure.
 
 .. list-table::
    :header-rows: 1
 
    * - unit
-     - cells (estimate before synthesis)
-   * - lane front ends (11)
-     - 4,000
-   * - deskew framer and sample store
-     - 1,200
-   * - correlator at 16 offsets
-     - 3,000
-   * - delay-line control (11)
-     - 1,800
-   * - realigner and interleave
-     - 8,500
-   * - FIFO and gearbox
-     - 4,000
+     - cells (synthesized alone, ASAP7 LVT)
+   * - rx datapath at 32 offsets (front ends, deskew framer, 11 delay lines,
+       correlator, monitor, realigner)
+     - 21,952
+   * - FIFO
+     - 5,595
+   * - gearbox
+     - 1,100
    * - framer and descrambler
-     - 7,000
+     - 6,424
    * - registers and crossings
-     - 3,000
-   * - controllers, divider, resets
-     - 400
+     - 3,209
+   * - whole block after flat synthesis (buffers included)
+     - 33,023

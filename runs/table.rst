@@ -1,0 +1,40 @@
+Run table
+=========
+
+Timing is at the SS corner (0.63 V, 100 C) with 5% OCV and 3% setup
+uncertainty. Before the clock tree the clocks are ideal, so hold is not yet
+judged. Area is the standard-cell area without the SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS core / rx / cfg (ps)
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - cells
+     - area (um2)
+   * - :doc:`r01_first_synthesis`
+     - b745646 with ``CORR_OFFSETS`` 16
+     - detailed placement
+     - +306.9 / +593.4 / +687.6
+     - 0
+     - not judged
+     - not run
+     - not run
+     - 30,740
+     - 4,888
+   * - :doc:`r02_offsets_32`
+     - bf9a472
+     - detailed placement
+     - +338.6 / +443.3 / +695.3
+     - 0
+     - not judged
+     - not run
+     - not run
+     - 32,306
+     - 5,095

@@ -1,0 +1,60 @@
+Integration notes
+=================
+
+These notes are for the chip team that places four copies of Bantayan-DSK,
+one per line port. Ports and registers are in :doc:`interface`, behaviour in
+:doc:`specification`.
+
+Line side
+---------
+
+* The lane ports expect bit 0 of each 16-bit word to be the earliest bit in
+  time, on all ten data lanes and the deskew lane. This must be confirmed
+  against the SerDes parallel interface before tape-out. A SerDes that puts
+  the earliest bit on bit 15 needs the words reversed at the chip level,
+  otherwise the deskew framer never finds ``0xF628`` and no lane locks.
+* The lane inputs are timed against the ``rx_clk`` pin with 60 ps to 570 ps
+  of input delay. The SerDes must sit beside the south edge, in the pin
+  order of the strip: lanes 0 to 9, the deskew lane, ``rx_clk``.
+* ``DSK_DELAY`` must be set for the system's skew before the lanes are
+  searched: 4,095 when the deskew lane arrives first, 0 when it arrives last,
+  and the reset value of 2,048 when it lies in the middle of the spread. A
+  write that changes it starts a new search of all lanes.
+
+Core side
+---------
+
+* ``out_data``, ``out_valid``, ``out_sof`` and ``out_mfas`` are registered and
+  leave 450 ps of the 1 ns period to the FEC decoder, counted from the mean
+  clock arrival at the block's output registers. The decoder must be clocked
+  from the same ``core_clk`` tree.
+* ``out_data`` carries no defined value while ``out_valid`` is low.
+
+Registers
+---------
+
+* The AXI4-Lite master is clocked by ``cfg_clk_out``, 500 MHz, and has
+  1,100 ps each way. The forwarded clock must reach the master with its
+  data, since the budget counts from that pin.
+* ``cfg_clk_out`` runs through a reset of the core or cfg domain alone. It
+  stops only while ``core_rst_n`` and ``cfg_rst_n`` are both low, and the
+  ready and valid outputs are then held low.
+
+Test
+----
+
+* Sixteen scan chains run from ``scan_in[i]`` to ``scan_out[i]``: chains 0
+  to 9 in the rx domain, 10 to 14 in core and 15 in cfg. The first bit of
+  chains 0, 10 and 15 is the control bit of that domain's clock controller
+  (0 gives one capture pulse, 1 gives two).
+* The tester keeps ``rx_clk`` and ``core_clk`` running during shift, holds
+  ``scan_clk`` low for at least three fast cycles after every change of
+  ``scan_en`` (6 ns for cfg), and leaves at least six fast cycles (12 ns
+  for cfg) between the fall and the rise of ``scan_en``.
+
+Power
+-----
+
+The supply pins are full-length straps on the power grid's top layer. The
+block's own static IR drop has not been measured yet, so the chip cannot yet
+budget its share from a figure of ours.

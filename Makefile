@@ -54,7 +54,7 @@ $(BUILD_DIR)/3_pdn.odb: $(STAMPS)/pdn.hash
 	$(call run_stage,openroad -no_init -exit flow/pdn.tcl,3_pdn)
 
 $(STAMPS)/global_place.hash: $(BUILD_DIR)/3_pdn.odb FORCE
-	$(call hash_inputs,$< $(SDC_FILE) $(SDC_FILES) $(SETTINGS) flow/global_place.tcl scripts/scan_swap.tcl scripts/clock_gate_scan_enable.tcl)
+	$(call hash_inputs,$< $(SDC_FILE) $(SDC_FILES) $(SETTINGS) flow/global_place.tcl scripts/scan_swap.tcl scripts/clock_gate_scan_enable.tcl scripts/scan_stitch.tcl)
 $(BUILD_DIR)/4_global_place.odb: $(STAMPS)/global_place.hash
 	$(call run_stage,openroad -no_init -exit flow/global_place.tcl,4_global_place)
 

@@ -62,6 +62,10 @@ if {[llength $remaining] > 0} {
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
+
+# SCAN CHAINS
+# Stitched by location once the flops have their places.
+source scripts/scan_stitch.tcl
 global_connect
 write_db $build_dir/4_global_place.odb
 

@@ -226,23 +226,126 @@ judge [expr {[llength $high] == 0}] "signal pins on $max_routing_layer or below 
 # SCAN
 if {$swapped} {
   set scan_enable [$block findNet scan_en]
+
+  # Walks back from a net through buffers and inverters to the cell that
+  # drives it.
+  proc source_inst {net} {
+    while {$net ne "NULL"} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq ""} {
+        return ""
+      }
+      if {![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+        return $driver
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+    return ""
+  }
+
+  proc tied_low {iterm} {
+    set driver [source_inst [$iterm getNet]]
+    return [expr {$driver ne "" && [string match TIELO* [[$driver getMaster] getName]]}]
+  }
+
+  # Chains as the stitcher wrote them
+  set chain_file [file join [file dirname $odb_file] scan_chains.txt]
+  set chains [dict create]
+  if {[file exists $chain_file]} {
+    set handle [open $chain_file]
+    foreach line [split [read $handle] "\n"] {
+      if {[regexp {^chain (\d+) (\w+) (\d+)$} $line -> chain domain length]} {
+        dict set chains $chain [list $domain $length {}]
+      } elseif {[string trim $line] ne "" && [info exists chain]} {
+        dict set chains $chain [list $domain $length [concat [lindex [dict get $chains $chain] 2] [list [string trim $line]]]]
+      }
+    }
+    close $handle
+  }
+  judge [expr {[dict size $chains] == 16}] "sixteen scan chains in $chain_file ([dict size $chains] found)"
+
+  set expected_domain [dict create]
+  for {set chain 0} {$chain < 16} {incr chain} {
+    dict set expected_domain $chain [expr {$chain < 10 ? "rx" : ($chain < 15 ? "core" : "cfg")}]
+  }
+  set on_chain [dict create]
+  set broken {}
+  set lengths [dict create]
+  dict for {chain entry} $chains {
+    lassign $entry domain length members
+    if {[dict exists $expected_domain $chain] && [dict get $expected_domain $chain] ne $domain} {
+      lappend broken "chain $chain is $domain"
+    }
+    if {[llength $members] != $length} {
+      lappend broken "chain $chain lists [llength $members] of $length"
+    }
+    dict lappend lengths $domain $length
+    set previous ""
+    foreach name $members {
+      dict set on_chain $name $chain
+      # The database keeps the brackets of bus registers escaped.
+      set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+      if {$inst eq "NULL"} {
+        lappend broken "$name missing"
+        break
+      }
+      if {$previous ne ""} {
+        if {[[$inst findITerm SE] getNet] ne $scan_enable} {
+          lappend broken "$name SE"
+        }
+        if {[source_inst [[$inst findITerm SI] getNet]] ne $previous} {
+          lappend broken "$name SI"
+        }
+      }
+      set previous $inst
+    }
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    if {$previous ne "" && ($port eq "NULL" || [source_inst [$port getNet]] ne $previous)} {
+      lappend broken "scan_out\[$chain\]"
+    }
+  }
+  judge [expr {[llength $broken] == 0}] "chains wired as listed, scan_out driven by each last flop ([llength $broken] faults: [lrange $broken 0 3])"
+  set unbalanced {}
+  dict for {domain list} $lengths {
+    if {[tcl::mathfunc::max {*}$list] - [tcl::mathfunc::min {*}$list] > 1} {
+      lappend unbalanced $domain
+    }
+  }
+  judge [expr {[llength $unbalanced] == 0}] "chain lengths balanced within each domain ($unbalanced)"
+
+  # Flops and gates off the chains
+  # The controllers', divider's and reset synchronizers' cells keep their
+  # test enables tied low; every other scan flop is on a chain and every
+  # other clock gate opens on scan_en.
   set plain {}
   set asynchronous 0
   set loose {}
   foreach inst [$block getInsts] {
-    set name [[$inst getMaster] getName]
-    if {[string match DFFASRHQN* $name]} {
+    set master [[$inst getMaster] getName]
+    set name [string map {\\ ""} [$inst getName]]
+    set support [regexp {^u_(occ_|rst_|cfg_div)} $name]
+    if {[string match DFFASRHQN* $master]} {
       incr asynchronous
-    } elseif {[string match SDF* $name] || [string match ICG* $name]} {
-      if {[[$inst findITerm SE] getNet] ne $scan_enable} {
-        lappend loose [$inst getName]
+    } elseif {[string match SDF* $master]} {
+      if {![dict exists $on_chain $name] && !($support && [tied_low [$inst findITerm SE]])} {
+        lappend loose $name
+      }
+    } elseif {[string match ICG* $master]} {
+      set se [$inst findITerm SE]
+      if {!([$se getNet] eq $scan_enable || ($support && [tied_low $se]))} {
+        lappend loose $name
       }
     } elseif {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
-      lappend plain [$inst getName]
+      lappend plain $name
     }
   }
   judge [expr {[llength $plain] == 0}] "every flop a scan flop ([llength $plain] plain: [lrange $plain 0 3]; $asynchronous asynchronously reset flops have no scan twin)"
-  judge [expr {[llength $loose] == 0}] "scan flops and clock gates enabled by scan_en ([llength $loose] not: [lrange $loose 0 3])"
+  judge [expr {[llength $loose] == 0}] "scan flops on a chain and clock gates on scan_en, controller cells tied low ([llength $loose] not: [lrange $loose 0 3])"
 
   set unconnected 0
   foreach inst [$block getInsts] {

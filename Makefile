@@ -99,7 +99,7 @@ SIGNOFF_JOBS ?= 8
 ci: ci-source ci-flow ci-early
 
 ci-source:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci_source -j $(SIGNOFF_JOBS)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_source -j $(SIGNOFF_JOBS)
 
 ci-early: global_place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/4_global_place.odb --out build/signoff/ci_early -j $(SIGNOFF_JOBS)

@@ -102,6 +102,11 @@ def skew_cases():
     cases.append(narrow)
     cases.append(SkewCase("narrow_jump", SECOND_DSK_DELAY, narrow.dsk_arrival,
                           [arrival + NARROW_JUMP for arrival in narrow.arrivals]))
+
+    # Lane 0 alone outside the window, as the first lane that the correlator serves
+    lane0_outside = list(base)
+    lane0_outside[0] = WORKLOAD_DSK_ARRIVAL + DEFAULT_DSK_DELAY + 200
+    cases.append(SkewCase("lane0_outside", DEFAULT_DSK_DELAY, WORKLOAD_DSK_ARRIVAL, lane0_outside))
     return cases
 
 

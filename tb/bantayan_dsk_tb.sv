@@ -31,6 +31,7 @@ module bantayan_dsk_tb;
 
   localparam int AXI_TIMEOUT = 64;
   localparam real FRAME_NS = 1168.0;             // one OTU4 frame at the nominal rx clock
+  localparam real DSK_FRAME_NS = 60.1;           // one deskew frame of 42 rx cycles
   localparam real LOCK_TIMEOUT_NS = 12000.0;
 
   // CLOCKS, RESETS AND PINS
@@ -588,12 +589,51 @@ module bantayan_dsk_tb;
     expect_register(LANE_DELAY + 12'h00c, 32'hffff_ffff, 32'h0001_0fff, "largest delay");
     expect_register(LANE_DELAY + 12'h01c, 32'hffff_ffff, 32'h0001_0000, "smallest delay");
     expect_events(32'h0, RX_EVENT_BITS, "largest delay");
+
+    // A cfg reset that meets the transfer of a write which sets lane 1 manual
+    // at the delay that its search found. Whether or not the rx side takes
+    // the write, the output must stay correct until the reset ends, and then
+    // the lane is searched again. The reset falls a few cycles after the
+    // write is accepted, so the transfer is still under way.
+    for (int late = 0; late < 3; late++) begin
+      string what = $sformatf("cfg reset %0d cycles after a manual write", late);
+      @(negedge cfg_clk_out);
+      s_axi_awaddr = LANE_CFG + 12'h004;
+      s_axi_wdata = {15'd0, 1'b1, 4'd0, expected_delay(8, 1)[11:0]};
+      s_axi_wstrb = 4'hf;
+      s_axi_awvalid = 1'b1;
+      s_axi_wvalid = 1'b1;
+      s_axi_bready = 1'b1;
+      do @(negedge cfg_clk_out); while (!(s_axi_awready && s_axi_wready));
+      @(posedge cfg_clk_out);
+      repeat (late) @(posedge cfg_clk_out);
+      #0.2;
+      assert_cfg_reset();
+      s_axi_awvalid = 1'b0;
+      s_axi_wvalid = 1'b0;
+      s_axi_bready = 1'b0;
+      #(1.5 * FRAME_NS);
+      if (u_checker.mode != u_checker.STRICT) begin
+        error($sformatf("%s: output checker left strict mode", what));
+      end
+      u_checker.tolerate(MAX_FRAMES);
+      release_cfg_reset();
+      expect_register(LANE_CFG + 12'h004, 32'hffff_ffff, 32'h0, what);
+
+      // past the resend and a snapshot taken after it
+      #100;
+      wait_delays(8, LOCK_TIMEOUT_NS, what);
+      expect_register(RX_STATUS, 32'hffff_ffff, ALL_LOCKED, what);
+      wait_good_frames(1, 10 * FRAME_NS, what);
+    end
+    expect_events(32'h0, RX_EVENT_BITS, "after the cfg resets");
   endtask
 
   // ERROR BURSTS ON THE DESKEW LANE
   task automatic run_dsk_burst();
     logic [31:0] value;
     longint      first;
+    int          dsk_arrival;
     bit          saw_unlocked = 1'b0;
 
     bring_up(0, 1'b0);
@@ -616,6 +656,26 @@ module bantayan_dsk_tb;
     end
     expect_events(DSK_LOCK_LOST, RX_EVENT_BITS, "framing burst");
 
+    // Four inverted frames drop the lock. The framing word then comes in
+    // every other frame only, 1,344 bits apart, which must never lock.
+    first = u_source.current_dsk_frame() + 4;
+    u_source.burst_first = first;
+    u_source.burst_last = first + 3;
+    u_source.sparse_first = first + 4;
+    u_source.sparse_last = first + 19;
+    while (u_source.dsk_frame_at_pins() < first + 20) begin
+      longint frame = u_source.dsk_frame_at_pins();
+      axi_read(RX_STATUS, value);
+      if (value[9:0] != 10'h3ff) begin
+        fail_now($sformatf("sparse framing: RX_STATUS %08x, lanes dropped", value));
+      end
+      if (frame >= first + 6 && value[16]) begin
+        fail_now($sformatf("sparse framing: deskew framer locked in frame %0d of 16", frame - first - 3));
+      end
+    end
+    wait_register(RX_STATUS, 32'h0001_0000, 32'h0001_0000, 3 * DSK_FRAME_NS, "lock after sparse framing");
+    expect_events(DSK_LOCK_LOST, RX_EVENT_BITS, "sparse framing");
+
     // 31 frames with every sample inverted and the framing intact: one frame
     // short of the deskew-lane fault limit, so no lane may move.
     first = u_source.current_dsk_frame() + 4;
@@ -631,6 +691,26 @@ module bantayan_dsk_tb;
     expect_events(32'h0, RX_EVENT_BITS, "sample burst");
     hold_locked(10'h3ff, 1, "after bursts");
     check_delays(0, "after bursts");
+
+    // The framing word at each of the sixteen bit positions of a word, each
+    // found from an rx reset within the two frames that the lock needs.
+    dsk_arrival = u_source.dsk_arrival;
+    u_checker.tolerate(MAX_FRAMES);
+    for (int shift = 1; shift <= 16; shift++) begin
+      @(negedge rx_clk);
+      rx_rst_n = 1'b0;
+      u_source.dsk_arrival = dsk_arrival + shift % 16;
+      #20;
+      release_rx();
+      wait_register(RX_STATUS, 32'h8001_0000, 32'h0001_0000, 5 * DSK_FRAME_NS,
+                    $sformatf("deskew lane %0d bits later", shift % 16));
+    end
+    wait_locked(10'h3ff, LOCK_TIMEOUT_NS, "after the framing positions");
+    check_delays(0, "after the framing positions");
+    axi_write(RX_EVENTS, RX_EVENT_BITS);
+    wait_good_frames(1, 10 * FRAME_NS, "framing after the framing positions");
+    hold_locked(10'h3ff, 1, "after the framing positions");
+    expect_events(32'h0, RX_EVENT_BITS, "after the framing positions");
   endtask
 
   // REGISTER ACCESS RULES
@@ -895,6 +975,49 @@ module bantayan_dsk_tb;
     expect_core_events(FRAME_LOST | FRAME_FOUND, "after overflow");
     hold_locked(10'h3ff, 1, "after overflow");
     expect_events(32'h0, RX_EVENT_BITS, "after overflow");
+    fas_positions();
+  endtask
+
+  // FAS AT MANY POSITIONS
+  // A frame starts on lane 0, so the FAS starts on a bit 10i of a FIFO word,
+  // and the gearbox moves each FIFO word by 32 bits against the last. Only
+  // the 64 even positions of a word can carry the FAS. Manual delays 0 to 63
+  // bits longer than the found ones step through both, and a core reset
+  // after each step starts the search at once. Each reset ends in the same
+  // rx cycle of four, so that the gearbox phase moves with the delays.
+  task automatic fas_positions();
+    for (int extra = 0; extra < 64; extra++) begin
+      string what = $sformatf("delays %0d bits longer", extra);
+      for (int lane = 0; lane < 10; lane++) begin
+        axi_write(LANE_CFG + 12'(4 * lane), {15'd0, 1'b1, 4'd0, expected_delay(0, lane)[11:0] + 12'(extra)});
+      end
+      u_checker.tolerate(MAX_FRAMES);
+      u_checker.check_structure = 1'b0;
+      @(negedge core_clk);
+      core_rst_n = 1'b0;
+      repeat (4) @(negedge core_clk);
+      do @(negedge rx_clk); while (u_source.cycle % 4 != 0);
+      core_rst_n = 1'b1;
+      u_checker.restart_structure();
+      u_checker.check_structure = 1'b1;
+      wait_register(CORE_STATUS, IN_FRAME, IN_FRAME, 3 * FRAME_NS, what);
+    end
+    wait_good_frames(1, 4 * FRAME_NS, "framing at the last position");
+
+    u_checker.tolerate(MAX_FRAMES);
+    for (int lane = 0; lane < 10; lane++) begin
+      axi_write(LANE_CFG + 12'(4 * lane), 32'h0);
+    end
+    wait_delays(0, LOCK_TIMEOUT_NS, "after the FAS positions");
+    u_checker.check_structure = 1'b0;
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    repeat (4) @(negedge core_clk);
+    core_rst_n = 1'b1;
+    u_checker.restart_structure();
+    u_checker.check_structure = 1'b1;
+    wait_good_frames(1, 4 * FRAME_NS, "framing after the FAS positions");
+    expect_events(32'h0, RX_EVENT_BITS, "after the FAS positions");
   endtask
 
   // MONITOR: ONE LANE AT A TIME, MANUAL LANES
@@ -905,6 +1028,7 @@ module bantayan_dsk_tb;
 
     bring_up(0, 1'b0);
     wait_good_frames(1, 8 * FRAME_NS, "monitor framing");
+    single_bit_errors();
 
     // Lane 4 jumps by 333 bits and is searched again alone.
     u_checker.tolerate(1);
@@ -989,6 +1113,103 @@ module bantayan_dsk_tb;
     check_delays(9, "one lane monitored");
     expect_events(32'h0001_0000 << 4, RX_EVENT_BITS, "one lane monitored");
     wait_good_frames(1, 10 * FRAME_NS, "framing with one lane monitored");
+  endtask
+
+  // MONITOR: SINGLE-BIT ERRORS IN THE DESKEW SAMPLES
+  task automatic corrupt_samples(logic [9:0] lanes, int frames, int base);
+    u_source.flip_lanes = lanes;
+    u_source.flip_frames = frames;
+    u_source.flip_base = base;
+    u_source.flip_first = u_source.current_dsk_frame() + 2;
+  endtask
+
+  // The corrupted frames reach the monitor after the deskew lane's arrival
+  // and D, so the wait counts those bits too.
+  task automatic wait_corrupted_judged();
+    longint judged = u_source.flip_first + 32 + (u_source.dsk_arrival + 4095) / (16 * DSK_FRAME_WORDS) + 3;
+    while (u_source.current_dsk_frame() < judged) begin
+      #100;
+    end
+  endtask
+
+  // Polls RX_STATUS until the given lanes have been dropped and found again,
+  // while every other lane and the deskew framer stay locked.
+  task automatic expect_drops(logic [9:0] lanes, string what);
+    logic [31:0] value;
+    logic [9:0]  seen = '0;
+    real         limit = $realtime + LOCK_TIMEOUT_NS;
+    do begin
+      axi_read(RX_STATUS, value);
+      if ((value[9:0] | lanes) != 10'h3ff || !value[16]) begin
+        fail_now($sformatf("%s: RX_STATUS %08x, only lanes %03x may unlock", what, value, lanes));
+      end
+      if ($realtime > limit) begin
+        fail_now($sformatf("%s: RX_STATUS %08x, lanes %03x seen unlocked", what, value, seen));
+      end
+      seen |= ~value[9:0];
+    end while (seen == '0 || value[9:0] != 10'h3ff);
+    check_delays(0, what);
+    expect_events({6'd0, lanes, 16'd0}, RX_EVENT_BITS, what);
+  endtask
+
+  task automatic single_bit_errors();
+    logic [31:0] value;
+    int          offsets;
+    longint      refail_cycles;
+    longint      start;
+
+    // Three mismatches, a match and three more: the match clears each count.
+    corrupt_samples(10'h155, 7'b1110111, 0);
+    wait_corrupted_judged();
+    expect_register(RX_STATUS, 32'hffff_ffff, ALL_LOCKED, "counts cleared by a match");
+    expect_events(32'h0, RX_EVENT_BITS, "counts cleared by a match");
+
+    // Four frames in a row with one wrong bit drop the lane. Over four groups
+    // every lane sees a wrong bit at sixteen consecutive places of its sample.
+    for (int group = 0; group < 4; group++) begin
+      for (int half = 0; half < 2; half++) begin
+        logic [9:0] lanes = half == 0 ? 10'h155 : 10'h2aa;
+        string      what = $sformatf("bits %0d to %0d, lanes %03x", 4 * group, 4 * group + 3, lanes);
+        u_checker.tolerate(MAX_FRAMES);
+        corrupt_samples(lanes, 4'b1111, 4 * group);
+        expect_drops(lanes, what);
+
+        // A whole good frame also outlasts the monitor's hold-off.
+        wait_good_frames(1, 4 * FRAME_NS, what);
+      end
+    end
+
+    // Lane 0 moves outside the window. Its search_failed must come back after
+    // every failed search: a refill, an arm, the freeze and a search.
+    axi_read(CAPABILITY, value);
+    offsets = value[5:0] == 0 ? 8 : int'(value[5:0]);
+    refail_cycles = 256 + 2 * DSK_FRAME_WORDS + 256 + 4096 / offsets + 16 + 64;
+    u_checker.tolerate(1);
+    load_case(16);
+    wait_register(RX_EVENTS, 32'h0000_0001, 32'h0000_0001, LOCK_TIMEOUT_NS, "lane 0 search_failed");
+    expect_register(RX_EVENTS, RX_EVENT_BITS, 32'h0001_0001, "lane 0 outside");
+    for (int attempt = 0; attempt < 3; attempt++) begin
+      axi_write(RX_EVENTS, RX_EVENT_BITS);
+      start = u_source.cycle;
+      do begin
+        axi_read(RX_EVENTS, value);
+        if (u_source.cycle - start > refail_cycles) begin
+          fail_now($sformatf("lane 0 outside: no search_failed within %0d rx cycles, attempt %0d", refail_cycles, attempt));
+        end
+      end while (!value[0]);
+      if ((value & RX_EVENT_BITS) != 32'h0000_0001) begin
+        error($sformatf("lane 0 outside: RX_EVENTS %08x, attempt %0d", value, attempt));
+      end
+    end
+    expect_register(RX_STATUS, ALL_LOCKED, ALL_LOCKED & ~32'h1, "lane 0 outside");
+    check_delays(16, "lane 0 outside");
+    load_case(0);
+    wait_locked(10'h3ff, LOCK_TIMEOUT_NS, "lane 0 back");
+    check_delays(0, "lane 0 back");
+    axi_write(RX_EVENTS, RX_EVENT_BITS);
+    wait_good_frames(1, 10 * FRAME_NS, "framing after lane 0");
+    hold_locked(10'h3ff, 1, "lane 0 back");
+    expect_events(32'h0, RX_EVENT_BITS, "lane 0 back");
   endtask
 
   // MONITOR: GLOBAL SEARCHES
@@ -1234,6 +1455,7 @@ module bantayan_dsk_tb;
     logic [31:0] value;
     longint      first_edge;
     longint      accept_edge;
+    longint      joint_edges;
     int          waited;
     logic [7:0]  phases;
     int          attempts;
@@ -1268,6 +1490,34 @@ module bantayan_dsk_tb;
     expect_register(LANE_CFG + 12'h00c, 32'hffff_ffff, 32'h0000_0a5c, "LANE_CFG bytes 0 and 3");
     hold_locked(10'h3ff, 1, "strobed writes");
     expect_events(32'h0, RX_EVENT_BITS, "strobed writes");
+
+    // Every lane manual at the delay that its search found, then at the
+    // complement, so every bit of every manual delay crosses as 1 and as 0.
+    for (int lane = 0; lane < 10; lane++) begin
+      axi_write(LANE_CFG + 12'(4 * lane), {15'd0, 1'b1, 4'd0, expected_delay(0, lane)[11:0]});
+    end
+    wait_register(LANE_DELAY + 12'h024, 32'hffff_ffff, {15'd0, 1'b1, 4'd0, expected_delay(0, 9)[11:0]},
+                  200.0, "manual at the found delays");
+    check_delays(0, "manual at the found delays");
+    hold_locked(10'h3ff, 2, "manual at the found delays");
+    u_checker.tolerate(MAX_FRAMES);
+    for (int lane = 0; lane < 10; lane++) begin
+      axi_write(LANE_CFG + 12'(4 * lane), {15'd0, 1'b1, 4'd0, ~expected_delay(0, lane)[11:0]});
+    end
+    wait_register(LANE_DELAY + 12'h024, 32'hffff_ffff, {15'd0, 1'b1, 4'd0, ~expected_delay(0, 9)[11:0]},
+                  200.0, "manual at the complements");
+    for (int lane = 0; lane < 10; lane++) begin
+      expect_register(LANE_DELAY + 12'(4 * lane), 32'hffff_ffff, {15'd0, 1'b1, 4'd0, ~expected_delay(0, lane)[11:0]},
+                      $sformatf("manual at the complement, lane %0d", lane));
+    end
+    expect_register(RX_STATUS, 32'hffff_ffff, ALL_LOCKED, "manual at the complements");
+    for (int lane = 0; lane < 10; lane++) begin
+      axi_write(LANE_CFG + 12'(4 * lane), 32'h0);
+    end
+    wait_delays(0, LOCK_TIMEOUT_NS, "manual cleared");
+    expect_events(32'h0, LANE_DROPPED | SEARCH_FAILED | GLOBAL_SEARCH | DSK_LOCK_LOST, "manual cleared");
+    wait_good_frames(1, 10 * FRAME_NS, "framing after manual delays");
+    axi_write(RX_EVENTS, RX_EVENT_BITS);
 
     // W1C and a new event in the same cycle. The event lies a fixed number
     // of cycles before the first out_sof, so the distance from out_sof back
@@ -1309,7 +1559,11 @@ module bantayan_dsk_tb;
     s_axi_awvalid = 1'b1;
     s_axi_wvalid = 1'b1;
     s_axi_bready = 1'b1;
+    joint_edges = cfg_cycle;
     #40;
+    if (cfg_cycle != joint_edges) begin
+      error($sformatf("cfg_clk_out gave %0d edges while both core and cfg were in reset", cfg_cycle - joint_edges));
+    end
     core_rst_n = 1'b1;
     release_cfg_reset();
     u_checker.restart_structure();

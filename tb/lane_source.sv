@@ -17,6 +17,12 @@ module lane_source (
   longint      burst_first;          // deskew frames corrupted on the line
   longint      burst_last;
   bit          burst_samples_only;
+  longint      sparse_first = -1;    // deskew frames in which every other framing word is inverted
+  longint      sparse_last = -2;
+  longint      flip_first = -64;     // deskew frames with one inverted bit in some lane samples
+  int          flip_frames = 0;      // bit i set: frame flip_first + i is corrupted
+  logic [9:0]  flip_lanes = '0;
+  int          flip_base = 0;        // sample bit of lane 0 in frame flip_first
   longint      outage_first;         // pin cycles in which every lane carries noise
   longint      outage_last;
 
@@ -53,6 +59,13 @@ module lane_source (
     end else begin
       dsk_value = lane_ring[(dsk_word - 2) / 4][slot];
     end
+    if (dsk_word == 0 && dsk_frame >= sparse_first && dsk_frame <= sparse_last
+        && (dsk_frame - sparse_first) % 2 == 1) begin
+      dsk_value = ~dsk_value;
+    end
+    if (dsk_word >= 2 && dsk_frame >= flip_first && dsk_frame < flip_first + 32) begin
+      flip_sample_bit(dsk_value, (dsk_word - 2) / 4, (dsk_word - 2) % 4, int'(dsk_frame - flip_first));
+    end
     if (dsk_frame >= burst_first && dsk_frame <= burst_last
         && (!burst_samples_only || dsk_word >= 2)) begin
       dsk_value = ~dsk_value;
@@ -61,6 +74,16 @@ module lane_source (
       dsk_value = '0;
     end
     dsk_ring[slot] = dsk_value;
+  endtask
+
+  // The bit steps by one per frame and by three per lane, so four groups of
+  // four frames with bases 0, 4, 8 and 12 put sixteen consecutive sample bits
+  // of every lane in error.
+  task automatic flip_sample_bit(inout logic [15:0] value, input int lane, input int quarter, input int relative);
+    int position = (flip_base + relative + 3 * lane) % 64;
+    if (flip_frames[relative] && flip_lanes[lane] && position / 16 == quarter) begin
+      value[position % 16] = ~value[position % 16];
+    end
   endtask
 
   // RECEIVER SIDE OF THE LINE
@@ -133,6 +156,10 @@ module lane_source (
 
   function automatic longint current_dsk_frame();
     return (cycle + 3) / DSK_FRAME_WORDS;
+  endfunction
+
+  function automatic longint dsk_frame_at_pins();
+    return (16 * cycle - dsk_arrival) / (16 * DSK_FRAME_WORDS);
   endfunction
 
 endmodule

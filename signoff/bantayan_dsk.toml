@@ -1,4 +1,4 @@
-include = "signoff/bantayan_dsk.limits.toml"
+include = ["signoff/bantayan_dsk.limits.toml", "signoff/crossings.toml"]
 design = "design.json"
 
 [files]
@@ -42,3 +42,37 @@ name = ["s_axi_*"]
 modes = ["shift"]
 input_ns = [0.0, 1.100]
 output_ns = [0.0, 1.100]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops are swapped for scan flops and stitched into sixteen chains after global placement"
+
+# NETLIST STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[1]", "s_axi_awaddr[0]", "s_axi_araddr[1]", "s_axi_araddr[0]"]
+reason = "registers are 32-bit words, so the byte address bits below them are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wdata[12]", "s_axi_wdata[13]", "s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[31]"]
+reason = "no register has a writable field at these bit positions"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp", "s_axi_rresp"]
+reason = "every response is OKAY"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_rdata[12]", "s_axi_rdata[13]", "s_axi_rdata[15]", "s_axi_rdata[26]", "s_axi_rdata[27]"]
+reason = "no register has a field at these bit positions, and the ID value has zeros there"
+
+# POWER
+[power]
+workload = "test=workload"
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"

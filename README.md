@@ -20,9 +20,11 @@ east.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| output duty at full OTU4 rate | at least 87.0% | 87.35% | bench `test=workload`, 7df641f |
-| lock of all lanes, scaled to 16 offsets | at most 4,000 rx cycles | 1,543 at 32 offsets (3,086 scaled) | bench `test=workload`, 7df641f |
-| bench runs | all pass | 10 of 10 | `make ci-source`, 7df641f |
+| output duty at full OTU4 rate | at least 87.0% | 87.35% | bench `test=workload`, 8ff64cc |
+| lock of all lanes, scaled to 16 offsets | at most 4,000 rx cycles | 1,543 at 32 offsets (3,086 scaled) | bench `test=workload`, 8ff64cc |
+| bench runs | all pass | 10 of 10 | `make ci-source`, 8ff64cc |
+| mutants caught | 26 of 30, and 14 of 20 in control | 28 of 30, and 18 of 20 | `make ci-source`, 8ff64cc |
+| coverage of lines and branches | 90% each | 98.45% and 97.30% | `make ci-source`, 8ff64cc |
 | setup WNS at placement, SS, 5% OCV, ideal clocks | within 5% of each period | core +338.6 ps, rx +443.3 ps, cfg +695.3 ps | r02, bf9a472 |
 | outline | near 2.2:1, long edge south | 172.3 x 78.6 um core (2.19:1) | r02, bf9a472 |
 | starting utilization | 53% | 53.0% at floorplan, 56.7% placed | r02, bf9a472 |
@@ -34,8 +36,8 @@ east.
 
 ## Status
 
-The RTL, the reference model, the bench and the flow through detailed
-placement are in place. The flow stops at placement: the clock tree, scan
+The RTL, the reference model, the bench, the scan chains and the flow through
+detailed placement are in place. The flow stops at placement: the clock tree, scan
 stitching, routing, GDS and the full sign-off run are the open work, so the
 design is **not signed off**. Open items stand in `signoff/pending` when a
 check that has run fails.
@@ -53,6 +55,8 @@ the OpenROAD flow scripts install it (`$FLOW_HOME/platforms/asap7`).
 | `make ci` | lock, design, bench and mutants; the flow through global placement with the floorplan check; the early sign-off run on the placed database |
 | `make place image` | the flow through detailed placement and its layout picture |
 | `tests/occ/run.sh` | the clock controller pulse simulation |
+| `tests/scan/run.py` | the scan shift simulation through all sixteen chains of the placed netlist |
+| `tests/four_state/run.sh` | the four-state reset simulation of the RTL in Icarus |
 | `python3 model/make_cases.py` | regenerates the bench's inputs in `tests/cases/` from the reference model |
 
 `build/` holds every result and is not committed.
@@ -62,4 +66,6 @@ the OpenROAD flow scripts install it (`$FLOW_HOME/platforms/asap7`).
 - `doc/specification.rst`: the behaviour, clocks, resets, floorplan and sizes.
 - `doc/interface.rst`: ports and registers.
 - `doc/design_review.rst`: the faults found in the plan and what covers each.
+- `doc/integration.rst`: what the chip team needs to place the block.
+- `doc/verification.rst`: the bench, its runs, and what it does not reach.
 - `runs/`: the run table and a record of each run that decided something.

@@ -51,6 +51,10 @@ Test
   ``scan_clk`` low for at least three fast cycles after every change of
   ``scan_en`` (6 ns for cfg), and leaves at least six fast cycles (12 ns
   for cfg) between the fall and the rise of ``scan_en``.
+* In test mode the reset pins bypass their synchronizers, so the test
+  program changes ``rx_rst_n``, ``core_rst_n`` and ``cfg_rst_n`` only while
+  no controller passes a clock (``scan_clk`` low in shift, no capture
+  pulse under way).
 
 Power
 -----

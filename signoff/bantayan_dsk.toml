@@ -1,10 +1,14 @@
 include = ["signoff/bantayan_dsk.limits.toml", "signoff/crossings.toml"]
 design = "design.json"
 
+# The flow's build folder; another can be given with -D flow=build/NAME.
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/bantayan_dsk.v"
-odb = "build/flow/final/bantayan_dsk.odb"
-gds = "build/flow/final/bantayan_dsk.gds"
+synth = "$flow/synth/bantayan_dsk.v"
+odb = "$flow/final/bantayan_dsk.odb"
+gds = "$flow/final/bantayan_dsk.gds"
 
 [[macro]]
 name = "fakeregfile_64x64"

@@ -16,6 +16,13 @@ export BUILD_DIR RTL_FILES RTL_INCLUDES SDC_FILE
 
 TOOL_VERSIONS := $(shell yosys -V 2>&1; openroad -version 2>&1)
 SETTINGS := flow/settings.tcl
+DESIGN := bantayan_dsk
+FINAL_DIR := $(BUILD_DIR)/final
+CLOCK_SCRIPTS := scripts/place_clock_roots.tcl scripts/clone_clock_gates.tcl scripts/forward_cfg_clock.tcl
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+KIT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+KIT_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 
 # STAGE INPUTS
 # A stage runs again only when the content of its inputs changes. Each stamp
@@ -63,17 +70,90 @@ $(STAMPS)/place.hash: $(BUILD_DIR)/4_global_place.odb FORCE
 $(BUILD_DIR)/5_place.odb: $(STAMPS)/place.hash
 	$(call run_stage,openroad -no_init -exit flow/place.tcl,5_place)
 
+$(STAMPS)/cts.hash: $(BUILD_DIR)/5_place.odb FORCE
+	$(call hash_inputs,$< $(SDC_FILE) $(SDC_FILES) $(SETTINGS) flow/cts.tcl flow/report.tcl $(CLOCK_SCRIPTS))
+$(BUILD_DIR)/6_cts.odb: $(STAMPS)/cts.hash
+	$(call run_stage,openroad -no_init -exit flow/cts.tcl,6_cts)
+
+$(STAMPS)/global_route.hash: $(BUILD_DIR)/6_cts.odb FORCE
+	$(call hash_inputs,$< $(SDC_FILE) $(SDC_FILES) $(SETTINGS) flow/global_route.tcl flow/report.tcl)
+$(BUILD_DIR)/7_global_route.odb: $(STAMPS)/global_route.hash
+	$(call run_stage,openroad -no_init -exit flow/global_route.tcl,7_global_route)
+
+$(STAMPS)/detail_route.hash: $(BUILD_DIR)/7_global_route.odb FORCE
+	$(call hash_inputs,$< $(SETTINGS) flow/detail_route.tcl)
+$(BUILD_DIR)/8_detail_route.odb: $(STAMPS)/detail_route.hash
+	$(call run_stage,openroad -no_init -exit flow/detail_route.tcl,8_detail_route)
+
+$(STAMPS)/final.hash: $(BUILD_DIR)/8_detail_route.odb FORCE
+	$(call hash_inputs,$< $(SDC_FILE) $(SDC_FILES) $(SETTINGS) flow/final.tcl flow/report.tcl)
+$(FINAL_DIR)/$(DESIGN).odb: $(STAMPS)/final.hash
+	$(call run_stage,openroad -no_init -exit flow/final.tcl,9_final)
+
+# The sign-off configuration reads the synthesized netlist under this name.
+$(BUILD_DIR)/synth/$(DESIGN).v: $(BUILD_DIR)/1_synth.v
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+# GDS
+# The kit's cells are merged by name into the streamed DEF and kept as
+# instances. The register files have no layout in the kit, so their cells
+# stay empty and are allowed to.
+$(FINAL_DIR)/klayout.lyt: $(FINAL_DIR)/$(DESIGN).odb
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $@ --reference-dir $(FINAL_DIR) \
+	  --lef-files $(KIT_LEFS)
+$(FINAL_DIR)/$(DESIGN).gds: $(FINAL_DIR)/$(DESIGN).odb $(FINAL_DIR)/klayout.lyt
+	$(call run_stage,env GDS_ALLOW_EMPTY='fakeregfile.*' klayout -zz -r $(FLOW_HOME)/util/def2stream.py \
+	  -rd tech_file=$(FINAL_DIR)/klayout.lyt -rd layer_map= -rd in_def=$(FINAL_DIR)/$(DESIGN).def \
+	  -rd design_name=$(DESIGN) -rd in_files='$(KIT_GDS)' -rd seal_file= -rd out_file=$@,10_gds)
+
+$(FINAL_DIR)/$(DESIGN).png: $(FINAL_DIR)/$(DESIGN).odb scripts/save_image.py
+	$(call run_stage,klayout -zz -r scripts/save_image.py -rd def_file=$(FINAL_DIR)/$(DESIGN).def -rd image=$@,final_image)
+
+# CLOCK TREE TARGETS
+# Insertion delay, skew, SLVT share and utilization at every corner, each in a
+# session of its own, after the tree and after routing.
+CLOCK_CORNERS := SS TT FF
+define clock_reports
+	@mkdir -p $(BUILD_DIR)/reports $(LOGS)
+	@status=0; for corner in $(CLOCK_CORNERS); do \
+	  CLOCK_REPORT_ODB=$(1) CLOCK_REPORT_CORNER=$$corner CLOCK_REPORT_FILE=$(BUILD_DIR)/reports/clock_$(2)_$$corner.txt \
+	    openroad -no_init -exit scripts/clock_report.tcl > $(LOGS)/clock_$(2)_$$corner.log 2>&1 || status=1; \
+	  tail -n 1 $(BUILD_DIR)/reports/clock_$(2)_$$corner.txt 2>/dev/null || echo "clock_report $$corner: no report, see $(LOGS)/clock_$(2)_$$corner.log"; \
+	done; exit $$status
+endef
+
+.PHONY: clock_report_cts clock_report_final
+clock_report_cts: $(BUILD_DIR)/6_cts.odb
+	$(call clock_reports,$<,cts)
+clock_report_final: $(FINAL_DIR)/$(DESIGN).odb
+	$(call clock_reports,$<,final)
+
+# Static drop of the grid at a rough workload, ahead of the sign-off run's own.
+.PHONY: ir_drop
+ir_drop: $(BUILD_DIR)/6_cts.odb
+	@mkdir -p $(BUILD_DIR)/reports $(LOGS)
+	IR_DROP_ODB=$< IR_DROP_FILE=$(BUILD_DIR)/reports/ir_drop.txt \
+	  openroad -no_init -exit scripts/ir_drop.tcl > $(LOGS)/ir_drop.log 2>&1 || { tail -n 20 $(LOGS)/ir_drop.log; exit 1; }
+	@cat $(BUILD_DIR)/reports/ir_drop.txt
+
 $(BUILD_DIR)/5_place.png: $(BUILD_DIR)/5_place.odb scripts/save_image.py
 	$(call run_stage,klayout -zz -r scripts/save_image.py -rd def_file=$(BUILD_DIR)/5_place.def -rd image=$@,5_place_image)
 
 # TARGETS
-.PHONY: synth floorplan pdn global_place place image check_floorplan ci-flow clean
+.PHONY: synth floorplan pdn global_place place cts global_route detail_route final gds image check_floorplan ci-flow clean
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 pdn: $(BUILD_DIR)/3_pdn.odb
 global_place: $(BUILD_DIR)/4_global_place.odb
 place: $(BUILD_DIR)/5_place.odb
-image: $(BUILD_DIR)/5_place.png
+cts: $(BUILD_DIR)/6_cts.odb
+global_route: $(BUILD_DIR)/7_global_route.odb
+detail_route: $(BUILD_DIR)/8_detail_route.odb
+final: $(FINAL_DIR)/$(DESIGN).odb $(BUILD_DIR)/synth/$(DESIGN).v
+gds: $(FINAL_DIR)/$(DESIGN).gds
+image: $(BUILD_DIR)/5_place.png $(if $(wildcard $(FINAL_DIR)/$(DESIGN).odb),$(FINAL_DIR)/$(DESIGN).png)
 
 FLOORPLAN_ODB ?= $(BUILD_DIR)/2_floorplan.odb
 PLACED_ODB ?= $(BUILD_DIR)/4_global_place.odb
@@ -87,7 +167,7 @@ ci-flow: global_place
 
 clean:
 	rm -rf $(BUILD_DIR)/1_synth.v $(BUILD_DIR)/*.odb $(BUILD_DIR)/*.def $(BUILD_DIR)/*.png $(BUILD_DIR)/abc.constr \
-	  $(STAMPS) $(LOGS) $(BUILD_DIR)/reports
+	  $(STAMPS) $(LOGS) $(BUILD_DIR)/reports $(FINAL_DIR) $(BUILD_DIR)/synth
 
 # CONTINUOUS INTEGRATION
 # The sign-off command's source checks with mutants, the flow through global
@@ -103,3 +183,24 @@ ci-source:
 
 ci-early: global_place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/4_global_place.odb --out build/signoff/ci_early -j $(SIGNOFF_JOBS)
+
+# SIGN-OFF
+# A copy of the committed tree is built from nothing to GDS, then the sign-off
+# command runs whole on it, followed by the project's own checks. Each check
+# runs even when an earlier one fails, and the target fails if any did.
+CHECKOUT_DIR ?= build/checkout
+.PHONY: signoff signoff-checks
+signoff:
+	rm -rf $(CHECKOUT_DIR)
+	mkdir -p $(CHECKOUT_DIR)
+	git archive HEAD | tar -x -C $(CHECKOUT_DIR)
+	$(MAKE) -C $(CHECKOUT_DIR) --no-print-directory BUILD_DIR=build/flow signoff-checks
+
+signoff-checks: final gds clock_report_cts
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory clock_report_final || status=1; \
+	bash tests/occ/run.sh || status=1; \
+	python3 tests/scan/run.py --odb $(FINAL_DIR)/$(DESIGN).odb || status=1; \
+	bash tests/four_state/run.sh || status=1; \
+	exit $$status

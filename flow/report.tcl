@@ -1,12 +1,16 @@
+if {![info exists report_stage]} {
+  set report_stage place
+}
 set report_dir $build_dir/reports
 file mkdir $report_dir
-set report [open $report_dir/place_timing.txt w]
+set report [open $report_dir/${report_stage}_timing.txt w]
 
-# SLACK BY CLOCK
-puts $report "Corner WC (SS, 0.63 V, 100 C), derates [expr {1.0 - $setup_derate}]/[expr {1.0 + $setup_derate}]"
-puts $report [format "%-16s %10s %10s %10s" clock "WNS (ps)" "TNS (ps)" failing]
-foreach clock [lsort [lmap clock_object [all_clocks] {get_name $clock_object}]] {
-  set paths [find_timing_paths -path_group $clock -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0]
+# Worst and total negative slack of one clock's path group, at one corner or
+# over all when the scene is empty.
+proc group_slack {clock delay scene} {
+  set scene_args [expr {$scene eq "" ? {} : [list -scenes [get_scenes $scene]]}]
+  set paths [find_timing_paths -path_group $clock -path_delay $delay {*}$scene_args \
+    -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0]
   set worst 0.0
   set total 0.0
   foreach path $paths {
@@ -15,14 +19,32 @@ foreach clock [lsort [lmap clock_object [all_clocks] {get_name $clock_object}]] 
     set worst [expr {min($worst, $slack)}]
   }
   if {[llength $paths] == 0} {
-    set first [find_timing_paths -path_group $clock -group_path_count 1]
-    if {[llength $first] > 0} {
-      set worst [get_property [lindex $first 0] slack]
-    } else {
-      set worst NaN
+    set first [find_timing_paths -path_group $clock -path_delay $delay {*}$scene_args -group_path_count 1]
+    set worst [expr {[llength $first] > 0 ? [get_property [lindex $first 0] slack] : ""}]
+  }
+  return [list $worst $total [llength $paths]]
+}
+
+# SLACK BY CLOCK
+if {![info exists report_scenes]} {
+  set report_scenes [list ""]
+}
+puts $report "Derates [expr {1.0 - $setup_derate}]/[expr {1.0 + $setup_derate}], SRAMs [expr {1.0 - $sram_derate}]/[expr {1.0 + $sram_derate}]"
+puts $report [format "%-6s %-6s %-16s %10s %12s %8s" corner check clock "WNS (ps)" "TNS (ps)" failing]
+foreach scene $report_scenes {
+  foreach {check delay} {setup max hold min} {
+    # Bounded crossings and the asynchronous checks have groups of their own.
+    # The crossings keep no hold check.
+    set groups [concat [lsort [lmap clock_object [all_clocks] {get_name $clock_object}]] asynchronous]
+    if {$check eq "setup"} {
+      lappend groups {path delay}
+    }
+    foreach clock $groups {
+      lassign [group_slack $clock $delay $scene] worst total count
+      set worst [expr {$worst eq "" ? "-" : [format %.1f $worst]}]
+      puts $report [format "%-6s %-6s %-16s %10s %12.1f %8d" [expr {$scene ne "" ? $scene : [info exists report_corner] ? $report_corner : "SS"}] $check $clock $worst $total $count]
     }
   }
-  puts $report [format "%-16s %10.1f %10.1f %10d" $clock $worst $total [llength $paths]]
 }
 
 # CELLS
@@ -39,7 +61,7 @@ foreach inst [$block getInsts] {
     set sram_area [expr {$sram_area + $area}]
     continue
   }
-  if {[string match TAPCELL* $name]} {
+  if {[string match TAPCELL* $name] || [string match FILLER* $name]} {
     continue
   }
   dict incr counts total
@@ -63,7 +85,9 @@ close $report
 
 # WORST PATHS
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 \
-  > $report_dir/place_paths.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/place_drv.txt
+  > $report_dir/${report_stage}_paths.txt
+report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} -digits 1 \
+  > $report_dir/${report_stage}_hold_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/${report_stage}_drv.txt
 
-puts [read [open $report_dir/place_timing.txt]]
+puts [read [open $report_dir/${report_stage}_timing.txt]]

@@ -16,6 +16,7 @@ set site asap7sc7p5t
 # mapping and registers; repair may also use the others listed here.
 set map_flavour L
 set repair_flavours {L}
+set clock_flavour SL
 
 proc corner_libs {corner flavours} {
   set letters [dict create SS SS TT TT FF FF]
@@ -79,7 +80,7 @@ set power_net VDD
 set ground_net VSS
 set grid_top_layer M8
 
-# ROUTING
+# ROUTING LAYERS
 set min_routing_layer M2
 set max_routing_layer M7
 set clock_wire_layer M5
@@ -89,10 +90,30 @@ set place_density 0.60
 set setup_derate 0.05
 set sram_derate 0.10
 
+# CLOCK TREE
+# SLVT buffers for the tree and the controllers' output cells, to keep the
+# insertion from the pins within the caps.
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+set clock_sink_cluster 20
+set clock_sink_diameter 40
+set clock_gate_fanout 20
+set tree_clock_gate ICGx5_ASAP7_75t_SL
+set clock_forward_buffer BUFx8_ASAP7_75t_SL
+set hold_margin 10
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# ROUTING
+set routing_adjustment 0.25
+# Every flavour in use needs its own fillers, since the filler beside a cell
+# must carry the same implant.
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set rcx_rules $platform_dir/rcx_patterns.rules
+
 # LIBRARIES FOR OPENROAD
 proc read_kit_lefs {} {
   read_lef $::tech_lef
-  foreach lef [cell_lefs [lsort -unique [concat $::map_flavour $::repair_flavours]]] {
+  foreach lef [cell_lefs [lsort -unique [concat $::map_flavour $::repair_flavours $::clock_flavour]]] {
     read_lef $lef
   }
   read_lef $::sram_lef
@@ -105,4 +126,35 @@ proc read_slow_libs {} {
     read_liberty $lib
   }
   read_liberty $::sram_lib
+}
+
+# Slow and fast corners in one session, for the repairs after the clock tree.
+# The register files have one typical view, used at every corner.
+proc read_corner_libs {corners} {
+  suppress_message STA 1212
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [corner_libs $corner [lsort -unique [concat $::map_flavour $::repair_flavours $::clock_flavour]]] {
+      read_liberty -corner $corner $lib
+    }
+    read_liberty -corner $corner $::sram_lib
+  }
+}
+
+# Hold repair at both corners. With both corners in one session the
+# forwarded clock takes the latency of the other corner (a slow strobe against
+# fast data, and the reverse), so hold on the AXI4-Lite ports reads up to
+# 95 ps wrong here. Those ports are judged one corner at a time in the timing
+# reports instead. The delay cells are barred from mapping for pin access, but
+# each gives 55 ps at SS for the area of one and a half small buffers.
+proc repair_hold {} {
+  set axi_inputs [get_ports s_axi_* -filter "direction == input"]
+  set axi_outputs [get_ports s_axi_* -filter "direction == output"]
+  set_false_path -hold -from $axi_inputs
+  set_false_path -hold -to $axi_outputs
+  unset_dont_use $::hold_cells
+  repair_timing -hold -hold_margin $::hold_margin
+  set_dont_use $::hold_cells
+  unset_path_exceptions -hold -from $axi_inputs
+  unset_path_exceptions -hold -to $axi_outputs
 }

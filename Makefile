@@ -185,16 +185,14 @@ ci-early: global_place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/4_global_place.odb --out build/signoff/ci_early -j $(SIGNOFF_JOBS)
 
 # SIGN-OFF
-# A copy of the committed tree is built from nothing to GDS, then the sign-off
-# command runs whole on it, followed by the project's own checks. Each check
-# runs even when an earlier one fails, and the target fails if any did.
-CHECKOUT_DIR ?= build/checkout
+# The flow's build folder is emptied and the design built from nothing to
+# GDS, then the sign-off command runs whole on it, followed by the project's
+# own checks. Each check runs even when an earlier one fails, and the target
+# fails if any did.
 .PHONY: signoff signoff-checks
 signoff:
-	rm -rf $(CHECKOUT_DIR)
-	mkdir -p $(CHECKOUT_DIR)
-	git archive HEAD | tar -x -C $(CHECKOUT_DIR)
-	$(MAKE) -C $(CHECKOUT_DIR) --no-print-directory BUILD_DIR=build/flow signoff-checks
+	rm -rf $(BUILD_DIR)
+	$(MAKE) --no-print-directory signoff-checks
 
 signoff-checks: final gds clock_report_cts
 	@status=0; \

@@ -61,5 +61,30 @@ set_clock_groups -logically_exclusive \
 # clocks. Bound those paths as the other crossings.
 set_max_delay -ignore_clock_latency 1000 -from [get_clocks {rx_clk core_clk cfg_clk}] -to [get_clocks $switched_scan_clocks]
 
+# scan_clk stays low through an at-speed capture, so the functional inputs reach the scan
+# clocks' registers only as a crossing. Bound them by their input delay plus a core period.
+set_max_delay -ignore_clock_latency 2100 -from [get_ports {rx_lane* rx_dsk* s_axi_*}] -to [get_clocks $switched_scan_clocks]
+
 # Asynchronous clocks have no hold relation.
 set_false_path -hold -from [get_clocks {rx_clk core_clk cfg_clk}] -to [get_clocks $switched_scan_clocks]
+
+# SCAN PORTS IN CAPTURE
+# The registers also carry their controller's scan clock here, so the tester's quarter cycle
+# counts from the mean arrival of each chain's scan clock, as in shift.
+foreach {clock first last} {scan_clk_rx 0 9 scan_clk_core 10 14 scan_clk_cfg 15 15} {
+  set reference [at_mean_arrival $clock]
+  for {set chain $first} {$chain <= $last} {incr chain} {
+    set_input_delay {*}$reference -max 2000 [get_ports "scan_in\[$chain\]"]
+    set_input_delay {*}$reference -min 0 [get_ports "scan_in\[$chain\]"]
+    set_output_delay {*}$reference -max 2000 [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}$reference -min 0 [get_ports "scan_out\[$chain\]"]
+  }
+}
+
+# scan_en is 0, so scan_in reaches registers only through SI, which the scan mux does not select,
+# and the tester reads scan_out only in shift. The paths still cross from scan_clk, so bound them
+# as crossings: the tester's 2,000 ps plus one core period.
+set_max_delay -ignore_clock_latency 3000 -from [get_ports scan_in*]
+
+# As above, from the chain ends to scan_out.
+set_max_delay -ignore_clock_latency 3000 -to [get_ports scan_out*]

@@ -22,3 +22,17 @@ set forwarded_clock cfg_clk_out
 source $constraints/margins.sdc
 source $constraints/interfaces.sdc
 source $constraints/crossings.sdc
+
+# SCAN PORTS OUT OF SHIFT
+set_input_delay -clock scan_clk -max 2000 [get_ports scan_in*]
+set_input_delay -clock scan_clk -min 0 [get_ports scan_in*]
+set_output_delay -clock scan_clk -max 2000 [get_ports scan_out*]
+set_output_delay -clock scan_clk -min 0 [get_ports scan_out*]
+
+# scan_en is 0, so scan_in reaches registers only through SI, which the scan mux does not select,
+# and the tester reads scan_out only in shift. The paths still cross from scan_clk, so bound them
+# as crossings: the tester's 2,000 ps plus one core period.
+set_max_delay -ignore_clock_latency 3000 -from [get_ports scan_in*]
+
+# As above, from the chain ends to scan_out.
+set_max_delay -ignore_clock_latency 3000 -to [get_ports scan_out*]

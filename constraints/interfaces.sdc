@@ -21,14 +21,11 @@ set_input_delay -clock $forwarded_clock -min 0 $axi_inputs
 set_output_delay -clock $forwarded_clock -max 1100 $axi_outputs
 set_output_delay -clock $forwarded_clock -min 0 $axi_outputs
 
-# SCAN PORTS
-# The tester drives and samples a quarter of its cycle from the scan_clk pin.
-set scan_inputs [get_ports {scan_in* scan_en test_mode}]
-set scan_outputs [get_ports scan_out*]
-set_input_delay -clock scan_clk -max 2000 $scan_inputs
-set_input_delay -clock scan_clk -min 0 $scan_inputs
-set_output_delay -clock scan_clk -max 2000 $scan_outputs
-set_output_delay -clock scan_clk -min 0 $scan_outputs
+# TEST PINS
+# The tester drives them a quarter of its cycle from the scan_clk pin.
+set test_inputs [get_ports {scan_en test_mode}]
+set_input_delay -clock scan_clk -max 2000 $test_inputs
+set_input_delay -clock scan_clk -min 0 $test_inputs
 
 # RESET PINS
 set reset_inputs [get_ports {rx_rst_n core_rst_n cfg_rst_n}]

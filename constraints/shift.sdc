@@ -35,3 +35,22 @@ set forwarded_clock scan_clk_cfg_out
 source $constraints/margins.sdc
 source $constraints/interfaces.sdc
 source $constraints/crossings.sdc
+
+# FUNCTIONAL INPUTS IN SHIFT
+# scan_en is 1, so every scan flop takes SI and the lane and AXI4-Lite inputs reach no register.
+# Their paths still cross into the shift clocks, so bound them by their input delay plus a
+# core period.
+set_max_delay -ignore_clock_latency 2100 -from [get_ports {rx_lane* rx_dsk* s_axi_*}]
+
+# SCAN DATA
+# The tester drives and samples a quarter of its cycle from the mean arrival of each chain's
+# shift clock: chains 0 to 9 are rx, 10 to 14 core and 15 cfg.
+foreach {clock first last} {scan_clk_rx 0 9 scan_clk_core 10 14 scan_clk_cfg 15 15} {
+  set reference [at_mean_arrival $clock]
+  for {set chain $first} {$chain <= $last} {incr chain} {
+    set_input_delay {*}$reference -max 2000 [get_ports "scan_in\[$chain\]"]
+    set_input_delay {*}$reference -min 0 [get_ports "scan_in\[$chain\]"]
+    set_output_delay {*}$reference -max 2000 [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}$reference -min 0 [get_ports "scan_out\[$chain\]"]
+  }
+}

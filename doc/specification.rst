@@ -725,6 +725,103 @@ on the register tree behind their clock gates. The insertion delay must be
 at most 350 ps on ``core_clk`` and ``rx_clk`` and 420 ps on ``cfg_clk``,
 controllers included, and the skew at most 80 ps per domain.
 
+* Every controller's clock gate and OR2 mux is an upsized SLVT cell, and so
+  are the tree's buffers. Registers stay LVT.
+* A clock gate that drives more than 20 registers is split into copies, so
+  that every gate is a leaf of the tree.
+* ``cfg_clk_out`` is taken from a leaf buffer of the cfg tree, so that the
+  forwarded clock leaves the block with the registers' latency.
+* The tree routes on M4 to M7. The plan's M7 trunk with a non-default rule
+  was not needed to meet the caps.
+
+The insertion stage tables below give the worst path of each domain at SS
+after routing, with extracted parasitics and without OCV derates (run r03).
+Times are the arrival at each stage's output, in ps.
+
+.. list-table:: rx_clk
+   :header-rows: 1
+
+   * - stage
+     - cell
+     - at (ps)
+   * - controller clock gate
+     - ICGx4 SLVT
+     - 26.6
+   * - controller mux
+     - OR2x6 SLVT
+     - 49.7
+   * - root buffer
+     - BUFx24 SLVT
+     - 108.5
+   * - branch buffer
+     - BUFx16f SLVT
+     - 141.4
+   * - leaf buffer
+     - BUFx16f SLVT
+     - 203.7
+   * - clock gate copy
+     - ICGx5 SLVT
+     - 239.3
+   * - register clock pin
+     -
+     - 244.9
+
+.. list-table:: core_clk
+   :header-rows: 1
+
+   * - stage
+     - cell
+     - at (ps)
+   * - controller clock gate
+     - ICGx4 SLVT
+     - 33.4
+   * - controller mux
+     - OR2x6 SLVT
+     - 56.8
+   * - root buffers (two)
+     - BUFx24 SLVT
+     - 109.0
+   * - branch buffer
+     - BUFx16f SLVT
+     - 140.8
+   * - leaf buffer
+     - BUFx16f SLVT
+     - 181.6
+   * - register clock pin
+     -
+     - 182.9
+
+.. list-table:: cfg_clk
+   :header-rows: 1
+
+   * - stage
+     - cell
+     - at (ps)
+   * - divider clock gate
+     - ICGx4 SLVT
+     - 39.9
+   * - controller clock gate
+     - ICGx4 SLVT
+     - 58.1
+   * - controller mux
+     - OR2x6 SLVT
+     - 85.4
+   * - root buffer
+     - BUFx24 SLVT
+     - 139.7
+   * - branch buffer
+     - BUFx24 SLVT
+     - 165.3
+   * - leaf buffer
+     - BUFx16f SLVT
+     - 187.3
+   * - clock gate copy
+     - ICGx5 SLVT
+     - 221.3
+   * - register clock pin
+     -
+     - 226.2
+
 
 .. _size:
 

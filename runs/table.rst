@@ -38,3 +38,13 @@ judged. Area is the standard-cell area without the SRAMs.
      - not run
      - 32,306
      - 5,095
+   * - :doc:`r03_first_full_pass`
+     - 53d4be4
+     - GDS and full sign-off
+     - +284 / +439 / +607 in func; -1181 on scan ports
+     - -31,800 on scan paths, 0 on functional clocks
+     - -357 in shift; -1 at FF in func
+     - 0
+     - 0 (router and deck)
+     - 37,910
+     - 5,777

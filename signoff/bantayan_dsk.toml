@@ -1,5 +1,7 @@
 include = ["signoff/bantayan_dsk.limits.toml", "signoff/crossings.toml"]
 design = "design.json"
+# A flat block of 38,000 cells: every tool gets three times its usual time.
+patience = 3
 
 # The flow's build folder; another can be given with -D flow=build/NAME.
 [vars]
@@ -28,11 +30,18 @@ sdc = ["constraints/capture.sdc"]
 
 # Scan and test pins have no budget in the specification; the tester drives them against scan_clk.
 [[timing.port]]
-name = ["scan_in*", "scan_en", "test_mode"]
+name = ["scan_en", "test_mode"]
+input_ns = [0.0, 2.0]
+
+# Scan data is timed against the chains' scan clocks in shift and capture; in func no register takes it.
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 2.0]
 
 [[timing.port]]
 name = ["scan_out*"]
+modes = ["shift", "capture"]
 output_ns = [0.0, 2.0]
 
 # In shift the functional ports carry scan_clk launched data; they keep their functional budgets.

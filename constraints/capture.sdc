@@ -63,7 +63,7 @@ set_max_delay -ignore_clock_latency 1000 -from [get_clocks {rx_clk core_clk cfg_
 
 # scan_clk stays low through an at-speed capture, so the functional inputs reach the scan
 # clocks' registers only as a crossing. Bound them by their input delay plus a core period.
-set_max_delay -ignore_clock_latency 2100 -from [get_ports {rx_lane* rx_dsk* s_axi_*}] -to [get_clocks $switched_scan_clocks]
+set_max_delay -ignore_clock_latency 2100 -from [concat $lane_inputs $axi_inputs] -to [get_clocks $switched_scan_clocks]
 
 # Asynchronous clocks have no hold relation.
 set_false_path -hold -from [get_clocks {rx_clk core_clk cfg_clk}] -to [get_clocks $switched_scan_clocks]

@@ -40,7 +40,7 @@ source $constraints/crossings.sdc
 # scan_en is 1, so every scan flop takes SI and the lane and AXI4-Lite inputs reach no register.
 # Their paths still cross into the shift clocks, so bound them by their input delay plus a
 # core period.
-set_max_delay -ignore_clock_latency 2100 -from [get_ports {rx_lane* rx_dsk* s_axi_*}]
+set_max_delay -ignore_clock_latency 2100 -from [concat $lane_inputs $axi_inputs]
 
 # SCAN DATA
 # The tester drives and samples a quarter of its cycle from the mean arrival of each chain's

@@ -48,3 +48,13 @@ judged. Area is the standard-cell area without the SRAMs.
      - 0 (router and deck)
      - 37,910
      - 5,777
+   * - :doc:`r04_eco_attempt`
+     - not committed as a stage
+     - ECO, stopped in detailed route
+     - as r03
+     - as r03
+     - shift +10.0 in the ECO session
+     - 0
+     - stopped (DRT-1231)
+     - 38,300 in the session
+     - not measured

@@ -138,3 +138,10 @@ modes = ["func"]
 from = ["*"]
 to = ["scan_out"]
 reason = "with scan_en low each scan_out carries the last flip-flop of its chain on that chain's fast clock; the tester reads scan_out only in shift, where the chains run on scan_clk"
+
+# FUNCTIONAL INPUTS IN CAPTURE
+[[crossing]]
+scheme = "other"
+modes = ["capture"]
+from = ["rx_lane*", "rx_dsk", "s_axi_*"]
+reason = "the inputs are timed against rx_clk and cfg_clk_out; their registers also carry the controllers' scan clocks in capture, which stay low through an at-speed capture, so those paths are only bounded by set_max_delay"

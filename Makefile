@@ -18,7 +18,7 @@ TOOL_VERSIONS := $(shell yosys -V 2>&1; openroad -version 2>&1)
 SETTINGS := flow/settings.tcl
 DESIGN := bantayan_dsk
 FINAL_DIR := $(BUILD_DIR)/final
-CLOCK_SCRIPTS := scripts/place_clock_roots.tcl scripts/clone_clock_gates.tcl scripts/forward_cfg_clock.tcl
+CLOCK_SCRIPTS := scripts/place_clock_roots.tcl scripts/clone_clock_gates.tcl scripts/forward_cfg_clock.tcl scripts/port_buffers.tcl
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 KIT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
@@ -66,7 +66,7 @@ $(BUILD_DIR)/4_global_place.odb: $(STAMPS)/global_place.hash
 	$(call run_stage,openroad -no_init -exit flow/global_place.tcl,4_global_place)
 
 $(STAMPS)/place.hash: $(BUILD_DIR)/4_global_place.odb FORCE
-	$(call hash_inputs,$< $(SDC_FILE) $(SDC_FILES) $(SETTINGS) flow/place.tcl flow/report.tcl)
+	$(call hash_inputs,$< $(SDC_FILE) $(SDC_FILES) $(SETTINGS) flow/place.tcl flow/report.tcl scripts/port_buffers.tcl)
 $(BUILD_DIR)/5_place.odb: $(STAMPS)/place.hash
 	$(call run_stage,openroad -no_init -exit flow/place.tcl,5_place)
 
@@ -76,9 +76,21 @@ $(BUILD_DIR)/6_cts.odb: $(STAMPS)/cts.hash
 	$(call run_stage,openroad -no_init -exit flow/cts.tcl,6_cts)
 
 $(STAMPS)/global_route.hash: $(BUILD_DIR)/6_cts.odb FORCE
-	$(call hash_inputs,$< $(SDC_FILE) $(SDC_FILES) $(SETTINGS) flow/global_route.tcl flow/report.tcl)
+	$(call hash_inputs,$< $(SDC_FILE) $(SDC_FILES) $(SETTINGS) flow/global_route.tcl flow/report.tcl flow/hold_corner.tcl)
+# After the two-corner repair, hold is repaired one corner at a time, in the
+# mission mode and then in shift, each in a session of its own.
+HOLD_STEPS := 1:FF:func 2:SS:func 3:FF:shift 4:SS:shift
 $(BUILD_DIR)/7_global_route.odb: $(STAMPS)/global_route.hash
 	$(call run_stage,openroad -no_init -exit flow/global_route.tcl,7_global_route)
+	@for step in $(HOLD_STEPS); do \
+	  IFS=: read -r n corner mode <<< "$$step"; \
+	  HOLD_CORNER=$$corner HOLD_SDC=constraints/$$mode.sdc HOLD_INPUT=$(BUILD_DIR)/7_$${n}_global_route.odb \
+	  HOLD_OUTPUT=$(BUILD_DIR)/7_$$((n + 1))_global_route.odb \
+	    openroad -no_init -exit flow/hold_corner.tcl > $(LOGS)/7_hold_$$n.log 2>&1 \
+	    || { tail -n 30 $(LOGS)/7_hold_$$n.log; exit 1; }; \
+	  echo "7_hold_$$n: $$corner $$mode: $$(grep -A2 '^After' $(LOGS)/7_hold_$$n.log | tr '\n' ' ')"; \
+	done
+	cp $(BUILD_DIR)/7_5_global_route.odb $@
 
 $(STAMPS)/detail_route.hash: $(BUILD_DIR)/7_global_route.odb FORCE
 	$(call hash_inputs,$< $(SETTINGS) flow/detail_route.tcl)
@@ -175,6 +187,8 @@ clean:
 # globally placed database.
 SIGNOFF_CONFIG := signoff/bantayan_dsk.toml
 SIGNOFF_JOBS ?= 8
+# --record writes the run's figures to runs/signoff.csv.
+SIGNOFF_ARGS ?=
 .PHONY: ci ci-source ci-early
 ci: ci-source ci-flow ci-early
 
@@ -196,7 +210,7 @@ signoff:
 
 signoff-checks: final gds clock_report_cts
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory clock_report_final || status=1; \
 	bash tests/occ/run.sh || status=1; \
 	python3 tests/scan/run.py --odb $(FINAL_DIR)/$(DESIGN).odb || status=1; \

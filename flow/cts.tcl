@@ -19,6 +19,47 @@ read_sdc $::env(SDC_FILE)
 source scripts/place_clock_roots.tcl
 source scripts/clone_clock_gates.tcl
 
+# CLOCK PORT BUFFERS
+# Each clock port gets a buffer beside its pin, so that the controllers'
+# own registers sit behind a cell of the tree and not on the port.
+set port_buffer_scope clock
+source scripts/port_buffers.tcl
+
+# SCAN CLOCK
+# The port buffer of scan_clk would drive the scan gates of all three
+# controllers, and the rx controller lies 90 um from the core one. Each group
+# of sinks gets a buffer of its own, at the middle of the group.
+set block [ord::get_db_block]
+set scan_clock_net [[[$block findInst u_occ_rx.double_pulse_reg] findITerm CLK] getNet]
+foreach {controller group} {rx {u_occ_rx} core {u_occ_core u_occ_cfg}} {
+  set pins {}
+  set xs {}
+  set ys {}
+  foreach iterm [$scan_clock_net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm getIoType] eq "INPUT" && [lsearch -exact $group [lindex [split [$inst getName] .] 0]] >= 0} {
+      lappend pins [$inst getName]/[[$iterm getMTerm] getName]
+      lassign [$inst getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {[llength $pins] == 0} {
+    error "scan_clk reaches no cell of $group"
+  }
+  insert_buffer -net [get_nets [$scan_clock_net getName]] -load_pins [get_pins $pins] -buffer_cell $port_clock_buffer \
+    -buffer_name scan_clock_buffer_$controller -net_name scan_clock_net_$controller
+  # insert_buffer appends a number to the name: the buffer drives the sinks' new net.
+  lassign [split [lindex $pins 0] /] sink_name sink_pin
+  set buffer [[[[[$block findInst $sink_name] findITerm $sink_pin] getNet] getFirstOutput] getInst]
+  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [[$buffer findITerm Y] getNet] setSigType CLOCK
+  puts "Scan clock buffer [$buffer getName] for $controller at $x $y, [llength $pins] pins"
+}
+
 # Controllers and the divider take SLVT cells, so that their delay counts
 # little against the insertion caps. Each switch drives a whole tree. The
 # gates in the tree take SLVT too, like the buffers beside them, so that gated
@@ -87,7 +128,12 @@ report_clock_skew -setup
 # Setup is repaired against SS and hold against SS and FF together, with a
 # margin on hold for the change from estimated to extracted wires.
 if {[info exists ::env(STOP_AFTER_TREE)]} { exit }
+# The test pins are constant under case analysis, so repair would see no slew
+# on their nets, and the clock gates split above added loads to scan_en.
+# The analysis is lifted for the electrical repair and set again after it.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -repair_tns 100
 
 repair_hold

@@ -33,9 +33,7 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routi
 global_route -start_incremental
 
 # PORT BUFFERS
-set port_buffer BUFx4_ASAP7_75t_L
-set port_clock_buffer BUFx12_ASAP7_75t_SL
-source scripts/eco_port_buffers.tcl
+source scripts/port_buffers.tcl
 
 # SCAN CLOCK
 # One buffer drives the scan gates of all three controllers, and the rx

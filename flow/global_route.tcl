@@ -38,7 +38,7 @@ detailed_placement
 check_placement -verbose
 global_connect
 global_route -end_incremental -congestion_report_file $report_dir/congestion_incremental.rpt
-write_db $build_dir/7_global_route.odb
+write_db $build_dir/7_1_global_route.odb
 
 estimate_parasitics -global_routing
 set report_stage global_route

@@ -13,6 +13,16 @@ set_timing_derate -late [expr {1.0 + $setup_derate}]
 set_timing_derate -cell_delay -early [expr {1.0 - $sram_derate}] [get_lib_cells */$sram_master]
 set_timing_derate -cell_delay -late [expr {1.0 + $sram_derate}] [get_lib_cells */$sram_master]
 
+# PORT BUFFERS
+# Every data port gets a buffer of its own next to its pin, so that the
+# driver or load outside sees one known cell. buffer_ports skips the inputs
+# under case analysis (scan_en and test_mode) and the clock ports: the first
+# are buffered by name here, the clocks beside their controllers with the
+# clock tree.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+set port_buffer_scope data
+source scripts/port_buffers.tcl
+
 # REPAIR
 # The mission-mode SDC holds scan_en and test_mode constant, and the repair
 # skips constant nets, so the scan enable tree would stay one net on

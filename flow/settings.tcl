@@ -85,6 +85,10 @@ set min_routing_layer M2
 set max_routing_layer M7
 set clock_wire_layer M5
 
+# PORT BUFFERS
+set port_buffer BUFx4_ASAP7_75t_L
+set port_clock_buffer BUFx12_ASAP7_75t_SL
+
 # PLACEMENT
 set place_density 0.60
 set setup_derate 0.05

@@ -17,7 +17,9 @@ module dsk_framer (
   logic [31:0] window;
   logic [15:0] found;
   logic [15:0] stamp_valid;
-  logic [5:0]  stamp [16];
+  // One flat vector, six bits a position, so that every register keeps one
+  // name from the RTL through synthesis
+  logic [95:0] stamp;
   logic [15:0] confirmed;
   logic [3:0]  confirmed_position;
   logic [1:0]  misses;
@@ -32,7 +34,7 @@ module dsk_framer (
   end
 
   for (genvar j = 0; j < 16; j++) begin : g_position
-    assign confirmed[j] = found[j] && stamp_valid[j] && (stamp[j] == frame_word);
+    assign confirmed[j] = found[j] && stamp_valid[j] && (stamp[j*6+:6] == frame_word);
 
     always_ff @(posedge clk) begin
       found[j] <= window[j+:16] == FRAMING_WORD;
@@ -44,8 +46,8 @@ module dsk_framer (
         stamp_valid[j] <= 1'b0;
       end else if (found[j]) begin
         stamp_valid[j] <= 1'b1;
-        stamp[j] <= frame_word;
-      end else if (stamp[j] == frame_word) begin
+        stamp[j*6+:6] <= frame_word;
+      end else if (stamp[j*6+:6] == frame_word) begin
         stamp_valid[j] <= 1'b0;
       end
     end

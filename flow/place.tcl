@@ -23,6 +23,25 @@ buffer_ports -inputs -outputs -buffer_cell $port_buffer
 set port_buffer_scope data
 source scripts/port_buffers.tcl
 
+# cfg_clk_out is a forwarded clock. Its buffer comes with the clock tree
+# (scripts/forward_cfg_clock.tcl), fed from a leaf of the cfg tree, so the
+# one that buffer_ports put on it is taken out again.
+set block [ord::get_db_block]
+set port [$block findBTerm cfg_clk_out]
+set port_net [$port getNet]
+set buffer [[$port_net getFirstOutput] getInst]
+if {[[$buffer getMaster] getName] ne $port_buffer} {
+  error "cfg_clk_out is driven by [$buffer getName], not by a port buffer"
+}
+set mux_net [[$buffer findITerm A] getNet]
+odb::dbInst_destroy $buffer
+$port disconnect
+$port connect $mux_net
+odb::dbNet_destroy $port_net
+if {[[[$mux_net getFirstOutput] getInst] getName] ne "u_occ_cfg.u_mux.u_cell"} {
+  error "cfg_clk_out is not driven by the cfg controller after its port buffer was removed"
+}
+
 # REPAIR
 # The mission-mode SDC holds scan_en and test_mode constant, and the repair
 # skips constant nets, so the scan enable tree would stay one net on

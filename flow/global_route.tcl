@@ -31,7 +31,12 @@ check_antennas
 # moved by legalization are routed again.
 estimate_parasitics -global_routing
 global_route -start_incremental
+# The test pins are constant under case analysis, so repair would see no slew
+# on their nets; routed, the scan enable's branches to the split clock gates
+# were over the limit. The analysis is lifted for the electrical repair.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -repair_tns 100
 repair_hold
 detailed_placement

@@ -26,6 +26,25 @@ set_wire_rc -clock -layer $clock_wire_layer
 set ::clock_tree_built 1
 read_sdc $::env(HOLD_SDC)
 
+# OpenSTA passes no clock edge through an ICG whose SE is held at 1, so with
+# scan_en at 1 every register behind a clock gate would be left untimed in
+# shift, and its SI paths unrepaired (sign-off times them). In shift the
+# constant is put on the scan flops' SE pins instead, and the gates' SE pins
+# are left free.
+if {[file tail $::env(HOLD_SDC)] eq "shift.sdc"} {
+  unset_case_analysis [get_ports scan_en]
+  set scan_flops [get_cells -filter "ref_name =~ SDF*" *]
+  set scan_enables [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
+  if {[llength $scan_enables] != [llength $scan_flops] || [llength $scan_flops] == 0} {
+    error "found [llength $scan_enables] SE pins on [llength $scan_flops] scan flops"
+  }
+  set_case_analysis 1 $scan_enables
+  # scan_en itself stays at 1 through shift, so its paths to the gates' SE
+  # pins, now timed, are no hold check of the mode.
+  set_false_path -hold -from [get_ports scan_en]
+  puts "Shift: scan_en held at the [llength $scan_enables] scan flops' SE pins, not at the clock gates"
+}
+
 set min_clock_routing_layer M4
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment

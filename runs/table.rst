@@ -58,3 +58,13 @@ judged. Area is the standard-cell area without the SRAMs.
      - stopped (DRT-1231)
      - 38,300 in the session
      - not measured
+   * - :doc:`r05_port_buffers_and_hold`
+     - 4812f9d
+     - GDS and full sign-off, from a clean build
+     - +200.6 / +403.1 / +593.8
+     - 0
+     - func +4.6 at FF; shift -70 at FF (149 endpoints)
+     - 0
+     - 0 (router and deck)
+     - 38,294
+     - 5,805

@@ -10,9 +10,9 @@ divided by two, and each clock domain has its own on-chip clock controller
 for at-speed capture. The block is one flat ASAP7 design of about 33,000
 cells.
 
-<img src="doc/layout_small.png" alt="routed layout" width="480">
+<img src="runs/images/r05_routed.png" alt="routed layout" width="480">
 
-The routed design (run r03): eleven SRAMs in face-to-face pairs along the
+The routed design (run r05): eleven SRAMs in face-to-face pairs along the
 south edge, the lane logic above them, the FIFO, gearbox and framer in the
 east.
 
@@ -22,34 +22,46 @@ east.
 |---|---|---|---|
 | output duty at full OTU4 rate | at least 87.0% | 87.35% | bench `test=workload`, 8ff64cc |
 | lock of all lanes, scaled to 16 offsets | at most 4,000 rx cycles | 1,543 at 32 offsets (3,086 scaled) | bench `test=workload`, 8ff64cc |
-| bench runs | all pass | 10 of 10, also on both netlists | r03, 53d4be4 |
-| mutants caught | 26 of 30, and 14 of 20 in control | 28 of 30, and 18 of 20 | r03, 53d4be4 |
-| coverage of lines and branches | 90% each | 98.45% and 97.30% | r03, 53d4be4 |
-| setup, functional clocks, SS, 5% OCV, extracted | no negative slack | core +284 ps, rx +439 ps, cfg +607 ps | r03, 53d4be4 |
-| setup on scan ports in func | no negative slack | -1,181 ps (constraints since changed) | r03, 53d4be4 |
-| hold, func | no negative slack | SS +12.7 ps, FF -1.0 ps (one AXI input) | r03, 53d4be4 |
-| hold, shift | no negative slack | -357 ps, 163 endpoints | r03, 53d4be4 |
-| insertion delay rx / core / cfg | 350 / 350 / 420 ps | 245 / 183 / 226 ps at SS | r03, 53d4be4 |
-| skew per domain | 80 ps | 41 / 35 / 15 ps at SS (project's report) | r03, 53d4be4 |
-| SLVT share | at most 35% | 1.5% | r03, 53d4be4 |
-| static IR drop per rail | 3% | 1.36% (9.5 mV) at 50.3 mW | r03, 53d4be4 |
-| outline | near 2.2:1, long edge south | 172.3 x 78.6 um core (2.19:1) | r03, 53d4be4 |
-| starting utilization | 53% | 53.0% at floorplan, 62.2% routed | r03, 53d4be4 |
-| cells | about 50,000 planned, corrected to 33,000 | 33,012 synthesized, 37,910 routed | r03, 53d4be4 |
-| DRC, LVS, routing | clean | 0 markers beyond the stock rules, LVS and routing pass | r03, 53d4be4 |
+| bench runs | all pass | 10 of 10, also on both netlists | r05, 4812f9d |
+| mutants caught | 26 of 30, and 14 of 20 in control | 28 of 30, and 18 of 20 | r05, 4812f9d |
+| coverage of lines and branches | 90% each | 98.45% and 97.30% | r05, 4812f9d |
+| setup, all modes, SS, 5% OCV, extracted | no negative slack | core +200.6 ps, rx +403.1 ps, cfg +593.8 ps | r05, 4812f9d |
+| hold, func | no negative slack | SS +25.0, TT +13.3, FF +4.6 ps | r05, 4812f9d |
+| hold, shift and capture | no negative slack | SS -45.8, TT -58.4, FF -70.2 ps (149 endpoints at FF) | r05, 4812f9d |
+| insertion delay rx / core / cfg | 350 / 350 / 420 ps | 263 / 191 / 242 ps at SS | r05, 4812f9d |
+| skew per domain | 80 ps | 42 / 33 / 18 ps at SS (project's report) | r05, 4812f9d |
+| clock slew | 60 ps | 62.96 ps at TT on 8 rx leaf pins | r05, 4812f9d |
+| SLVT share | at most 35% | 1.4% | r05, 4812f9d |
+| power on the workload | none set | 50.4 mW, 34.0 mW of it in the SRAMs | r05, 4812f9d |
+| static IR drop per rail | 3% | 1.36% (9.5 mV) | r05, 4812f9d |
+| outline | near 2.2:1, long edge south | 172.5 x 78.6 um core (2.19:1) | r05, 4812f9d |
+| starting utilization | 53% | 53.0% at floorplan, 62.3% routed | r05, 4812f9d |
+| cells | about 50,000 planned, corrected to 33,000 | 33,066 synthesized, 38,294 routed | r05, 4812f9d |
+| DRC, LVS, routing | clean | 0 markers beyond the stock rules, LVS and routing pass | r05, 4812f9d |
 
 ## Status
 
-The design has been routed to GDS and signed off once in all three modes
-(run r03): 22 checks pass and 7 fail, so it is **not signed off**. The
-failures are scan-port constraints, shift-mode hold, port buffers, the
-scan-enable slew, the controllers' port-side registers, one AXI input's hold
-at FF by 1 ps, and a register-matching fault of the ``rtl`` check. Each
-stands in `signoff/pending` with its figure and cause, and `runs/r03`
-gives the diagnosis.
+The design was built from an empty build folder to GDS and signed off in
+all three modes by `make signoff` (run r05, commit 4812f9d): 24 checks pass
+and three fail, so it is **not signed off**. The misses are shift- and
+capture-mode hold on scan paths (-70 ps at FF), the scan enable's slew at
+160 clock-gate SE pins (0.43 ns against 0.32), and the clock slew at eight
+rx leaf pins (63 ps against 60 at TT). Each stands in `signoff/pending`
+with its figure and cause, and `runs/r05_port_buffers_and_hold.rst` gives the
+diagnosis. The fixes for the first two are in the flow (commit 5fe3e37) and
+have not yet been through a sign-off run.
 
-RTL freeze is declared at commit bf9a472, the last RTL change. After it an
-RTL change needs a reason from a report, a review or a failing test.
+The `signoff` command is the sign-off. The project's own scripts, run by
+`make signoff` after it, measure what it does not: insertion delay, skew,
+SLVT share and utilization per corner (`scripts/clock_report.tcl`), the
+scan shift through all sixteen chains, the controllers' pulses and the
+four-state reset.
+
+RTL freeze is declared at commit bf9a472. One RTL change has been made
+since, with its reason from a report: commit a732e95 made the deskew
+framer's `stamp` array one flat vector, since the `rtl` check of run r03
+paired 20 of its registers with the wrong RTL bits; the logic is unchanged,
+and the check passes in run r05.
 
 ## Using it
 

@@ -110,7 +110,10 @@ Diagnosis
   repaired on estimated wires after the tree, but the repair at global
   route kept the case analysis and so skipped them once routed.
 * Eight leaf clock pins of the rx tree lie 3 ps over the clock slew limit at
-  TT; their cause was not read in this run.
+  TT. The worst sits behind ``_55220__clone_26``, a split clock gate
+  (ICGx5, the largest ICG) driving 20 flops, which is the cap
+  (``clock_gate_fanout``) of ``scripts/clone_clock_gates.tcl``. A smaller
+  cap is the next step; it was not tried here.
 
 The first two are fixed in commit 5fe3e37, and that commit is rebuilt from
 the global route stage on (run r06).

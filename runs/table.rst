@@ -68,3 +68,13 @@ judged. Area is the standard-cell area without the SRAMs.
      - 0 (router and deck)
      - 38,294
      - 5,805
+   * - :doc:`r06_shift_hold`
+     - 5fe3e37
+     - GDS and full sign-off, rebuilt from global route
+     - +207.5 / +402.5 / +589.7
+     - 0
+     - +3.7 at FF in every mode
+     - 0
+     - 0 (router and deck)
+     - 38,590
+     - 5,835

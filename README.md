@@ -10,9 +10,9 @@ divided by two, and each clock domain has its own on-chip clock controller
 for at-speed capture. The block is one flat ASAP7 design of about 33,000
 cells.
 
-<img src="runs/images/r05_routed.png" alt="routed layout" width="480">
+<img src="runs/images/r06_routed.png" alt="routed layout" width="480">
 
-The routed design (run r05): eleven SRAMs in face-to-face pairs along the
+The routed design (run r06): eleven SRAMs in face-to-face pairs along the
 south edge, the lane logic above them, the FIFO, gearbox and framer in the
 east.
 
@@ -22,34 +22,34 @@ east.
 |---|---|---|---|
 | output duty at full OTU4 rate | at least 87.0% | 87.35% | bench `test=workload`, 8ff64cc |
 | lock of all lanes, scaled to 16 offsets | at most 4,000 rx cycles | 1,543 at 32 offsets (3,086 scaled) | bench `test=workload`, 8ff64cc |
-| bench runs | all pass | 10 of 10, also on both netlists | r05, 4812f9d |
-| mutants caught | 26 of 30, and 14 of 20 in control | 28 of 30, and 18 of 20 | r05, 4812f9d |
-| coverage of lines and branches | 90% each | 98.45% and 97.30% | r05, 4812f9d |
-| setup, all modes, SS, 5% OCV, extracted | no negative slack | core +200.6 ps, rx +403.1 ps, cfg +593.8 ps | r05, 4812f9d |
-| hold, func | no negative slack | SS +25.0, TT +13.3, FF +4.6 ps | r05, 4812f9d |
-| hold, shift and capture | no negative slack | SS -45.8, TT -58.4, FF -70.2 ps (149 endpoints at FF) | r05, 4812f9d |
-| insertion delay rx / core / cfg | 350 / 350 / 420 ps | 263 / 191 / 242 ps at SS | r05, 4812f9d |
-| skew per domain | 80 ps | 42 / 33 / 18 ps at SS (project's report) | r05, 4812f9d |
-| clock slew | 60 ps | 62.96 ps at TT on 8 rx leaf pins | r05, 4812f9d |
-| SLVT share | at most 35% | 1.4% | r05, 4812f9d |
-| power on the workload | none set | 50.4 mW, 34.0 mW of it in the SRAMs | r05, 4812f9d |
-| static IR drop per rail | 3% | 1.36% (9.5 mV) | r05, 4812f9d |
-| outline | near 2.2:1, long edge south | 172.5 x 78.6 um core (2.19:1) | r05, 4812f9d |
-| starting utilization | 53% | 53.0% at floorplan, 62.3% routed | r05, 4812f9d |
-| cells | about 50,000 planned, corrected to 33,000 | 33,066 synthesized, 38,294 routed | r05, 4812f9d |
-| DRC, LVS, routing | clean | 0 markers beyond the stock rules, LVS and routing pass | r05, 4812f9d |
+| bench runs | all pass | 10 of 10, also on both netlists | r06, 5fe3e37 |
+| mutants caught | 26 of 30, and 14 of 20 in control | 28 of 30, and 18 of 20 | r06, 5fe3e37 |
+| coverage of lines and branches | 90% each | 98.45% and 97.30% | r06, 5fe3e37 |
+| setup, all modes, SS, 5% OCV, extracted | no negative slack | core +207.5 ps, rx +402.5 ps, cfg +589.7 ps | r06, 5fe3e37 |
+| hold, func | no negative slack | SS +25.5, TT +13.8, FF +3.7 ps | r06, 5fe3e37 |
+| hold, shift and capture | no negative slack | SS +20.5, TT +13.8, FF +3.7 ps | r06, 5fe3e37 |
+| insertion delay rx / core / cfg | 350 / 350 / 420 ps | 262 / 191 / 244 ps at SS | r06, 5fe3e37 |
+| skew per domain | 80 ps | 42 / 32 / 19 ps at SS (project's report) | r06, 5fe3e37 |
+| clock slew | 60 ps | 66.95 ps at TT on 8 rx leaf pins | r06, 5fe3e37 |
+| SLVT share | at most 35% | 1.4% | r06, 5fe3e37 |
+| power on the workload | none set | 50.4 mW, 34.0 mW of it in the SRAMs | r06, 5fe3e37 |
+| static IR drop per rail | 3% | 1.36% (9.5 mV) | r06, 5fe3e37 |
+| outline | near 2.2:1, long edge south | 172.5 x 78.6 um core (2.19:1) | r06, 5fe3e37 |
+| starting utilization | 53% | 53.0% at floorplan, 62.5% routed | r06, 5fe3e37 |
+| cells | about 50,000 planned, corrected to 33,000 | 33,066 synthesized, 38,590 routed | r06, 5fe3e37 |
+| DRC, LVS, routing | clean | 0 markers beyond the stock rules, LVS and routing pass | r06, 5fe3e37 |
 
 ## Status
 
 The design was built from an empty build folder to GDS and signed off in
-all three modes by `make signoff` (run r05, commit 4812f9d): 24 checks pass
-and three fail, so it is **not signed off**. The misses are shift- and
-capture-mode hold on scan paths (-70 ps at FF), the scan enable's slew at
-160 clock-gate SE pins (0.43 ns against 0.32), and the clock slew at eight
-rx leaf pins (63 ps against 60 at TT). Each stands in `signoff/pending`
-with its figure and cause, and `runs/r05_port_buffers_and_hold.rst` gives the
-diagnosis. The fixes for the first two are in the flow (commit 5fe3e37) and
-have not yet been through a sign-off run.
+all three modes by `make signoff` (run r05, commit 4812f9d), and the flow's
+fixes for r05's misses were rebuilt from global routing and signed off
+again (run r06, commit 5fe3e37): 25 checks pass, timing among them in every
+mode and corner, and two fail, so it is **not signed off**. The misses are
+the scan enable's slew at 105 scan-flop SE pins (0.374 ns against 0.32 at
+SS) and the clock slew at eight rx leaf pins (67 ps against 60 at TT). Each
+stands in `signoff/pending` with its figure and cause; `runs/` gives the
+diagnosis and the next step for each.
 
 The `signoff` command is the sign-off. The project's own scripts, run by
 `make signoff` after it, measure what it does not: insertion delay, skew,

@@ -132,7 +132,7 @@ if {[info exists ::env(STOP_AFTER_TREE)]} { exit }
 # on their nets, and the clock gates split above added loads to scan_en.
 # The analysis is lifted for the electrical repair and set again after it.
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design
+repair_design -slew_margin $test_slew_margin
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -repair_tns 100
 

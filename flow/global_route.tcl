@@ -35,7 +35,7 @@ global_route -start_incremental
 # on their nets; routed, the scan enable's branches to the split clock gates
 # were over the limit. The analysis is lifted for the electrical repair.
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design
+repair_design -slew_margin $test_slew_margin
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -repair_tns 100
 repair_hold

@@ -101,11 +101,18 @@ set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUF
 set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_sink_cluster 20
 set clock_sink_diameter 40
-set clock_gate_fanout 20
+# A split gate (ICGx5) drove 20 flops at 67 ps of slew at TT, against the
+# 60 ps limit (run r06): 16 leave it about a fifth less load.
+set clock_gate_fanout 16
 set tree_clock_gate ICGx5_ASAP7_75t_SL
 set clock_forward_buffer BUFx8_ASAP7_75t_SL
 set hold_margin 10
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# Slew margin, in percent, of the electrical repair that sees the test pins
+# free. Routed, the scan enable's branches came out 17% slower than their
+# estimate (0.374 ns against 0.32, run r06), so the repair aims below that.
+set test_slew_margin 20
 
 # ROUTING
 set routing_adjustment 0.25

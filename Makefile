@@ -123,6 +123,28 @@ $(FINAL_DIR)/$(DESIGN).gds: $(FINAL_DIR)/$(DESIGN).odb $(FINAL_DIR)/klayout.lyt
 $(FINAL_DIR)/$(DESIGN).png: $(FINAL_DIR)/$(DESIGN).odb scripts/save_image.py
 	$(call run_stage,klayout -zz -r scripts/save_image.py -rd def_file=$(FINAL_DIR)/$(DESIGN).def -rd image=$@,final_image)
 
+# HAND-OFF VIEWS
+# The abstract, a timing model for each corner and the constraints of each
+# mode, each in an OpenROAD session of its own, beside the netlist, the
+# parasitics and the GDS.
+VIEW_CORNERS := SS TT FF
+VIEW_MODES := func shift capture
+VIEWS_DIR := $(BUILD_DIR)/views
+
+.PHONY: views
+views: $(FINAL_DIR)/$(DESIGN).odb $(FINAL_DIR)/$(DESIGN).gds flow/views.tcl
+	@mkdir -p $(VIEWS_DIR) $(LOGS)
+	@sessions="$(foreach corner,$(VIEW_CORNERS),model:$(corner):func) $(foreach mode,$(VIEW_MODES),sdc:SS:$(mode))"; \
+	for session in $$sessions; do \
+	  IFS=: read -r kind corner mode <<< "$$session"; \
+	  log=$(LOGS)/views_$${kind}_$${corner}_$${mode}.log; \
+	  echo "views: $$kind $$corner $$mode"; \
+	  VIEW_KIND=$$kind VIEW_CORNER=$$corner VIEW_MODE=$$mode openroad -no_init -exit flow/views.tcl > $$log 2>&1 \
+	    || { tail -n 20 $$log; exit 1; }; \
+	done
+	cp $(FINAL_DIR)/$(DESIGN).v $(FINAL_DIR)/$(DESIGN).spef $(FINAL_DIR)/$(DESIGN).gds $(VIEWS_DIR)/
+	@ls $(VIEWS_DIR)
+
 # CLOCK TREE TARGETS
 # Insertion delay, skew, SLVT share and utilization at every corner, each in a
 # session of its own, after the tree and after routing.

@@ -60,7 +60,33 @@ Power
 -----
 
 The supply pins are full-length straps on M8, the power grid's top layer.
-With the block fed at those straps, the sign-off run r03 measured 50.3 mW on
+With the block fed at those straps, the sign-off run r07 measured 50.4 mW on
 the full-rate workload (34.0 mW of it in the SRAMs, 2 mW each added) and a
 static drop of 1.36% (9.5 mV) inside the block. The chip's own grid drop
 comes on top of this figure.
+
+Hand-off views
+--------------
+
+``make views`` writes the views into ``build/flow/views`` from the routed
+database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``bantayan_dsk.lef``
+     - abstract, 176.85 x 82.89 um, 463 pins
+   * - ``bantayan_dsk_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - timing models, one OpenROAD session per corner
+   * - ``bantayan_dsk_func.sdc``, ``_shift.sdc``, ``_capture.sdc``
+     - the block's constraints of each mode, with the port budgets as numbers
+   * - ``bantayan_dsk.v``, ``.spef``, ``.gds``
+     - netlist without fillers and taps, extracted parasitics, layout
+
+* The timing models carry no OCV derate and no driving cell on the inputs,
+  since the chip applies its own derates and drives the ports itself.
+* The SRAM view is typical only, so the models' paths through the SRAMs are
+  estimates at SS and FF.
+* The views of run r07 have not yet been read by a chip-level run.

@@ -78,3 +78,13 @@ judged. Area is the standard-cell area without the SRAMs.
      - 0 (router and deck)
      - 38,590
      - 5,835
+   * - :doc:`r07_slew_margins`
+     - 1f62886
+     - GDS and full sign-off, from a clean build: SIGNOFF PASS
+     - +198.5 / +415.7 / +615.6
+     - 0
+     - +6.8 at FF in every mode
+     - 0
+     - 0 (router and deck)
+     - 38,574
+     - 5,851

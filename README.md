@@ -10,9 +10,9 @@ divided by two, and each clock domain has its own on-chip clock controller
 for at-speed capture. The block is one flat ASAP7 design of about 33,000
 cells.
 
-<img src="runs/images/r06_routed.png" alt="routed layout" width="480">
+<img src="runs/images/r07_routed.png" alt="routed layout" width="480">
 
-The routed design (run r06): eleven SRAMs in face-to-face pairs along the
+The routed design (run r07): eleven SRAMs in face-to-face pairs along the
 south edge, the lane logic above them, the FIFO, gearbox and framer in the
 east.
 
@@ -22,34 +22,32 @@ east.
 |---|---|---|---|
 | output duty at full OTU4 rate | at least 87.0% | 87.35% | bench `test=workload`, 8ff64cc |
 | lock of all lanes, scaled to 16 offsets | at most 4,000 rx cycles | 1,543 at 32 offsets (3,086 scaled) | bench `test=workload`, 8ff64cc |
-| bench runs | all pass | 10 of 10, also on both netlists | r06, 5fe3e37 |
-| mutants caught | 26 of 30, and 14 of 20 in control | 28 of 30, and 18 of 20 | r06, 5fe3e37 |
-| coverage of lines and branches | 90% each | 98.45% and 97.30% | r06, 5fe3e37 |
-| setup, all modes, SS, 5% OCV, extracted | no negative slack | core +207.5 ps, rx +402.5 ps, cfg +589.7 ps | r06, 5fe3e37 |
-| hold, func | no negative slack | SS +25.5, TT +13.8, FF +3.7 ps | r06, 5fe3e37 |
-| hold, shift and capture | no negative slack | SS +20.5, TT +13.8, FF +3.7 ps | r06, 5fe3e37 |
-| insertion delay rx / core / cfg | 350 / 350 / 420 ps | 262 / 191 / 244 ps at SS | r06, 5fe3e37 |
-| skew per domain | 80 ps | 42 / 32 / 19 ps at SS (project's report) | r06, 5fe3e37 |
-| clock slew | 60 ps | 66.95 ps at TT on 8 rx leaf pins | r06, 5fe3e37 |
-| SLVT share | at most 35% | 1.4% | r06, 5fe3e37 |
-| power on the workload | none set | 50.4 mW, 34.0 mW of it in the SRAMs | r06, 5fe3e37 |
-| static IR drop per rail | 3% | 1.36% (9.5 mV) | r06, 5fe3e37 |
-| outline | near 2.2:1, long edge south | 172.5 x 78.6 um core (2.19:1) | r06, 5fe3e37 |
-| starting utilization | 53% | 53.0% at floorplan, 62.5% routed | r06, 5fe3e37 |
-| cells | about 50,000 planned, corrected to 33,000 | 33,066 synthesized, 38,590 routed | r06, 5fe3e37 |
-| DRC, LVS, routing | clean | 0 markers beyond the stock rules, LVS and routing pass | r06, 5fe3e37 |
+| bench runs | all pass | 10 of 10, also on both netlists | r07, 1f62886 |
+| mutants caught | 26 of 30, and 14 of 20 in control | 28 of 30, and 18 of 20 | r07, 1f62886 |
+| coverage of lines and branches | 90% each | 98.45% and 97.30% | r07, 1f62886 |
+| setup, all modes, SS, 5% OCV, extracted | no negative slack | core +198.5 ps, rx +415.7 ps, cfg +615.6 ps | r07, 1f62886 |
+| hold, func | no negative slack | SS +29.3, TT +16.1, FF +6.8 ps | r07, 1f62886 |
+| hold, shift and capture | no negative slack | SS +29.3, TT +16.1, FF +6.8 ps | r07, 1f62886 |
+| insertion delay rx / core / cfg | 350 / 350 / 420 ps | 261 / 191 / 237 ps at SS | r07, 1f62886 |
+| skew per domain | 80 ps | 31 / 21 / 11 ps at SS (project's report) | r07, 1f62886 |
+| clock slew | 60 ps | 44.2 ps at TT | r07, 1f62886 |
+| SLVT share | at most 35% | 1.5% | r07, 1f62886 |
+| power on the workload | none set | 50.4 mW, 34.0 mW of it in the SRAMs | r07, 1f62886 |
+| static IR drop per rail | 3% | 1.36% (9.5 mV) | r07, 1f62886 |
+| outline | near 2.2:1, long edge south | 172.5 x 78.6 um core (2.19:1) | r07, 1f62886 |
+| starting utilization | 53% | 53.0% at floorplan, 62.6% routed | r07, 1f62886 |
+| cells | about 50,000 planned, corrected to 33,000 | 33,066 synthesized, 38,574 routed | r07, 1f62886 |
+| DRC, LVS, routing | clean | 0 markers beyond the stock rules, LVS and routing pass | r07, 1f62886 |
 
 ## Status
 
-The design was built from an empty build folder to GDS and signed off in
-all three modes by `make signoff` (run r05, commit 4812f9d), and the flow's
-fixes for r05's misses were rebuilt from global routing and signed off
-again (run r06, commit 5fe3e37): 25 checks pass, timing among them in every
-mode and corner, and two fail, so it is **not signed off**. The misses are
-the scan enable's slew at 105 scan-flop SE pins (0.374 ns against 0.32 at
-SS) and the clock slew at eight rx leaf pins (67 ps against 60 at TT). Each
-stands in `signoff/pending` with its figure and cause; `runs/` gives the
-diagnosis and the next step for each.
+The design is **signed off** in all three modes. `make signoff` at commit
+1f62886 built it from an empty build folder to GDS and gave
+`SIGNOFF PASS bantayan_dsk: 28 passed` (run r07), and the project's own
+checks in the same run passed. `signoff/pending` is empty. The two misses
+of run r06 (the scan enable's slew and the clock slew at eight rx leaf pins)
+were closed by a smaller split of the clock gates and a slew margin on the
+repair of the test pins' nets; `runs/` gives the figures before and after.
 
 The `signoff` command is the sign-off. The project's own scripts, run by
 `make signoff` after it, measure what it does not: insertion delay, skew,
@@ -76,6 +74,7 @@ the OpenROAD flow scripts install it (`$FLOW_HOME/platforms/asap7`).
 | `make ci` | lock, design, bench and mutants; the flow through global placement with the floorplan check; the early sign-off run on the placed database |
 | `make place image` | the flow through detailed placement and its layout picture |
 | `make gds` | the flow through routing to the GDS |
+| `make views` | the hand-off views in `build/flow/views`: abstract LEF, timing models at SS, TT and FF, the constraints of each mode, netlist, SPEF and GDS |
 | `make signoff` | a clean build of the current commit to GDS, the sign-off command and the project's own checks |
 | `tests/occ/run.sh` | the clock controller pulse simulation |
 | `tests/scan/run.py` | the scan shift simulation through all sixteen chains of the placed netlist |

@@ -85,8 +85,10 @@
       "+test=dsk_burst",
       "+test=resets",
       "+test=framer",
+      "+test=fas_odd",
       "+test=monitor_lane",
       "+test=monitor_global",
+      "+test=monitor_pair",
       "+test=registers"
     ],
     "timescale": "1ns/1ps"

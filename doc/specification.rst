@@ -192,9 +192,10 @@ After a lane locks, its output is checked against the deskew lane.
 
 * A lane whose count reaches 4 is unlocked, raises ``lane_dropped``, and is
   searched again. The other lanes keep their delays.
-* When the fault count reaches 32 (32 frames in a row in which every lane
-  mismatched while the deskew framer stayed locked), all lanes are unlocked
-  and searched again, and ``global_search`` is raised. This recovers from a
+* When the fault count reaches 32 (32 frames in a row in which every
+  monitored lane mismatched while the deskew framer stayed locked), all lanes
+  that are not manual are unlocked and searched again, and ``global_search``
+  is raised. This recovers from a
   jump of the deskew lane alone, and from a loss of signal after which the
   lanes return with new skews, because every lane then mismatches from the
   frame in which the deskew framer locks again. An error burst on the deskew

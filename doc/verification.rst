@@ -37,16 +37,28 @@ Bench runs
        in the first cycle after each reset ends
    * - ``test=framer``
      - FAS loss after five bad frames and regain, multiframe lock and its
-       loss, FIFO overflow with a slow core clock, FAS positions
+       loss, FIFO overflow with a slow core clock, the FAS at all 64 even bit
+       positions
+   * - ``test=fas_odd``
+     - frames that start on lane 3, so the FAS reaches the framer only at odd
+       bit positions, stepped through all 64 of them by longer manual delays
    * - ``test=monitor_lane``
      - one lane jumping, single-bit errors at every sample bit, a lane
        outside the window, manual lanes, one monitored lane
    * - ``test=monitor_global``
      - loss of signal with a common and an independent return, a deskew lane
        jump, a change of ``D``, restart and search enable
+   * - ``test=monitor_pair``
+     - two monitored lanes with the others manual, both mismatching for 31
+       frames without effect, one alone dropped after four frames, and both
+       for 32 frames starting a global search
    * - ``test=registers``
      - every field, partial strobes, W1C against a new event, a joint core
        and cfg reset with a write on offer
+
+A probe build of the bench, which watched the framer's input word and is not
+part of the project, saw the FAS at all 64 even positions in ``test=framer``
+and at all 64 odd positions in ``test=fas_odd``.
 
 Coverage and mutants
 --------------------
@@ -86,13 +98,7 @@ Other tests
 Known gaps
 ----------
 
-* The bench's transmitter starts every OTU4 frame on lane 0, so the FAS
-  reaches the framer only at even bit positions of a 128-bit word, and 60 of
-  those 64 were seen in one probe run. The odd positions of the 128-position
-  search are not exercised.
 * No bench run uses ``test_mode``; the controllers are tested alone by
   ``tests/occ``.
 * A floating ``rx_rst_n`` is not caught by the four-state simulation, because
   Icarus takes ``if (!x)`` as false and the outputs stay known.
-* The boundary case of exactly two monitored lanes, both mismatching, is not
-  tested.

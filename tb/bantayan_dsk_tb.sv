@@ -979,13 +979,23 @@ module bantayan_dsk_tb;
   endtask
 
   // FAS AT MANY POSITIONS
-  // A frame starts on lane 0, so the FAS starts on a bit 10i of a FIFO word,
-  // and the gearbox moves each FIFO word by 32 bits against the last. Only
-  // the 64 even positions of a word can carry the FAS. Manual delays 0 to 63
-  // bits longer than the found ones step through both, and a core reset
-  // after each step starts the search at once. Each reset ends in the same
-  // rx cycle of four, so that the gearbox phase moves with the delays.
+  // When frames start on lane k, the FAS starts on a bit 10i + k of a FIFO
+  // word, and the gearbox moves each FIFO word by 32 bits against the last,
+  // so only the 64 positions of a word with the parity of k can carry it.
+  // Manual delays 0 to 63 bits longer than the found ones step through
+  // those 64, and a core reset after each step starts the search at once.
+  // Each reset ends in the same rx cycle of four, so that the gearbox phase
+  // moves with the delays. The reset also ends 0.2 to 0.4 of a period before
+  // a rising edge of core_clk. Otherwise the gearbox can start one FIFO word
+  // apart from one reset to the next, and a step repeats a position.
+  real core_rise_time = 0.0;
+
+  always @(posedge core_clk) begin
+    core_rise_time = $realtime;
+  end
+
   task automatic fas_positions();
+    real since_rise;
     for (int extra = 0; extra < 64; extra++) begin
       string what = $sformatf("delays %0d bits longer", extra);
       for (int lane = 0; lane < 10; lane++) begin
@@ -996,7 +1006,11 @@ module bantayan_dsk_tb;
       @(negedge core_clk);
       core_rst_n = 1'b0;
       repeat (4) @(negedge core_clk);
-      do @(negedge rx_clk); while (u_source.cycle % 4 != 0);
+      do begin
+        @(negedge rx_clk);
+        since_rise = $realtime - core_rise_time;
+      end while (u_source.cycle % 4 != 0
+                 || since_rise < 0.6 * core_period || since_rise > 0.8 * core_period);
       core_rst_n = 1'b1;
       u_checker.restart_structure();
       u_checker.check_structure = 1'b1;
@@ -1018,6 +1032,29 @@ module bantayan_dsk_tb;
     u_checker.check_structure = 1'b1;
     wait_good_frames(1, 4 * FRAME_NS, "framing after the FAS positions");
     expect_events(32'h0, RX_EVENT_BITS, "after the FAS positions");
+  endtask
+
+  // FAS AT THE ODD POSITIONS
+  // The source skips 77 stream bits, so frames start on lane 3 and the FAS
+  // reaches the framer only at odd positions.
+  localparam int ODD_STREAM_OFFSET = 77;
+
+  task automatic run_fas_odd();
+    bring_up(0, 1'b0);
+    wait_good_frames(2, 10 * FRAME_NS, "odd framing");
+    expect_core_events(FRAME_FOUND, "odd framing");
+    hold_locked(10'h3ff, 2, "odd framing");
+    expect_register(CORE_STATUS, 32'hffff_ffff, IN_FRAME | MF_LOCKED, "odd framing");
+
+    fas_positions();
+
+    // Framing at the found delays
+    axi_write(CORE_EVENTS, FRAME_LOST | FRAME_FOUND);
+    hold_locked(10'h3ff, 2, "odd framing at the found delays");
+    check_delays(0, "odd framing at the found delays");
+    expect_register(CORE_STATUS, 32'hffff_ffff, IN_FRAME | MF_LOCKED, "odd framing at the found delays");
+    expect_core_events(32'h0, "odd framing at the found delays");
+    expect_events(32'h0, RX_EVENT_BITS, "odd framing at the found delays");
   endtask
 
   // MONITOR: ONE LANE AT A TIME, MANUAL LANES
@@ -1125,8 +1162,12 @@ module bantayan_dsk_tb;
 
   // The corrupted frames reach the monitor after the deskew lane's arrival
   // and D, so the wait counts those bits too.
+  function automatic longint corrupted_judged_frame();
+    return u_source.flip_first + 32 + (u_source.dsk_arrival + 4095) / (16 * DSK_FRAME_WORDS) + 3;
+  endfunction
+
   task automatic wait_corrupted_judged();
-    longint judged = u_source.flip_first + 32 + (u_source.dsk_arrival + 4095) / (16 * DSK_FRAME_WORDS) + 3;
+    longint judged = corrupted_judged_frame();
     while (u_source.current_dsk_frame() < judged) begin
       #100;
     end
@@ -1210,6 +1251,68 @@ module bantayan_dsk_tb;
     wait_good_frames(1, 10 * FRAME_NS, "framing after lane 0");
     hold_locked(10'h3ff, 1, "lane 0 back");
     expect_events(32'h0, RX_EVENT_BITS, "lane 0 back");
+  endtask
+
+  // MONITOR: TWO LANES MONITORED
+  // Lanes 0 and 9, the first and last samples of a deskew frame, are the
+  // only monitored lanes. A frame in which both mismatch is a deskew-lane
+  // fault, as it would be with all ten.
+  task automatic run_monitor_pair();
+    localparam logic [9:0] PAIR = 10'h201;
+    logic [31:0] value;
+    longint      judged;
+
+    bring_up(0, 1'b0);
+    wait_good_frames(1, 8 * FRAME_NS, "pair framing");
+    for (int lane = 1; lane < 9; lane++) begin
+      axi_write(LANE_CFG + 12'(4 * lane), {15'd0, 1'b1, 4'd0, expected_delay(0, lane)[11:0]});
+    end
+    hold_locked(10'h3ff, 1, "two lanes monitored");
+    expect_events(32'h0, RX_EVENT_BITS, "two lanes monitored");
+
+    // Both lanes wrong in 31 frames in a row. No count rises, and the fault
+    // count stops one short of 32.
+    corrupt_samples(PAIR, 32'h7fff_ffff, 0);
+    judged = corrupted_judged_frame();
+    while (u_source.current_dsk_frame() < judged) begin
+      axi_read(RX_STATUS, value);
+      if ((value & ALL_LOCKED) != ALL_LOCKED) begin
+        fail_now($sformatf("pair faults: RX_STATUS %08x", value));
+      end
+    end
+    expect_events(32'h0, RX_EVENT_BITS, "pair faults");
+    hold_locked(10'h3ff, 1, "after pair faults");
+    check_delays(0, "after pair faults");
+
+    // Lane 9 alone wrong
+    u_checker.tolerate(MAX_FRAMES);
+    corrupt_samples(10'h200, 4'b1111, 16);
+    expect_drops(10'h200, "lane 9 alone");
+    wait_good_frames(1, 4 * FRAME_NS, "lane 9 alone");
+    hold_locked(10'h3ff, 1, "lane 9 back");
+
+    // Both lanes wrong in 32 frames in a row
+    u_checker.tolerate(MAX_FRAMES);
+    corrupt_samples(PAIR, 32'hffff_ffff, 32);
+    judged = corrupted_judged_frame();
+    do begin
+      axi_read(RX_STATUS, value);
+      if (!value[16]) begin
+        fail_now($sformatf("pair fault limit: RX_STATUS %08x, deskew framer out of lock", value));
+      end
+      if (u_source.current_dsk_frame() > judged) begin
+        fail_now($sformatf("pair fault limit: RX_STATUS %08x, no global search", value));
+      end
+    end while ((value[9:0] & PAIR) == PAIR);
+    if ((value[9:0] & PAIR) != 10'h000) begin
+      error($sformatf("pair fault limit: RX_STATUS %08x, expected lanes 0 and 9 unlocked together", value));
+    end
+    wait_locked(10'h3ff, LOCK_TIMEOUT_NS, "pair fault limit");
+    check_delays(0, "pair fault limit");
+    expect_events(GLOBAL_SEARCH, SEARCH_FAILED | LANE_DROPPED | GLOBAL_SEARCH | DSK_LOCK_LOST, "pair fault limit");
+    wait_good_frames(1, 10 * FRAME_NS, "framing after the pair fault limit");
+    hold_locked(10'h3ff, 1, "after the pair fault limit");
+    expect_events(32'h0, RX_EVENT_BITS, "after the pair fault limit");
   endtask
 
   // MONITOR: GLOBAL SEARCHES
@@ -1625,6 +1728,9 @@ module bantayan_dsk_tb;
     if (test == "workload") begin
       u_source.dead_frames = 64'h7fff_ffff_ffff;
     end
+    if (test == "fas_odd") begin
+      u_source.stream_offset = ODD_STREAM_OFFSET;
+    end
     u_source.start();
 
     case (test)
@@ -1635,8 +1741,10 @@ module bantayan_dsk_tb;
       "dsk_burst":      run_dsk_burst();
       "resets":         run_resets();
       "framer":         run_framer();
+      "fas_odd":        run_fas_odd();
       "monitor_lane":   run_monitor_lane();
       "monitor_global": run_monitor_global();
+      "monitor_pair":   run_monitor_pair();
       "registers":      run_registers();
       default:          fail_now($sformatf("unknown test %s", test));
     endcase

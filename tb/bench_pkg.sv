@@ -2,7 +2,7 @@
 package bench_pkg;
 
   localparam int FRAME_WORDS = 1020;
-  localparam int CHUNKS_PER_FRAME = 816;        // 160-bit transmit words per OTU4 frame
+  localparam int FRAME_BITS = 128 * FRAME_WORDS;
   localparam int DSK_FRAME_WORDS = 42;
   localparam int MAX_FRAMES = 1024;
   localparam int CASE_WORDS = 24;

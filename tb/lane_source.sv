@@ -11,6 +11,7 @@ module lane_source (
   localparam longint FIRST_CYCLE = 600;   // receive time starts late enough for any arrival delay
 
   longint      cycle;                // receive time of the word on the pins is 16 * cycle
+  int          stream_offset = 0;    // stream bits skipped before transmit word 0
   int          arrival [10];         // s_k in bits
   int          dsk_arrival;          // s_d in bits
   longint      dead_frames;          // deskew frames below this are sent as zeros
@@ -30,22 +31,31 @@ module lane_source (
   logic [15:0] dsk_ring [RING];
 
   // TRANSMITTER
-  // Transmit word g carries stream bits 160g to 160g + 159, which are lane
-  // bits 16g to 16g + 15 of every lane.
+  // Transmit word g carries stream bits 160g + stream_offset to
+  // 160g + stream_offset + 159, which are lane bits 16g to 16g + 15 of every
+  // lane. With an offset the 160 bits can span three template words and run
+  // into the next frame.
   task automatic transmit(longint index);
-    longint       frame = index / CHUNKS_PER_FRAME;
-    int           first_bit = int'(index % CHUNKS_PER_FRAME) * 160;
-    int           word = first_bit / 128;
-    int           offset = first_bit % 128;
-    logic [255:0] pair;
+    longint       first_bit = 160 * index + stream_offset;
+    longint       frame = first_bit / FRAME_BITS;
+    int           frame_bit = int'(first_bit % FRAME_BITS);
+    int           word = frame_bit / 128;
+    int           position = frame_bit % 128;
+    logic [383:0] triple;
     logic [159:0] chunk;
     longint       dsk_frame = index / DSK_FRAME_WORDS;
     int           dsk_word = int'(index % DSK_FRAME_WORDS);
     int           slot = int'(index % RING);
     logic [15:0]  dsk_value;
 
-    pair = {tx_word(int'(frame), word), tx_word(int'(frame), word + 1)};
-    chunk = pair[255 - offset -: 160];
+    for (int part = 0; part < 3; part++) begin
+      if (word + part < FRAME_WORDS) begin
+        triple[383 - 128 * part -: 128] = tx_word(int'(frame), word + part);
+      end else begin
+        triple[383 - 128 * part -: 128] = tx_word(int'(frame) + 1, word + part - FRAME_WORDS);
+      end
+    end
+    chunk = triple[383 - position -: 160];
     for (int lane = 0; lane < 10; lane++) begin
       for (int bit_index = 0; bit_index < 16; bit_index++) begin
         lane_ring[lane][slot][bit_index] = chunk[159 - (10 * bit_index + lane)];
@@ -151,7 +161,7 @@ module lane_source (
   end
 
   function automatic longint current_frame();
-    return (cycle + 3) / CHUNKS_PER_FRAME;
+    return (160 * (cycle + 3) + stream_offset) / FRAME_BITS;
   endfunction
 
   function automatic longint current_dsk_frame();

@@ -143,7 +143,26 @@ views: $(FINAL_DIR)/$(DESIGN).odb $(FINAL_DIR)/$(DESIGN).gds flow/views.tcl
 	    || { tail -n 20 $$log; exit 1; }; \
 	done
 	cp $(FINAL_DIR)/$(DESIGN).v $(FINAL_DIR)/$(DESIGN).spef $(FINAL_DIR)/$(DESIGN).gds $(VIEWS_DIR)/
+	cp constraints/top/model_top.sdc $(VIEWS_DIR)/$(DESIGN)_model_top.sdc
 	@ls $(VIEWS_DIR)
+
+# VIEWS TRIAL
+# The port slacks through the timing model in a top, against the flat
+# design's, at the slow and the fast corner.
+TRIAL_DIR := $(BUILD_DIR)/views_trial
+TRIAL_CORNERS := SS FF
+.PHONY: views_trial
+views_trial: views scripts/views_trial.tcl scripts/model_top.py constraints/top/model_top.sdc
+	@rm -rf $(TRIAL_DIR) && mkdir -p $(TRIAL_DIR) $(LOGS)
+	python3 scripts/model_top.py $(VIEWS_DIR)/$(DESIGN).v $(DESIGN) $(TRIAL_DIR)/$(DESIGN)_top.v
+	@status=0; for corner in $(TRIAL_CORNERS); do \
+	  for kind in flat model; do \
+	    log=$(LOGS)/views_trial_$${kind}_$$corner.log; \
+	    TRIAL_KIND=$$kind TRIAL_CORNER=$$corner TRIAL_DIR=$(TRIAL_DIR) openroad -no_init -exit scripts/views_trial.tcl > $$log 2>&1 \
+	      || { tail -n 20 $$log; status=1; }; \
+	  done; \
+	  cat $(TRIAL_DIR)/trial_$$corner.txt 2>/dev/null || echo "views trial $$corner: no report"; \
+	done; exit $$status
 
 # CLOCK TREE TARGETS
 # Insertion delay, skew, SLVT share and utilization at every corner, each in a
@@ -223,8 +242,8 @@ ci-early: global_place
 # SIGN-OFF
 # The flow's build folder is emptied and the design built from nothing to
 # GDS, then the sign-off command runs whole on it, followed by the project's
-# own checks. Each check runs even when an earlier one fails, and the target
-# fails if any did.
+# own checks and the trial of the hand-off views. Each check runs even when
+# an earlier one fails, and the target fails if any did.
 .PHONY: signoff signoff-checks
 signoff:
 	rm -rf $(BUILD_DIR)
@@ -237,4 +256,5 @@ signoff-checks: final gds clock_report_cts
 	bash tests/occ/run.sh || status=1; \
 	python3 tests/scan/run.py --odb $(FINAL_DIR)/$(DESIGN).odb || status=1; \
 	bash tests/four_state/run.sh || status=1; \
+	$(MAKE) --no-print-directory views_trial || status=1; \
 	exit $$status

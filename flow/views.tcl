@@ -49,9 +49,15 @@ if {$kind eq "sdc"} {
 }
 
 # TIMING MODEL
-# The top applies its own OCV, so the model carries none.
+# The top applies its own OCV, so the model carries none. The model writer
+# ties an arc only to a clock defined on a block port, so the AXI4-Lite pins,
+# timed on the divided clock, would get no arcs and cfg_clk_out one to
+# itself. Without the two divided clocks, core_clk reaches the register clock
+# and cfg_clk_out through the divider's gate, and the top declares the
+# division (constraints/top/model_top.sdc).
 if {$kind eq "model"} {
   unset_timing_derate
+  delete_generated_clock [get_clocks {cfg_clk cfg_clk_out}]
   write_timing_model -library_name ${design}_$corner -cell_name $design $views_dir/${design}_$corner.lib
 }
 

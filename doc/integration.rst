@@ -60,7 +60,7 @@ Power
 -----
 
 The supply pins are full-length straps on M8, the power grid's top layer.
-With the block fed at those straps, the sign-off run r07 measured 50.4 mW on
+With the block fed at those straps, the sign-off run r08 measured 50.4 mW on
 the full-rate workload (34.0 mW of it in the SRAMs, 2 mW each added) and a
 static drop of 1.36% (9.5 mV) inside the block. The chip's own grid drop
 comes on top of this figure.
@@ -82,11 +82,58 @@ database:
      - timing models, one OpenROAD session per corner
    * - ``bantayan_dsk_func.sdc``, ``_shift.sdc``, ``_capture.sdc``
      - the block's constraints of each mode, with the port budgets as numbers
+   * - ``bantayan_dsk_model_top.sdc``
+     - the constraints that a top needs around a timing model
    * - ``bantayan_dsk.v``, ``.spef``, ``.gds``
      - netlist without fillers and taps, extracted parasitics, layout
 
 * The timing models carry no OCV derate and no driving cell on the inputs,
   since the chip applies its own derates and drives the ports itself.
+* The register clock divider is inside the block, so the models relate the
+  AXI4-Lite pins and ``cfg_clk_out`` to ``core_clk``. The top must declare
+  ``cfg_clk_out`` on the block's pin as a clock generated from ``core_clk``
+  that passes every other pulse, and move each AXI4-Lite check to the next
+  ``cfg_clk_out`` edge with a two-cycle multicycle path, as
+  ``bantayan_dsk_model_top.sdc`` does.
+* The models take the latest clock-to-output for hold as well, so hold at
+  the outputs reads up to 10.4 ps better than the netlist gives (run r08).
+  Keep 15 ps of hold margin on ``out_*`` and the AXI4-Lite outputs, or time
+  them with the netlist and parasitics.
+* The models leave out common-path pessimism removal, which costs up to
+  10 ps of setup at the AXI4-Lite inputs.
 * The SRAM view is typical only, so the models' paths through the SRAMs are
   estimates at SS and FF.
-* The views of run r07 have not yet been read by a chip-level run.
+
+``make views_trial`` puts one instance of the model in a top whose ports
+carry the block's budgets, and compares each interface's worst slack with
+the flat routed design under the block's own constraints, both without OCV
+derate. Run r08 gave these slacks in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - setup SS, flat / model
+     - hold SS, flat / model
+     - hold FF, flat / model
+   * - lane inputs
+     - 564.9 / 564.9
+     - 106.9 / 106.9
+     - 47.0 / 47.0
+   * - framer outputs
+     - 336.2 / 332.2
+     - 142.9 / 153.4
+     - 88.2 / 93.7
+   * - AXI4-Lite inputs
+     - 710.4 / 700.7
+     - 40.0 / 40.8
+     - 16.6 / 16.8
+   * - AXI4-Lite outputs
+     - 646.3 / 647.8
+     - 76.7 / 83.0
+     - 30.2 / 33.6
+
+The trial fails when a difference exceeds 12 ps or a model slack is
+negative.
+
+No chip-level run has used the views yet.

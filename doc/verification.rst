@@ -8,7 +8,7 @@ and compares every valid output word with the reference model
 ``tests/cases/`` (``python3 model/make_cases.py``), and
 ``python3 model/check_model.py`` checks the model against the transmitter on
 its own. The sign-off command runs the bench on the RTL, counts coverage and
-draws mutants. Figures below are from ``make ci-source`` at commit 8ff64cc.
+draws mutants. Figures below are from the sign-off run r08 at commit 56c6c41.
 
 Bench runs
 ----------
@@ -56,8 +56,8 @@ Bench runs
      - every field, partial strobes, W1C against a new event, a joint core
        and cfg reset with a write on offer
 
-A probe build of the bench, which watched the framer's input word and is not
-part of the project, saw the FAS at all 64 even positions in ``test=framer``
+A probe build of the bench of commit 55b0492, which watched the framer's
+input word and is not part of the project, saw the FAS at all 64 even positions in ``test=framer``
 and at all 64 odd positions in ``test=fas_odd``.
 
 Coverage and mutants

@@ -88,3 +88,13 @@ judged. Area is the standard-cell area without the SRAMs.
      - 0 (router and deck)
      - 38,574
      - 5,851
+   * - :doc:`r08_views_and_bench`
+     - 56c6c41
+     - GDS and full sign-off, from a clean build: SIGNOFF PASS
+     - +207.0 / +414.4 / +612.2
+     - 0
+     - +6.1 at FF in every mode
+     - 0
+     - 0 (router and deck)
+     - 38,569
+     - 5,851

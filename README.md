@@ -10,9 +10,9 @@ divided by two, and each clock domain has its own on-chip clock controller
 for at-speed capture. The block is one flat ASAP7 design of about 33,000
 cells.
 
-<img src="runs/images/r07_routed.png" alt="routed layout" width="480">
+<img src="runs/images/r08_routed.png" alt="routed layout" width="480">
 
-The routed design (run r07): eleven SRAMs in face-to-face pairs along the
+The routed design (run r08): eleven SRAMs in face-to-face pairs along the
 south edge, the lane logic above them, the FIFO, gearbox and framer in the
 east.
 
@@ -20,40 +20,42 @@ east.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| output duty at full OTU4 rate | at least 87.0% | 87.35% | bench `test=workload`, 8ff64cc |
-| lock of all lanes, scaled to 16 offsets | at most 4,000 rx cycles | 1,543 at 32 offsets (3,086 scaled) | bench `test=workload`, 8ff64cc |
-| bench runs | all pass | 10 of 10, also on both netlists | r07, 1f62886 |
-| mutants caught | 26 of 30, and 14 of 20 in control | 28 of 30, and 18 of 20 | r07, 1f62886 |
-| coverage of lines and branches | 90% each | 98.45% and 97.30% | r07, 1f62886 |
-| setup, all modes, SS, 5% OCV, extracted | no negative slack | core +198.5 ps, rx +415.7 ps, cfg +615.6 ps | r07, 1f62886 |
-| hold, func | no negative slack | SS +29.3, TT +16.1, FF +6.8 ps | r07, 1f62886 |
-| hold, shift and capture | no negative slack | SS +29.3, TT +16.1, FF +6.8 ps | r07, 1f62886 |
-| insertion delay rx / core / cfg | 350 / 350 / 420 ps | 261 / 191 / 237 ps at SS | r07, 1f62886 |
-| skew per domain | 80 ps | 31 / 21 / 11 ps at SS (project's report) | r07, 1f62886 |
-| clock slew | 60 ps | 44.2 ps at TT | r07, 1f62886 |
-| SLVT share | at most 35% | 1.5% | r07, 1f62886 |
-| power on the workload | none set | 50.4 mW, 34.0 mW of it in the SRAMs | r07, 1f62886 |
-| static IR drop per rail | 3% | 1.36% (9.5 mV) | r07, 1f62886 |
-| outline | near 2.2:1, long edge south | 172.5 x 78.6 um core (2.19:1) | r07, 1f62886 |
-| starting utilization | 53% | 53.0% at floorplan, 62.6% routed | r07, 1f62886 |
-| cells | about 50,000 planned, corrected to 33,000 | 33,066 synthesized, 38,574 routed | r07, 1f62886 |
-| DRC, LVS, routing | clean | 0 markers beyond the stock rules, LVS and routing pass | r07, 1f62886 |
+| output duty at full OTU4 rate | at least 87.0% | 87.35% | bench `test=workload`, r08, 56c6c41 |
+| lock of all lanes, scaled to 16 offsets | at most 4,000 rx cycles | 1,543 at 32 offsets (3,086 scaled) | bench `test=workload`, r08, 56c6c41 |
+| bench runs | all pass | 12 of 12, also on both netlists | r08, 56c6c41 |
+| mutants caught | 26 of 30, and 14 of 20 in control | 28 of 30, and 18 of 20 | r08, 56c6c41 |
+| coverage of lines and branches | 90% each | 98.45% and 97.30% | r08, 56c6c41 |
+| setup, all modes, SS, 5% OCV, extracted | no negative slack | core +207.0 ps, rx +414.4 ps, cfg +612.2 ps | r08, 56c6c41 |
+| hold, func | no negative slack | SS +29.2, TT +15.9, FF +6.1 ps | r08, 56c6c41 |
+| hold, shift and capture | no negative slack | SS +29.1, TT +15.9, FF +6.1 ps | r08, 56c6c41 |
+| insertion delay rx / core / cfg | 350 / 350 / 420 ps | 261 / 191 / 237 ps at SS | r08, 56c6c41 |
+| skew per domain | 80 ps | 31 / 22 / 12 ps at SS (project's report) | r08, 56c6c41 |
+| clock slew | 60 ps | 43.6 ps at TT | r08, 56c6c41 |
+| SLVT share | at most 35% | 1.5% | r08, 56c6c41 |
+| power on the workload | none set | 50.4 mW, 34.0 mW of it in the SRAMs | r08, 56c6c41 |
+| static IR drop per rail | 3% | 1.36% (9.5 mV) | r08, 56c6c41 |
+| outline | near 2.2:1, long edge south | 172.5 x 78.6 um core (2.19:1) | r08, 56c6c41 |
+| starting utilization | 53% | 53.0% at floorplan, 62.6% routed | r08, 56c6c41 |
+| cells | about 50,000 planned, corrected to 33,000 | 33,066 synthesized, 38,569 routed | r08, 56c6c41 |
+| DRC, LVS, routing | clean | 0 markers beyond the stock rules, LVS and routing pass | r08, 56c6c41 |
 
 ## Status
 
 The design is **signed off** in all three modes. `make signoff` at commit
-1f62886 built it from an empty build folder to GDS and gave
-`SIGNOFF PASS bantayan_dsk: 28 passed` (run r07), and the project's own
-checks in the same run passed. `signoff/pending` is empty. The two misses
-of run r06 (the scan enable's slew and the clock slew at eight rx leaf pins)
-were closed by a smaller split of the clock gates and a slew margin on the
-repair of the test pins' nets; `runs/` gives the figures before and after.
+56c6c41 built it from an empty build folder to GDS and gave
+`SIGNOFF PASS bantayan_dsk: 28 passed` (run r08), and the project's own
+checks and the trial of the hand-off views in the same run passed.
+`signoff/pending` is empty. Run r07 at commit 1f62886 had passed as well;
+r08 adds two bench runs (the FAS at odd bit positions, and two monitored
+lanes) and timing models that carry the AXI4-Lite arcs. `runs/` gives the
+figures of each run.
 
 The `signoff` command is the sign-off. The project's own scripts, run by
 `make signoff` after it, measure what it does not: insertion delay, skew,
 SLVT share and utilization per corner (`scripts/clock_report.tcl`), the
-scan shift through all sixteen chains, the controllers' pulses and the
-four-state reset.
+scan shift through all sixteen chains, the controllers' pulses, the
+four-state reset, and the port slacks through the timing models against the
+flat design (`make views_trial`).
 
 RTL freeze is declared at commit bf9a472. One RTL change has been made
 since, with its reason from a report: commit a732e95 made the deskew
@@ -71,10 +73,11 @@ the OpenROAD flow scripts install it (`$FLOW_HOME/platforms/asap7`).
 | command | what it does |
 |---|---|
 | `.ci/run` | the test command: `make ci` on a clean checkout |
-| `make ci` | lock, design, bench and mutants; the flow through global placement with the floorplan check; the early sign-off run on the placed database |
+| `make ci` | lock, design, bench, coverage and mutants; the flow through global placement with the floorplan check; the early sign-off run on the placed database |
 | `make place image` | the flow through detailed placement and its layout picture |
 | `make gds` | the flow through routing to the GDS |
-| `make views` | the hand-off views in `build/flow/views`: abstract LEF, timing models at SS, TT and FF, the constraints of each mode, netlist, SPEF and GDS |
+| `make views` | the hand-off views in `build/flow/views`: abstract LEF, timing models at SS, TT and FF, the constraints of each mode and of a top around a model, netlist, SPEF and GDS |
+| `make views_trial` | the SS and FF timing models in a one-instance top, with each port interface's slack compared with the flat design |
 | `make signoff` | a clean build of the current commit to GDS, the sign-off command and the project's own checks |
 | `tests/occ/run.sh` | the clock controller pulse simulation |
 | `tests/scan/run.py` | the scan shift simulation through all sixteen chains of the placed netlist |

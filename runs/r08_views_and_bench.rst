@@ -28,9 +28,20 @@ Flow figures
 
 The result is close to r07 but not the same (38,569 cells against 38,574,
 cell area 5,850.9 against 5,851.4 um2, wire length 263,914 against 263,920
-um), although the flow's inputs did not change. Some stage does not repeat
-bit for bit at 8 threads. We have not found which one; the r07 logs were
-lost with the build cache.
+um), although the flow's inputs did not change. A second build of 64eef9c
+in another folder, through the clock tree stage, matched r08 byte for byte
+up to ``6_1_tree.odb``. The two first parted after the repair that follows
+the tree. The repair counts were the same (147 buffers on 50 nets, 4,586
+hold buffers), but the detailed placement after it mirrored 14,171 cells
+instead of 14,172, and the skew report picked another of two equal
+``scan_clk`` paths::
+
+  [INFO DPL-0020] Mirrored 14172 instances     (r08)
+  [INFO DPL-0020] Mirrored 14171 instances     (second build)
+
+We take this as an ordering effect inside the placer that the thread count
+does not pin, and that the scripts cannot reach. Builds of one commit can
+therefore differ by a few picoseconds and a few cells.
 
 The project's clock report after routing (extracted, no OCV derate):
 

@@ -14,6 +14,8 @@ set_propagated_clock [all_clocks]
 
 # The block's register clock rises only with cfg_clk_out, so every AXI4-Lite
 # check moves to the next cfg_clk_out edge instead of the next core_clk edge.
+# make views_trial holds these checks to the flat design's, which times the
+# same paths on the divided clock itself.
 set axi_pins [get_pins $block/s_axi_*]
 set_multicycle_path 2 -setup -end -from [get_clocks cfg_clk_out] -through $axi_pins -to [get_clocks core_clk]
 set_multicycle_path 1 -hold -end -from [get_clocks cfg_clk_out] -through $axi_pins -to [get_clocks core_clk]

@@ -28,7 +28,7 @@ set nets_before [net_record]
 
 # INCREMENTAL ROUTING
 remove_fillers
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
 global_route -start_incremental
 

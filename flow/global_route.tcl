@@ -10,9 +10,8 @@ read_sdc $::env(SDC_FILE)
 
 # ROUTING RESOURCES
 # Signals keep to M2 to M7. The router reaches the cells' M1 pins from M2, so
-# M1 carries only pin access. Clock nets start at M4: left on M2 and M3 they
-# took 60 ps more insertion and twice the skew at SS.
-set min_clock_routing_layer M4
+# M1 carries only pin access. The router keeps only clock nets above the
+# leaves to the clock layers.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
 set report_dir $build_dir/reports

@@ -45,7 +45,6 @@ if {[file tail $::env(HOLD_SDC)] eq "shift.sdc"} {
   puts "Shift: scan_en held at the [llength $scan_enables] scan flops' SE pins, not at the clock gates"
 }
 
-set min_clock_routing_layer M4
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
 global_route -congestion_iterations 50

@@ -84,6 +84,11 @@ set grid_top_layer M8
 set min_routing_layer M2
 set max_routing_layer M7
 set clock_wire_layer M5
+# Clock nets above the leaves route on M6 and M7 with the tree's non-default
+# rule, among them the rx trunk from the controller at the east end to the
+# root buffers at the middle of the lane row. On M4 and M5 the rx tree took
+# 19 ps more insertion and 4 ps more skew at SS (global route of r08's tree).
+set min_clock_routing_layer M6
 
 # PORT BUFFERS
 set port_buffer BUFx4_ASAP7_75t_L
@@ -110,9 +115,10 @@ set hold_margin 10
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # Slew margin, in percent, of the electrical repair that sees the test pins
-# free. Routed, the scan enable's branches came out 17% slower than their
-# estimate (0.374 ns against 0.32, run r06), so the repair aims below that.
-set test_slew_margin 20
+# free. Routed, the scan enable's branches came out 17 to 20% slower than
+# the estimate (0.374 ns against 0.32 in r06; 0.307 ns against a 0.256 ns
+# aim in r08), so the repair aims 30% below the limit.
+set test_slew_margin 30
 
 # ROUTING
 set routing_adjustment 0.25

@@ -205,6 +205,53 @@ dict for {clock pin} $worst_pins {
     [expr {$arrival - $previous}] "" $arrival]
 }
 
+# RX TRUNK
+# The rx controller sits at the east end of the lane row, and distribution
+# must start at the row's middle. Every load of the controller's output net
+# must be a tree buffer within a tenth of the row's length of the middle of
+# the SRAM row.
+set row_left 1e30
+set row_right -1e30
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] eq [[ord::get_db] findMaster $sram_master]} {
+    set row_left [expr {min($row_left, [[$inst getBBox] xMin])}]
+    set row_right [expr {max($row_right, [[$inst getBBox] xMax])}]
+  }
+}
+set trunk [[[$block findInst u_occ_rx.u_mux.u_cell] findITerm Y] getNet]
+set row_middle [expr {($row_left + $row_right) / 2.0 / $dbu}]
+set band [expr {($row_right - $row_left) / 10.0 / $dbu}]
+set rule [$trunk getNonDefaultRule]
+set rule_name [expr {$rule eq "NULL" ? "none" : [$rule getName]}]
+set length [expr {[$trunk getWire] eq "NULL" ? "not routed" : [format "%.1f um routed" [expr {[[$trunk getWire] getLength] / double($dbu)}]]}]
+puts $channel ""
+puts $channel [format "rx trunk %s: lane row middle at x %.1f um, non-default rule %s, %s" \
+  [$trunk getName] $row_middle $rule_name $length]
+set loads [lmap iterm [$trunk getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}]
+if {[llength $loads] == 0 || [llength $loads] > 4} {
+  lappend failures "rx trunk drives [llength $loads] pins, not the roots of a tree"
+  set loads {}
+}
+foreach iterm $loads {
+  set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  lassign [$inst getLocation] x y
+  set offset [expr {($x + [[$inst getMaster] getWidth] / 2.0) / $dbu - $row_middle}]
+  set verdict pass
+  if {[lsearch -exact [concat $clock_buffers $clock_root_buffer] $master] < 0 || abs($offset) > $band} {
+    lappend failures [format "rx trunk load %s (%s) %.1f um from the row middle" [$inst getName] $master $offset]
+    set verdict FAIL
+  }
+  puts $channel [format "  %-40s %-22s x %7.1f y %6.1f um, %+6.1f um from the middle %s" \
+    [$inst getName] $master [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $offset $verdict]
+}
+if {$row_left > $row_right} {
+  lappend failures "no SRAM row was found"
+}
+if {$rule eq "NULL"} {
+  lappend failures "rx trunk has no non-default rule"
+}
+
 puts $channel ""
 if {[llength $failures] > 0} {
   puts $channel "clock_report $corner: FAIL: [join $failures {; }]"

@@ -223,7 +223,27 @@ set row_middle [expr {($row_left + $row_right) / 2.0 / $dbu}]
 set band [expr {($row_right - $row_left) / 10.0 / $dbu}]
 set rule [$trunk getNonDefaultRule]
 set rule_name [expr {$rule eq "NULL" ? "none" : [$rule getName]}]
-set length [expr {[$trunk getWire] eq "NULL" ? "not routed" : [format "%.1f um routed" [expr {[[$trunk getWire] getLength] / double($dbu)}]]}]
+set length "not routed"
+if {[$trunk getWire] ne "NULL"} {
+  # Wire decoder codes: 0 to 3 start a path, 4 and 5 are points, 12 ends.
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$trunk getWire]
+  set lengths [dict create]
+  set last {}
+  while {[set code [$decoder next]] != 12} {
+    if {$code <= 3} {
+      set last {}
+    } elseif {$code <= 5} {
+      set point [lrange [$decoder getPoint] 0 1]
+      if {[llength $last] == 2} {
+        dict incr lengths [[$decoder getLayer] getName] \
+          [expr {abs([lindex $point 0] - [lindex $last 0]) + abs([lindex $point 1] - [lindex $last 1])}]
+      }
+      set last $point
+    }
+  }
+  set length "routed [join [lmap layer [lsort [dict keys $lengths]] {format "%s %.1f" $layer [expr {[dict get $lengths $layer] / double($dbu)}]}] {, }] um"
+}
 puts $channel ""
 puts $channel [format "rx trunk %s: lane row middle at x %.1f um, non-default rule %s, %s" \
   [$trunk getName] $row_middle $rule_name $length]

@@ -123,6 +123,11 @@ $(FINAL_DIR)/$(DESIGN).gds: $(FINAL_DIR)/$(DESIGN).odb $(FINAL_DIR)/klayout.lyt
 $(FINAL_DIR)/$(DESIGN).png: $(FINAL_DIR)/$(DESIGN).odb scripts/save_image.py
 	$(call run_stage,klayout -zz -r scripts/save_image.py -rd def_file=$(FINAL_DIR)/$(DESIGN).def -rd image=$@,final_image)
 
+# The routed clock nets over the SRAM row, M6 and M7 in colour.
+$(FINAL_DIR)/$(DESIGN)_clock.png: $(FINAL_DIR)/$(DESIGN).odb scripts/clock_picture.py
+	$(call run_stage,klayout -zz -r scripts/clock_picture.py -rd def_file=$(FINAL_DIR)/$(DESIGN).def \
+	  -rd sram_lef=$(PLATFORM_DIR)/lef/fakeregfile_64x64.lef -rd image=$@,clock_image)
+
 # HAND-OFF VIEWS
 # The abstract, a timing model for each corner and the constraints of each
 # mode, each in an OpenROAD session of its own, beside the netlist, the
@@ -206,7 +211,7 @@ global_route: $(BUILD_DIR)/7_global_route.odb
 detail_route: $(BUILD_DIR)/8_detail_route.odb
 final: $(FINAL_DIR)/$(DESIGN).odb $(BUILD_DIR)/synth/$(DESIGN).v
 gds: $(FINAL_DIR)/$(DESIGN).gds
-image: $(BUILD_DIR)/5_place.png $(if $(wildcard $(FINAL_DIR)/$(DESIGN).odb),$(FINAL_DIR)/$(DESIGN).png)
+image: $(BUILD_DIR)/5_place.png $(if $(wildcard $(FINAL_DIR)/$(DESIGN).odb),$(FINAL_DIR)/$(DESIGN).png $(FINAL_DIR)/$(DESIGN)_clock.png)
 
 FLOORPLAN_ODB ?= $(BUILD_DIR)/2_floorplan.odb
 PLACED_ODB ?= $(BUILD_DIR)/4_global_place.odb

@@ -82,23 +82,26 @@ named by their plusargs, as the sign-off command names them.
        3.9 mW each with both port clocks running, and sign-off adds 2 mW.
      - Each SRAM port clock is gated to the cycles that use it, and the grid
        is designed for the Liberty's power plus 2 mW per macro.
-     - power and ir checks of the full sign-off run (run r03: 50.3 mW, 1.36% drop)
+     - power and ir checks of the full sign-off run (run r10: 50.4 mW, 1.36% drop)
    * - DR-9
      - none
      - The chip's own grid drop adds to the block's.
      - No change to the limit of 3% per rail, which the requirements give to
        this flat block. The supply pins are full-length straps, and the
        integration notes give the measured drop.
-     - ir check of the full sign-off run (run r03); integration notes
+     - ir check of the full sign-off run (run r10); integration notes
    * - DR-10
      - medium
      - The rx tree fed from the east end of a 145 um lane row estimates at
        340 to 380 ps against 350 ps, and the cfg tree at 380 to 440 ps
        against 420 ps.
-     - Controller cells and clock buffers may be SLVT, the rx trunk runs on
-       M7 to the middle of the lane row, and the registers sit in the
-       north-east near the core root.
-     - ``scripts/clock_report.tcl`` after the tree and after routing (run r03: rx 245 ps, cfg 226 ps at SS)
+     - Controller cells and clock buffers may be SLVT, the rx trunk runs to
+       root buffers at the middle of the lane row, the upper tree is routed
+       on M6 and M7 with double spacing (M7 runs north and south in this
+       kit, so the trunk's east-west run is on M6), and the registers sit in
+       the north-east near the core root.
+     - ``scripts/clock_report.tcl`` after the tree and after routing, with
+       its check of the trunk's ends (run r10: rx 252 ps, cfg 224 ps at SS)
    * - DR-11
      - high
      - All ten lanes restart with new skews while the deskew lane stays

@@ -728,16 +728,28 @@ controllers included, and the skew at most 80 ps per domain.
 
 * Every controller's clock gate and OR2 mux is an upsized SLVT cell, and so
   are the tree's buffers. Registers stay LVT.
-* A clock gate that drives more than 20 registers is split into copies, so
+* A clock gate that drives more than 16 registers is split into copies, so
   that every gate is a leaf of the tree.
+* The rx trunk is the rx controller's output net. It runs from the
+  controller at the east end of the lane row to the tree's two root
+  buffers, which the tree builder places within 9 um of the row's middle,
+  and distribution starts there.
+* Clock nets above the leaves, the trunks among them, are routed on M6 and
+  M7 with double spacing. M7 runs north and south in this kit, so the rx
+  trunk's east-west run is on M6. Leaf nets use the signal layers.
 * ``cfg_clk_out`` is taken from a leaf buffer of the cfg tree, so that the
   forwarded clock leaves the block with the registers' latency.
-* The tree routes on M4 to M7. The plan's M7 trunk with a non-default rule
-  was not needed to meet the caps.
+
+``scripts/clock_report.tcl`` measures insertion and skew per domain at SS,
+TT and FF after the tree and after routing, and fails unless every load of
+the rx trunk is a tree buffer within a tenth of the row's length of its
+middle.
 
 The insertion stage tables below give the worst path of each domain at SS
-after routing, with extracted parasitics and without OCV derates (run r03).
-Times are the arrival at each stage's output, in ps.
+after routing, with extracted parasitics and without OCV derates (run r10,
+from the project's clock report). Times are the arrival at each stage's
+output, in ps. The rx root buffer stands at the middle of the lane row, and
+the 49 ps before it are the trunk's wire and the buffer.
 
 .. list-table:: rx_clk
    :header-rows: 1
@@ -745,27 +757,33 @@ Times are the arrival at each stage's output, in ps.
    * - stage
      - cell
      - at (ps)
+   * - clock port buffer
+     - BUFx12 SLVT
+     - 24.7
    * - controller clock gate
      - ICGx4 SLVT
-     - 26.6
+     - 41.6
    * - controller mux
      - OR2x6 SLVT
-     - 49.7
+     - 66.8
    * - root buffer
      - BUFx24 SLVT
-     - 108.5
+     - 115.9
    * - branch buffer
      - BUFx16f SLVT
-     - 141.4
+     - 146.3
+   * - branch buffer
+     - BUFx24 SLVT
+     - 177.3
    * - leaf buffer
      - BUFx16f SLVT
-     - 203.7
-   * - clock gate copy
+     - 208.3
+   * - SRAM read clock gate
      - ICGx5 SLVT
-     - 239.3
-   * - register clock pin
+     - 249.7
+   * - SRAM clock pin
      -
-     - 244.9
+     - 252.4
 
 .. list-table:: core_clk
    :header-rows: 1
@@ -773,24 +791,30 @@ Times are the arrival at each stage's output, in ps.
    * - stage
      - cell
      - at (ps)
+   * - clock port buffer
+     - BUFx12 SLVT
+     - 26.6
    * - controller clock gate
      - ICGx4 SLVT
-     - 33.4
+     - 44.4
    * - controller mux
      - OR2x6 SLVT
-     - 56.8
-   * - root buffers (two)
+     - 68.0
+   * - root buffer
      - BUFx24 SLVT
-     - 109.0
+     - 95.5
+   * - root buffer
+     - BUFx24 SLVT
+     - 119.3
    * - branch buffer
      - BUFx16f SLVT
-     - 140.8
+     - 150.6
    * - leaf buffer
      - BUFx16f SLVT
-     - 181.6
+     - 185.0
    * - register clock pin
      -
-     - 182.9
+     - 187.6
 
 .. list-table:: cfg_clk
    :header-rows: 1
@@ -798,30 +822,33 @@ Times are the arrival at each stage's output, in ps.
    * - stage
      - cell
      - at (ps)
+   * - clock port buffer
+     - BUFx12 SLVT
+     - 26.6
    * - divider clock gate
      - ICGx4 SLVT
-     - 39.9
+     - 49.4
    * - controller clock gate
      - ICGx4 SLVT
-     - 58.1
+     - 67.4
    * - controller mux
      - OR2x6 SLVT
-     - 85.4
+     - 93.9
    * - root buffer
      - BUFx24 SLVT
-     - 139.7
+     - 139.4
+   * - root buffer
+     - BUFx24 SLVT
+     - 163.2
    * - branch buffer
      - BUFx24 SLVT
-     - 165.3
+     - 189.8
    * - leaf buffer
      - BUFx16f SLVT
-     - 187.3
-   * - clock gate copy
-     - ICGx5 SLVT
-     - 221.3
+     - 216.8
    * - register clock pin
      -
-     - 226.2
+     - 223.9
 
 
 .. _size:

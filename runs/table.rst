@@ -98,3 +98,25 @@ judged. Area is the standard-cell area without the SRAMs.
      - 0 (router and deck)
      - 38,569
      - 5,851
+   * - :doc:`r09_clock_layers`
+     - 4fa0154
+     - GDS and full sign-off, from a clean build: SIGNOFF PASS, the
+       project's clock report stopped on a script error
+     - +212.5 / +420.3 / +617.9
+     - 0
+     - +4.5 at FF in every mode
+     - 0
+     - 0 (router and deck)
+     - 38,472
+     - 5,848
+   * - :doc:`r10_trunk_report`
+     - 8c3449b
+     - GDS and full sign-off, from a clean build: SIGNOFF PASS, every own
+       check passed
+     - +212.5 / +420.3 / +617.9
+     - 0
+     - +4.5 at FF in every mode
+     - 0
+     - 0 (router and deck)
+     - 38,472
+     - 5,848

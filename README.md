@@ -10,9 +10,9 @@ divided by two, and each clock domain has its own on-chip clock controller
 for at-speed capture. The block is one flat ASAP7 design of about 33,000
 cells.
 
-<img src="runs/images/r08_routed.png" alt="routed layout" width="480">
+<img src="runs/images/r10_routed.png" alt="routed layout" width="480">
 
-The routed design (run r08): eleven SRAMs in face-to-face pairs along the
+The routed design (run r10): eleven SRAMs in face-to-face pairs along the
 south edge, the lane logic above them, the FIFO, gearbox and framer in the
 east.
 
@@ -20,40 +20,42 @@ east.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| output duty at full OTU4 rate | at least 87.0% | 87.35% | bench `test=workload`, r08, 56c6c41 |
-| lock of all lanes, scaled to 16 offsets | at most 4,000 rx cycles | 1,543 at 32 offsets (3,086 scaled) | bench `test=workload`, r08, 56c6c41 |
-| bench runs | all pass | 12 of 12, also on both netlists | r08, 56c6c41 |
-| mutants caught | 26 of 30, and 14 of 20 in control | 28 of 30, and 18 of 20 | r08, 56c6c41 |
-| coverage of lines and branches | 90% each | 98.45% and 97.30% | r08, 56c6c41 |
-| setup, all modes, SS, 5% OCV, extracted | no negative slack | core +207.0 ps, rx +414.4 ps, cfg +612.2 ps | r08, 56c6c41 |
-| hold, func | no negative slack | SS +29.2, TT +15.9, FF +6.1 ps | r08, 56c6c41 |
-| hold, shift and capture | no negative slack | SS +29.1, TT +15.9, FF +6.1 ps | r08, 56c6c41 |
-| insertion delay rx / core / cfg | 350 / 350 / 420 ps | 261 / 191 / 237 ps at SS | r08, 56c6c41 |
-| skew per domain | 80 ps | 31 / 22 / 12 ps at SS (project's report) | r08, 56c6c41 |
-| clock slew | 60 ps | 43.6 ps at TT | r08, 56c6c41 |
-| SLVT share | at most 35% | 1.5% | r08, 56c6c41 |
-| power on the workload | none set | 50.4 mW, 34.0 mW of it in the SRAMs | r08, 56c6c41 |
-| static IR drop per rail | 3% | 1.36% (9.5 mV) | r08, 56c6c41 |
-| outline | near 2.2:1, long edge south | 172.5 x 78.6 um core (2.19:1) | r08, 56c6c41 |
-| starting utilization | 53% | 53.0% at floorplan, 62.6% routed | r08, 56c6c41 |
-| cells | about 50,000 planned, corrected to 33,000 | 33,066 synthesized, 38,569 routed | r08, 56c6c41 |
-| DRC, LVS, routing | clean | 0 markers beyond the stock rules, LVS and routing pass | r08, 56c6c41 |
+| output duty at full OTU4 rate | at least 87.0% | 87.35% | bench `test=workload`, r10, 8c3449b |
+| lock of all lanes, scaled to 16 offsets | at most 4,000 rx cycles | 1,543 at 32 offsets (3,086 scaled) | bench `test=workload`, r10, 8c3449b |
+| bench runs | all pass | 12 of 12, also on both netlists | r10, 8c3449b |
+| mutants caught | 26 of 30, and 14 of 20 in control | 28 of 30, and 18 of 20 | r10, 8c3449b |
+| coverage of lines and branches | 90% each | 98.45% and 97.30% | r10, 8c3449b |
+| setup, all modes, SS, 5% OCV, extracted | no negative slack | core +212.5 ps, rx +420.3 ps, cfg +617.9 ps | r10, 8c3449b |
+| hold, func | no negative slack | SS +29.1, TT +15.9, FF +4.5 ps | r10, 8c3449b |
+| hold, shift and capture | no negative slack | SS +18.2, TT +15.9, FF +4.5 ps | r10, 8c3449b |
+| insertion delay rx / core / cfg | 350 / 350 / 420 ps | 252 / 188 / 224 ps at SS | r10, 8c3449b |
+| skew per domain | 80 ps | 29 / 19 / 9 ps at SS (project's report) | r10, 8c3449b |
+| clock slew | 60 ps | 42.3 ps at TT | r10, 8c3449b |
+| SLVT share | at most 35% | 1.5% | r10, 8c3449b |
+| power on the workload | none set | 50.4 mW, 34.0 mW of it in the SRAMs | r10, 8c3449b |
+| static IR drop per rail | 3% | 1.36% (9.5 mV) | r10, 8c3449b |
+| outline | near 2.2:1, long edge south | 172.5 x 78.6 um core (2.19:1) | r10, 8c3449b |
+| starting utilization | 53% | 53.0% at floorplan, 62.6% routed | r10, 8c3449b |
+| cells | about 50,000 planned, corrected to 33,000 | 33,066 synthesized, 38,472 routed | r10, 8c3449b |
+| DRC, LVS, routing | clean | 0 markers beyond the stock rules, LVS and routing pass | r10, 8c3449b |
 
 ## Status
 
 The design is **signed off** in all three modes. `make signoff` at commit
-56c6c41 built it from an empty build folder to GDS and gave
-`SIGNOFF PASS bantayan_dsk: 28 passed` (run r08), and the project's own
+8c3449b built it from an empty build folder to GDS and gave
+`SIGNOFF PASS bantayan_dsk: 28 passed` (run r10), and the project's own
 checks and the trial of the hand-off views in the same run passed.
-`signoff/pending` is empty. Run r07 at commit 1f62886 had passed as well;
-r08 adds two bench runs (the FAS at odd bit positions, and two monitored
-lanes) and timing models that carry the AXI4-Lite arcs. `runs/` gives the
-figures of each run.
+`signoff/pending` is empty. Runs r07 and r08 had passed as well. Run r09
+routes the clock tree above its leaves on M6 and M7, among it the rx trunk
+from the controller at the east end of the lane row to the root buffers at
+its middle, and aims the test pins' repair further below the slew limit;
+its sign-off passed, but the project's clock report stopped on a script
+error, which r10 fixes. `runs/` gives the figures of each run.
 
 The `signoff` command is the sign-off. The project's own scripts, run by
 `make signoff` after it, measure what it does not: insertion delay, skew,
-SLVT share and utilization per corner (`scripts/clock_report.tcl`), the
-scan shift through all sixteen chains, the controllers' pulses, the
+SLVT share and utilization per corner, and the ends of the rx trunk
+(`scripts/clock_report.tcl`), the scan shift through all sixteen chains, the controllers' pulses, the
 four-state reset, and the port slacks through the timing models against the
 flat design (`make views_trial`).
 
@@ -74,7 +76,7 @@ the OpenROAD flow scripts install it (`$FLOW_HOME/platforms/asap7`).
 |---|---|
 | `.ci/run` | the test command: `make ci` on a clean checkout |
 | `make ci` | lock, design, bench, coverage and mutants; the flow through global placement with the floorplan check; the early sign-off run on the placed database |
-| `make place image` | the flow through detailed placement and its layout picture |
+| `make place image` | the flow through detailed placement and its layout picture; with a routed database, also the routed layout and its clock nets |
 | `make gds` | the flow through routing to the GDS |
 | `make views` | the hand-off views in `build/flow/views`: abstract LEF, timing models at SS, TT and FF, the constraints of each mode and of a top around a model, netlist, SPEF and GDS |
 | `make views_trial` | the SS and FF timing models in a one-instance top, with each port interface's slack compared with the flat design |

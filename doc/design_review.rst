@@ -96,8 +96,8 @@ named by their plusargs, as the sign-off command names them.
        340 to 380 ps against 350 ps, and the cfg tree at 380 to 440 ps
        against 420 ps.
      - Controller cells and clock buffers may be SLVT, the rx trunk runs to
-       root buffers at the middle of the lane row, the upper tree is routed
-       on M6 and M7 with double spacing (M7 runs north and south in this
+       root buffers at the middle of the lane row with double spacing, the
+       upper tree is routed on M6 and M7 (M7 runs north and south in this
        kit, so the trunk's east-west run is on M6), and the registers sit in
        the north-east near the core root.
      - ``scripts/clock_report.tcl`` after the tree and after routing, with

@@ -734,9 +734,11 @@ controllers included, and the skew at most 80 ps per domain.
   controller at the east end of the lane row to the tree's two root
   buffers, which the tree builder places within 9 um of the row's middle,
   and distribution starts there.
-* Clock nets above the leaves, the trunks among them, are routed on M6 and
-  M7 with double spacing. M7 runs north and south in this kit, so the rx
-  trunk's east-west run is on M6. Leaf nets use the signal layers.
+* Clock nets above the leaves are routed on M6 and M7, and leaf nets use
+  the signal layers. The trunks and the nets that the root buffers drive
+  carry the tree builder's non-default rule of double spacing (12 nets).
+  M7 runs north and south in this kit, so the rx trunk's east-west run is
+  on M6.
 * ``cfg_clk_out`` is taken from a leaf buffer of the cfg tree, so that the
   forwarded clock leaves the block with the registers' latency.
 

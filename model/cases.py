@@ -8,6 +8,8 @@ WORKLOAD_DSK_ARRIVAL = 2200
 DEFAULT_DSK_DELAY = 2048
 SECOND_DSK_DELAY = 2300
 NARROW_JUMP = 150
+TOP_WORD_DELAYS = [4040, 4071, 4033, 4088, 4056, 4032, 4079, 4095, 4047, 4064]
+TOP_WORD_DSK_ARRIVAL = 2100
 
 
 class SkewCase:
@@ -107,6 +109,10 @@ def skew_cases():
     lane0_outside = list(base)
     lane0_outside[0] = WORKLOAD_DSK_ARRIVAL + DEFAULT_DSK_DELAY + 200
     cases.append(SkewCase("lane0_outside", DEFAULT_DSK_DELAY, WORKLOAD_DSK_ARRIVAL, lane0_outside))
+
+    # Every lane in the top word of the range, where the delay line reads the
+    # oldest word of its ring
+    cases.append(from_delays("top_word", DEFAULT_DSK_DELAY, TOP_WORD_DSK_ARRIVAL, TOP_WORD_DELAYS))
     return cases
 
 

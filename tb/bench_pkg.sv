@@ -6,7 +6,7 @@ package bench_pkg;
   localparam int DSK_FRAME_WORDS = 42;
   localparam int MAX_FRAMES = 1024;
   localparam int CASE_WORDS = 24;
-  localparam int CASES = 17;
+  localparam int CASES = 18;
   localparam int SCHEDULE_ROWS = 27;
   localparam logic [15:0] FRAMING_WORD = 16'h146f;  // 0xF628 with its first bit on bit 0
   localparam logic [15:0] NO_DELAY = 16'hffff;

@@ -56,6 +56,14 @@ modes = ["shift"]
 input_ns = [0.0, 1.100]
 output_ns = [0.0, 1.100]
 
+# TEST-MODE BENCH
+# Shift mode runs every domain on scan_clk, which the design's bench never toggles.
+[[extra_bench]]
+top = "bantayan_dsk_test_tb"
+files = ["tb/bench_pkg.sv", "tb/lane_source.sv", "tb/test_mode_tb.sv"]
+plusargs = ["+test=scan_clock_top", "+test=scan_clock_spread", "+test=scan_clock_resets"]
+timescale = "1ns/1ps"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

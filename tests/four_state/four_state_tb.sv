@@ -69,6 +69,33 @@ module four_state_tb;
   assign core_rst_n = core_rst_n_undriven ? 1'bz : core_rst_n_drive;
   assign cfg_rst_n = cfg_rst_n_undriven ? 1'bz : cfg_rst_n_drive;
 
+  // MEMORY CONTENTS
+  // No reset clears the SRAMs, and at power-up they hold arbitrary but known bits. They are
+  // filled with random words at time 0 so that only missing resets leave unknowns;
+  // +memories=x leaves them unknown instead.
+  string memories = "random";
+  initial void'($value$plusargs("memories=%s", memories));
+
+  function automatic logic [63:0] power_up_word();
+    return memories == "x" ? 'x : {$urandom, $urandom};
+  endfunction
+
+  for (genvar k = 0; k < 10; k++) begin : g_fill
+    initial begin
+      #1;
+      for (int address = 0; address < 64; address++) begin
+        dut.u_rx.g_lane[k].u_line.u_sram.u_mem.memory[address] = power_up_word();
+      end
+    end
+  end
+
+  initial begin
+    #1;
+    for (int address = 0; address < 64; address++) begin
+      dut.u_rx.u_dsk_line.u_sram.u_mem.memory[address] = power_up_word();
+    end
+  end
+
   // CLOCKS
   always #(CORE_PERIOD / 2) core_clk = !core_clk;
   always #(RX_PERIOD / 2) rx_clk = !rx_clk;
@@ -130,7 +157,7 @@ module four_state_tb;
   // $isunknown is avoided because some Icarus builds get it wrong; a reduction XOR is X exactly
   // when a bit is X or Z.
   wire [4:0] axi_handshake = {s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid};
-  wire [21:0] control = {out_valid, out_sof, axi_handshake, cfg_clk_out, scan_out};
+  wire [23:0] control = {out_valid, out_sof, axi_handshake, cfg_clk_out, scan_out};
 
   task automatic fail(input string message);
     errors++;
@@ -156,6 +183,26 @@ module four_state_tb;
       fail({"control output unknown: ", control_text()});
     end
   end
+
+  // REGISTER READS
+  // A domain whose reset never acted keeps unknown status, which reaches the ports only
+  // through a register read.
+  task automatic axi_read_known(input logic [11:0] address);
+    @(negedge cfg_clk_out);
+    s_axi_araddr = address;
+    s_axi_arvalid = 1'b1;
+    do @(posedge cfg_clk_out); while (s_axi_arready !== 1'b1);
+    @(negedge cfg_clk_out);
+    s_axi_arvalid = 1'b0;
+    s_axi_rready = 1'b1;
+    while (s_axi_rvalid !== 1'b1) @(negedge cfg_clk_out);
+    if (^s_axi_rdata === 1'bx) begin
+      fail($sformatf("read of 0x%03h returns %b", address, s_axi_rdata));
+    end
+    @(posedge cfg_clk_out);
+    #1;
+    s_axi_rready = 1'b0;
+  endtask
 
   // SEQUENCE
   // The resets fall after time 0, so that the asynchronous clears see an edge.
@@ -185,8 +232,17 @@ module four_state_tb;
     end
     repeat (CHECK_CYCLES) @(posedge core_clk);
 
+    for (int address = 'h000; address <= 'h01C; address += 4) begin
+      axi_read_known(12'(address));
+    end
+    for (int address = 'h040; address <= 'h0A4; address += 4) begin
+      if (address < 'h068 || address >= 'h080) begin
+        axi_read_known(12'(address));
+      end
+    end
+
     if (errors == 0) begin
-      $display("FOUR-STATE PASS: control outputs known for %0d core cycles after reset", CHECK_CYCLES);
+      $display("FOUR-STATE PASS: control outputs known for %0d core cycles after reset, and every register reads known", CHECK_CYCLES);
     end else begin
       $display("FOUR-STATE FAIL: %0d unknown samples", errors);
     end

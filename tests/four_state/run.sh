@@ -35,7 +35,7 @@ run() {
       status=1
     fi
   else
-    # A floating reset must leave some control output unknown.
+    # A floating reset or unknown SRAM contents must leave some output unknown.
     if grep -q "FOUR-STATE FAIL" "$log" && ! grep -q "^FOUR-STATE PASS" "$log"; then
       echo "pass  $name: caught ($(grep -m1 'FOUR-STATE FAIL' "$log"))"
     else
@@ -46,6 +46,9 @@ run() {
 }
 
 run resets pass
+run unknown_memories fail +memories=x
+run undriven_rx_rst_n fail +undriven=rx_rst_n
+run undriven_core_rst_n fail +undriven=core_rst_n
 run undriven_cfg_rst_n fail +undriven=cfg_rst_n
 
 exit $status

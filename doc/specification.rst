@@ -300,7 +300,11 @@ The FIFO holds eight words of 160 bits in flip-flops. Its write and read
 pointers cross in Gray code through two-stage synchronizers.
 
 * A word is written in every ``rx_clk`` cycle in which the write side is out of
-  reset. When the FIFO is full the word is dropped and ``fifo_overflow`` is
+  reset. The write side is held for 16 cycles after the rx reset ends, which is
+  longer than the 12 cycles (``P``) that the first lane word takes to reach
+  it. Registers of the lane pipeline that no reset clears therefore never
+  reach the core, and a four-state simulation keeps ``out_valid`` known.
+  When the FIFO is full the word is dropped and ``fifo_overflow`` is
   raised. At the nominal clocks the reader is faster than the writer, so the
   FIFO stays below six words.
 * The gearbox reads whenever the FIFO is not empty and it has room. An empty
@@ -496,7 +500,10 @@ Modes
      - ``rx_clk_capture``, ``core_clk_capture``, ``cfg_clk_capture``, and
        each output also on ``scan_clk``
 
-Every register is clocked in every mode.
+Every register is clocked in every mode. In ``capture`` the constraints also
+define each output on ``scan_clk``, because the scan gate stays open until the
+fall of ``scan_en`` has crossed its synchronizer. Once the capture pulses have
+passed, ``scan_clk`` reaches no tree until ``scan_en`` rises again.
 
 Resets
 ~~~~~~

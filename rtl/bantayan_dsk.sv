@@ -65,6 +65,8 @@ module bantayan_dsk #(
   logic cfg_rst_n_sync;
 
   logic [159:0] fifo_write_data;
+  logic [4:0]   fill_count;
+  logic         fifo_write_rst;
   logic         fifo_overflow;
   logic [159:0] fifo_read_data;
   logic         fifo_empty;
@@ -206,9 +208,21 @@ module bantayan_dsk #(
   );
 
   // DOMAIN CROSSING FIFO
+  // The write side starts 16 cycles after the rx reset, once the first lane words have passed
+  // the 12 pipeline stages, so that no register left over from before the reset reaches the core.
+  always_ff @(posedge rx_domain_clk) begin
+    if (rx_rst) begin
+      fill_count <= '0;
+    end else if (!fill_count[4]) begin
+      fill_count <= fill_count + 5'd1;
+    end
+  end
+
+  assign fifo_write_rst = rx_rst || !fill_count[4];
+
   async_fifo u_fifo (
     .wr_clk  (rx_domain_clk),
-    .wr_rst  (rx_rst),
+    .wr_rst  (fifo_write_rst),
     .wr_data (fifo_write_data),
     .overflow(fifo_overflow),
     .rd_clk  (core_domain_clk),

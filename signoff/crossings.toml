@@ -48,8 +48,8 @@ reason = "write pointer in Gray code, one sync_2ff per bit into core; the copy i
 scheme = "synchroniser"
 from = ["u_fifo.rd_gray[*]_reg"]
 to = ["u_fifo.g_pointer_sync[*].u_rd_gray.meta_reg"]
-gated_by = ["u_fifo.wr_request_reg", "u_fifo.u_sync_rd_request.stable_reg"]
-reason = "read pointer in Gray code, one sync_2ff per bit into rx; the copy is cleared during the write side's hold"
+gated_by = ["u_fifo.wr_request_reg", "u_fifo.u_sync_rd_request.stable_reg", "fill_count[4]_reg"]
+reason = "read pointer in Gray code, one sync_2ff per bit into rx; the copy is cleared during the write side's hold, which also covers the 16 cycles that fill_count counts after the rx reset"
 
 # FIFO RESET HANDSHAKE
 [[crossing]]

@@ -1,3 +1,4 @@
+// Self-checking testbench of bantayan_dsk in test mode, with every domain on scan_clk.
 module bantayan_dsk_test_tb;
 
   import bench_pkg::*;

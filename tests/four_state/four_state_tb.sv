@@ -1,4 +1,4 @@
-// Four-state check that the top's control outputs are known after reset.
+// Four-state check that the top's control outputs and registers are known after reset.
 `timescale 1ps / 1ps
 
 module four_state_tb;

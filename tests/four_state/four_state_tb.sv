@@ -8,6 +8,7 @@ module four_state_tb;
   localparam int RESET_CYCLES = 40;
   localparam int SETTLE_CYCLES = 100;
   localparam int CHECK_CYCLES = 2000;
+  localparam int AXI_WAIT_CYCLES = 64;
 
   logic [15:0]  rx_lane [10];
   logic [15:0]  rx_dsk = '0;
@@ -187,20 +188,31 @@ module four_state_tb;
   // REGISTER READS
   // A domain whose reset never acted keeps unknown status, which reaches the ports only
   // through a register read.
+  // The handshake is waited for on core_clk, since an unknown cfg_clk_out has no edges.
   task automatic axi_read_known(input logic [11:0] address);
-    @(negedge cfg_clk_out);
+    int waited;
+
+    @(negedge core_clk);
     s_axi_araddr = address;
     s_axi_arvalid = 1'b1;
-    do @(posedge cfg_clk_out); while (s_axi_arready !== 1'b1);
-    @(negedge cfg_clk_out);
+    waited = 0;
+    do begin
+      @(posedge cfg_clk_out or posedge core_clk);
+      waited++;
+    end while (s_axi_arready !== 1'b1 && waited < AXI_WAIT_CYCLES);
+    @(negedge core_clk);
     s_axi_arvalid = 1'b0;
     s_axi_rready = 1'b1;
-    while (s_axi_rvalid !== 1'b1) @(negedge cfg_clk_out);
-    if (^s_axi_rdata === 1'bx) begin
+    while (s_axi_rvalid !== 1'b1 && waited < AXI_WAIT_CYCLES) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (waited >= AXI_WAIT_CYCLES) begin
+      fail($sformatf("read of 0x%03h: no response in %0d core cycles", address, AXI_WAIT_CYCLES));
+    end else if (^s_axi_rdata === 1'bx) begin
       fail($sformatf("read of 0x%03h returns %b", address, s_axi_rdata));
     end
-    @(posedge cfg_clk_out);
-    #1;
+    repeat (4) @(negedge core_clk);
     s_axi_rready = 1'b0;
   endtask
 

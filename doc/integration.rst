@@ -44,7 +44,7 @@ Clocks
 ------
 
 The chip's clock trees must allow for the block's own latency. The project's
-clock report of run r10 gives these arrivals from each clock pin to the
+clock report of run r12 gives these arrivals from each clock pin to the
 block's registers and SRAM clock pins, after routing and without OCV
 derate. The last column is the mean arrival at the registers behind the
 ports, as the sign-off command's port skew check gives it, from which the
@@ -59,20 +59,20 @@ port budgets count.
      - FF (ps)
      - port registers' mean, SS / TT / FF (ps)
    * - ``rx_clk``
-     - 223.7 to 252.4
-     - 175.0 to 198.8
-     - 149.8 to 170.9
-     - 227.6 / 180.1 / 155.7 (lane capture)
+     - 220.4 to 251.2
+     - 172.0 to 197.2
+     - 146.9 to 169.1
+     - 225.3 / 177.8 / 153.3 (lane capture)
    * - ``core_clk``
-     - 169.0 to 187.6
-     - 130.2 to 147.4
-     - 109.5 to 126.6
-     - 173.0 / 134.6 / 114.5 (outputs)
+     - 168.5 to 186.2
+     - 130.2 to 146.2
+     - 110.0 to 125.6
+     - 172.2 / 134.0 / 114.1 (outputs)
    * - ``cfg_clk``, from ``core_clk``
-     - 214.5 to 223.9
-     - 167.0 to 175.7
-     - 142.3 to 150.9
-     - 211.9 / 165.3 / 141.0 (AXI4-Lite)
+     - 214.0 to 224.1
+     - 167.0 to 174.3
+     - 142.2 to 149.7
+     - 211.8 / 165.4 / 141.3 (AXI4-Lite)
 
 Test
 ----
@@ -94,7 +94,7 @@ Power
 -----
 
 The supply pins are full-length straps on M8, the power grid's top layer.
-With the block fed at those straps, the sign-off run r10 measured 50.4 mW on
+With the block fed at those straps, the sign-off run r12 measured 50.3 mW on
 the full-rate workload (34.0 mW of it in the SRAMs, 2 mW each added) and a
 static drop of 1.36% (9.5 mV) inside the block. The chip's own grid drop
 comes on top of this figure.
@@ -130,18 +130,18 @@ database:
   ``cfg_clk_out`` edge with a two-cycle multicycle path, as
   ``bantayan_dsk_model_top.sdc`` does.
 * The models take the latest clock-to-output for hold as well, so hold at
-  the outputs reads up to 10.2 ps better than the netlist gives (run r10).
+  the outputs reads up to 10.4 ps better than the netlist gives (run r12).
   Keep 15 ps of hold margin on ``out_*`` and the AXI4-Lite outputs, or time
   them with the netlist and parasitics.
 * The models leave out common-path pessimism removal, which costs up to
-  9 ps of setup at the AXI4-Lite inputs (run r10).
+  9.3 ps of setup at the AXI4-Lite inputs (run r12).
 * The SRAM view is typical only, so the models' paths through the SRAMs are
   estimates at SS and FF.
 
 ``make views_trial`` puts one instance of the model in a top whose ports
 carry the block's budgets, and compares each interface's worst slack with
 the flat routed design under the block's own constraints, both without OCV
-derate. Run r10 gave these slacks in ps:
+derate. Run r12 gave these slacks in ps:
 
 .. list-table::
    :header-rows: 1
@@ -151,21 +151,21 @@ derate. Run r10 gave these slacks in ps:
      - hold SS, flat / model
      - hold FF, flat / model
    * - lane inputs
-     - 560.3 / 560.3
-     - 103.2 / 103.2
-     - 46.7 / 46.7
+     - 559.9 / 559.9
+     - 104.3 / 104.3
+     - 47.8 / 47.8
    * - framer outputs
-     - 336.0 / 332.3
-     - 144.8 / 155.0
-     - 88.7 / 94.2
+     - 338.5 / 334.5
+     - 143.0 / 153.4
+     - 87.8 / 93.5
    * - AXI4-Lite inputs
-     - 710.1 / 701.0
-     - 40.5 / 41.0
-     - 16.8 / 16.8
+     - 711.7 / 702.4
+     - 40.3 / 40.5
+     - 16.1 / 16.3
    * - AXI4-Lite outputs
-     - 646.9 / 648.1
-     - 74.8 / 81.4
-     - 29.2 / 32.7
+     - 649.2 / 651.1
+     - 78.8 / 84.8
+     - 31.3 / 34.5
 
 The trial fails when a difference exceeds 12 ps or a model slack is
 negative.

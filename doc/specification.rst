@@ -755,10 +755,12 @@ the rx trunk is a tree buffer within a tenth of the row's length of its
 middle.
 
 The insertion stage tables below give the worst path of each domain at SS
-after routing, with extracted parasitics and without OCV derates (run r10,
+after routing, with extracted parasitics and without OCV derates (run r12,
 from the project's clock report). Times are the arrival at each stage's
 output, in ps. The rx root buffer stands at the middle of the lane row, and
-the 49 ps before it are the trunk's wire and the buffer.
+the 49 ps before it are the trunk's wire and the buffer. The cfg domain's
+worst path ends at a register behind a clock gate from synthesis
+(``u_cfg_to_rx.held``).
 
 .. list-table:: rx_clk
    :header-rows: 1
@@ -774,25 +776,25 @@ the 49 ps before it are the trunk's wire and the buffer.
      - 41.6
    * - controller mux
      - OR2x6 SLVT
-     - 66.8
+     - 67.0
    * - root buffer
      - BUFx24 SLVT
-     - 115.9
+     - 116.3
    * - branch buffer
      - BUFx16f SLVT
-     - 146.3
+     - 142.9
    * - branch buffer
      - BUFx24 SLVT
-     - 177.3
+     - 174.5
    * - leaf buffer
      - BUFx16f SLVT
-     - 208.3
+     - 205.4
    * - SRAM read clock gate
      - ICGx5 SLVT
-     - 249.7
+     - 245.2
    * - SRAM clock pin
      -
-     - 252.4
+     - 251.2
 
 .. list-table:: core_clk
    :header-rows: 1
@@ -802,28 +804,28 @@ the 49 ps before it are the trunk's wire and the buffer.
      - at (ps)
    * - clock port buffer
      - BUFx12 SLVT
-     - 26.6
+     - 26.3
    * - controller clock gate
      - ICGx4 SLVT
-     - 44.4
+     - 44.3
    * - controller mux
      - OR2x6 SLVT
-     - 68.0
+     - 67.7
    * - root buffer
      - BUFx24 SLVT
-     - 95.5
+     - 94.9
    * - root buffer
      - BUFx24 SLVT
-     - 119.3
+     - 119.0
    * - branch buffer
      - BUFx16f SLVT
-     - 150.6
+     - 149.9
    * - leaf buffer
      - BUFx16f SLVT
-     - 185.0
+     - 183.7
    * - register clock pin
      -
-     - 187.6
+     - 186.2
 
 .. list-table:: cfg_clk
    :header-rows: 1
@@ -833,31 +835,31 @@ the 49 ps before it are the trunk's wire and the buffer.
      - at (ps)
    * - clock port buffer
      - BUFx12 SLVT
-     - 26.6
+     - 26.3
    * - divider clock gate
      - ICGx4 SLVT
-     - 49.4
+     - 49.2
    * - controller clock gate
      - ICGx4 SLVT
-     - 67.4
+     - 66.9
    * - controller mux
      - OR2x6 SLVT
-     - 93.9
+     - 92.9
    * - root buffer
      - BUFx24 SLVT
-     - 139.4
-   * - root buffer
-     - BUFx24 SLVT
-     - 163.2
+     - 140.8
    * - branch buffer
      - BUFx24 SLVT
-     - 189.8
+     - 165.8
    * - leaf buffer
      - BUFx16f SLVT
-     - 216.8
+     - 188.7
+   * - register clock gate
+     - ICGx5 SLVT
+     - 221.3
    * - register clock pin
      -
-     - 223.9
+     - 224.1
 
 
 .. _size:

@@ -5,17 +5,17 @@ bantayan_dsk,bench_offsets,32
 bantayan_dsk,bench_power_from_ns,6638
 bantayan_dsk,bench_power_to_ns,17068
 bantayan_dsk,bench_reset_lock_cycles,2435
-bantayan_dsk,cell_area_um2,5848.36
-bantayan_dsk,core_area_um2,13555.7
-bantayan_dsk,die_area_um2,14659.1
-bantayan_dsk,excepted_endpoints,19416
+bantayan_dsk,cell_area_um2,5855.9
+bantayan_dsk,core_area_um2,13559.9
+bantayan_dsk,die_area_um2,14663.6
+bantayan_dsk,excepted_endpoints,19426
 bantayan_dsk,exceptions,25
-bantayan_dsk,hold_slack_ns,0.004542
+bantayan_dsk,hold_slack_ns,0.005002
 bantayan_dsk,lock_cycles_at_16_offsets,3086
 bantayan_dsk,max_delays_ns,6.1
 bantayan_dsk,period_ns,1
-bantayan_dsk,power_mw,50.3641
-bantayan_dsk,setup_slack_ns,0.212509
-bantayan_dsk,synth_cells,33066
-bantayan_dsk,timed_endpoints,47820
-bantayan_dsk,wire_length_um,264571
+bantayan_dsk,power_mw,50.3262
+bantayan_dsk,setup_slack_ns,0.199778
+bantayan_dsk,synth_cells,33065
+bantayan_dsk,timed_endpoints,47850
+bantayan_dsk,wire_length_um,262279

@@ -120,3 +120,25 @@ judged. Area is the standard-cell area without the SRAMs.
      - 0 (router and deck)
      - 38,472
      - 5,848
+   * - :doc:`r12_fifo_fill_hold` (r11)
+     - 965de5c
+     - GDS and full sign-off, from a clean build: SIGNOFF FAIL on
+       crossings alone, every own check passed
+     - +199.8 / +425.8 / +624.3
+     - 0
+     - +5.0 at FF in every mode
+     - 0
+     - 0 (router and deck)
+     - 38,532
+     - 5,856
+   * - :doc:`r12_fifo_fill_hold`
+     - cace59f
+     - GDS and full sign-off, from a clean build: SIGNOFF PASS, every own
+       check passed
+     - +199.8 / +425.8 / +624.3
+     - 0
+     - +5.0 at FF in every mode
+     - 0
+     - 0 (router and deck)
+     - 38,532
+     - 5,856

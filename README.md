@@ -10,9 +10,9 @@ divided by two, and each clock domain has its own on-chip clock controller
 for at-speed capture. The block is one flat ASAP7 design of about 33,000
 cells.
 
-<img src="runs/images/r10_routed.png" alt="routed layout" width="480">
+<img src="runs/images/r12_routed.png" alt="routed layout" width="480">
 
-The routed design (run r10): eleven SRAMs in face-to-face pairs along the
+The routed design (run r12): eleven SRAMs in face-to-face pairs along the
 south edge, the lane logic above them, the FIFO, gearbox and framer in the
 east.
 
@@ -20,37 +20,37 @@ east.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| output duty at full OTU4 rate | at least 87.0% | 87.35% | bench `test=workload`, r10, 8c3449b |
-| lock of all lanes, scaled to 16 offsets | at most 4,000 rx cycles | 1,543 at 32 offsets (3,086 scaled) | bench `test=workload`, r10, 8c3449b |
-| bench runs | all pass | 12 of 12, also on both netlists | r10, 8c3449b |
-| mutants caught | 26 of 30, and 14 of 20 in control | 28 of 30, and 18 of 20 | r10, 8c3449b |
-| coverage of lines and branches | 90% each | 98.45% and 97.30% | r10, 8c3449b |
-| setup, all modes, SS, 5% OCV, extracted | no negative slack | core +212.5 ps, rx +420.3 ps, cfg +617.9 ps | r10, 8c3449b |
-| hold, func | no negative slack | SS +29.1, TT +15.9, FF +4.5 ps | r10, 8c3449b |
-| hold, shift and capture | no negative slack | SS +18.2, TT +15.9, FF +4.5 ps | r10, 8c3449b |
-| insertion delay rx / core / cfg | 350 / 350 / 420 ps | 252 / 188 / 224 ps at SS | r10, 8c3449b |
-| skew per domain | 80 ps | 29 / 19 / 9 ps at SS (project's report) | r10, 8c3449b |
-| clock slew | 60 ps | 42.3 ps at TT | r10, 8c3449b |
-| SLVT share | at most 35% | 1.5% | r10, 8c3449b |
-| power on the workload | none set | 50.4 mW, 34.0 mW of it in the SRAMs | r10, 8c3449b |
-| static IR drop per rail | 3% | 1.36% (9.5 mV) | r10, 8c3449b |
-| outline | near 2.2:1, long edge south | 172.5 x 78.6 um core (2.19:1) | r10, 8c3449b |
-| starting utilization | 53% | 53.0% at floorplan, 62.6% routed | r10, 8c3449b |
-| cells | about 50,000 planned, corrected to 33,000 | 33,066 synthesized, 38,472 routed | r10, 8c3449b |
-| DRC, LVS, routing | clean | 0 markers beyond the stock rules, LVS and routing pass | r10, 8c3449b |
+| output duty at full OTU4 rate | at least 87.0% | 87.35% | bench `test=workload`, r12, cace59f |
+| lock of all lanes, scaled to 16 offsets | at most 4,000 rx cycles | 1,543 at 32 offsets (3,086 scaled) | bench `test=workload`, r12, cace59f |
+| bench runs | all pass | 12 of 12, also on both netlists; 3 of 3 in test mode | r12, cace59f |
+| mutants caught | 26 of 30, and 14 of 20 in control | 29 of 30, and 18 of 20 (28 of 30 by the design's bench alone) | r12, cace59f |
+| coverage of lines and branches | 90% each | 99.32% and 98.85% (98.5% and 97.3% by the design's bench alone) | r12, cace59f |
+| setup, all modes, SS, 5% OCV, extracted | no negative slack | core +199.8 ps, rx +425.8 ps, cfg +624.3 ps | r12, cace59f |
+| hold, func | no negative slack | SS +28.4, TT +14.5, FF +5.0 ps | r12, cace59f |
+| hold, shift and capture | no negative slack | SS +23.4, TT +14.5, FF +5.0 ps | r12, cace59f |
+| insertion delay rx / core / cfg | 350 / 350 / 420 ps | 251 / 186 / 224 ps at SS | r12, cace59f |
+| skew per domain | 80 ps | 31 / 18 / 10 ps at SS (project's report) | r12, cace59f |
+| clock slew | 60 ps | 38.9 ps at TT | r12, cace59f |
+| SLVT share | at most 35% | 1.5% | r12, cace59f |
+| power on the workload | none set | 50.3 mW, 34.0 mW of it in the SRAMs | r12, cace59f |
+| static IR drop per rail | 3% | 1.36% (9.5 mV) | r12, cace59f |
+| outline | near 2.2:1, long edge south | 172.6 x 78.6 um core (2.20:1) | r12, cace59f |
+| starting utilization | 53% | 53.0% at floorplan, 62.7% routed | r12, cace59f |
+| cells | about 50,000 planned, corrected to 33,000 | 33,065 synthesized, 38,532 routed | r12, cace59f |
+| DRC, LVS, routing | clean | 0 markers beyond the stock rules, LVS and routing pass | r12, cace59f |
 
 ## Status
 
 The design is **signed off** in all three modes. `make signoff` at commit
-8c3449b built it from an empty build folder to GDS and gave
-`SIGNOFF PASS bantayan_dsk: 28 passed` (run r10), and the project's own
+cace59f built it from an empty build folder to GDS and gave
+`SIGNOFF PASS bantayan_dsk: 28 passed` (run r12), and the project's own
 checks and the trial of the hand-off views in the same run passed.
-`signoff/pending` is empty. Runs r07 and r08 had passed as well. Run r09
-routes the clock tree above its leaves on M6 and M7, among it the rx trunk
-from the controller at the east end of the lane row to the root buffers at
-its middle, and aims the test pins' repair further below the slew limit;
-its sign-off passed, but the project's clock report stopped on a script
-error, which r10 fixes. `runs/` gives the figures of each run.
+`signoff/pending` is empty. Runs r07 to r10 had passed as well, but the
+four-state check of those runs did not look at `out_valid` and `out_sof`.
+Once it did, it failed, and the RTL change below answers it. Run r11, the
+first build with that change, failed only the crossings check, which
+wanted the new hold among the clears of a FIFO pointer synchronizer.
+`runs/` gives the figures of each run.
 
 The `signoff` command is the sign-off. The project's own scripts, run by
 `make signoff` after it, measure what it does not: insertion delay, skew,
@@ -59,11 +59,16 @@ SLVT share and utilization per corner, and the ends of the rx trunk
 four-state reset, and the port slacks through the timing models against the
 flat design (`make views_trial`).
 
-RTL freeze is declared at commit bf9a472. One RTL change has been made
-since, with its reason from a report: commit a732e95 made the deskew
-framer's `stamp` array one flat vector, since the `rtl` check of run r03
-paired 20 of its registers with the wrong RTL bits; the logic is unchanged,
-and the check passes in run r05.
+RTL freeze is declared at commit bf9a472. Two RTL changes have been made
+since, each with its reason from a report or a failing test:
+
+* Commit a732e95 made the deskew framer's `stamp` array one flat vector,
+  since the `rtl` check of run r03 paired 20 of its registers with the
+  wrong RTL bits. The logic is unchanged, and the check passes in run r05.
+* Commit 965de5c holds the FIFO's write side for 16 rx cycles after the rx
+  reset. The four-state check of commit e8893a7 failed without it, since
+  words from lane pipeline registers that no reset clears reached the
+  framer and left `out_valid` unknown.
 
 ## Using it
 
@@ -83,7 +88,7 @@ the OpenROAD flow scripts install it (`$FLOW_HOME/platforms/asap7`).
 | `make signoff` | a clean build of the current commit to GDS, the sign-off command and the project's own checks |
 | `tests/occ/run.sh` | the clock controller pulse simulation |
 | `tests/scan/run.py` | the scan shift simulation through all sixteen chains of the placed netlist |
-| `tests/four_state/run.sh` | the four-state reset simulation of the RTL in Icarus |
+| `tests/four_state/run.sh` | the four-state reset simulation of the RTL in Icarus, with runs that must be caught |
 | `python3 model/make_cases.py` | regenerates the bench's inputs in `tests/cases/` from the reference model |
 
 `build/` holds every result and is not committed.

@@ -137,6 +137,10 @@ database:
   9.3 ps of setup at the AXI4-Lite inputs (run r12).
 * The SRAM view is typical only, so the models' paths through the SRAMs are
   estimates at SS and FF.
+* Inside the block the worst hold slack at FF is +5.0 ps (run r12), on the
+  deskew lane's SRAM write data. A chip that times the block flat, with its
+  own parasitics and derates around it, should expect a few ps less there
+  and check that path.
 
 ``make views_trial`` puts one instance of the model in a top whose ports
 carry the block's budgets, and compares each interface's worst slack with

@@ -142,3 +142,14 @@ judged. Area is the standard-cell area without the SRAMs.
      - 0 (router and deck)
      - 38,532
      - 5,856
+   * - :doc:`r13_hold_margin_trial`
+     - fc7bf6c with ``hold_margin`` 15
+     - GDS and full sign-off, from a clean build: SIGNOFF PASS, views
+       trial failed at SS; not taken
+     - +208.8 / +433.1 / +599.1
+     - 0
+     - +9.0 at FF in every mode
+     - 0
+     - 0 (router and deck)
+     - 40,863
+     - 6,093

@@ -149,6 +149,9 @@ Known gaps
   framer are seen there only through the overflow event. Only
   ``test=scan_clock_top`` catches the lane 7 write-enable mutant; the hold
   check after lock has not been shown to catch anything by itself.
+* The test-mode bench runs on the RTL alone. On the netlists ``scan_en``
+  high shifts the chains, and the sign-off runs only the design's own bench
+  there.
 * With the SRAMs unknown at power-up, ``out_valid`` turns unknown in Icarus,
   because the framer searches words read from unwritten addresses. In
   silicon these words are arbitrary but known, and a false frame needs two

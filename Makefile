@@ -97,7 +97,13 @@ $(STAMPS)/detail_route.hash: $(BUILD_DIR)/7_global_route.odb FORCE
 $(BUILD_DIR)/8_detail_route.odb: $(STAMPS)/detail_route.hash
 	$(call run_stage,openroad -no_init -exit flow/detail_route.tcl,8_detail_route)
 
-$(STAMPS)/final.hash: $(BUILD_DIR)/8_detail_route.odb FORCE
+# Hold at FF once more, on the extracted wires of the routed design.
+$(STAMPS)/eco.hash: $(BUILD_DIR)/8_detail_route.odb FORCE
+	$(call hash_inputs,$< $(SDC_FILE) $(SDC_FILES) $(SETTINGS) flow/eco.tcl)
+$(BUILD_DIR)/8_eco.odb: $(STAMPS)/eco.hash
+	$(call run_stage,openroad -no_init -exit flow/eco.tcl,8_eco)
+
+$(STAMPS)/final.hash: $(BUILD_DIR)/8_eco.odb FORCE
 	$(call hash_inputs,$< $(SDC_FILE) $(SDC_FILES) $(SETTINGS) flow/final.tcl flow/report.tcl)
 $(FINAL_DIR)/$(DESIGN).odb: $(STAMPS)/final.hash
 	$(call run_stage,openroad -no_init -exit flow/final.tcl,9_final)
@@ -200,7 +206,7 @@ $(BUILD_DIR)/5_place.png: $(BUILD_DIR)/5_place.odb scripts/save_image.py
 	$(call run_stage,klayout -zz -r scripts/save_image.py -rd def_file=$(BUILD_DIR)/5_place.def -rd image=$@,5_place_image)
 
 # TARGETS
-.PHONY: synth floorplan pdn global_place place cts global_route detail_route final gds image check_floorplan ci-flow clean
+.PHONY: synth floorplan pdn global_place place cts global_route detail_route eco final gds image check_floorplan ci-flow clean
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 pdn: $(BUILD_DIR)/3_pdn.odb
@@ -209,6 +215,7 @@ place: $(BUILD_DIR)/5_place.odb
 cts: $(BUILD_DIR)/6_cts.odb
 global_route: $(BUILD_DIR)/7_global_route.odb
 detail_route: $(BUILD_DIR)/8_detail_route.odb
+eco: $(BUILD_DIR)/8_eco.odb
 final: $(FINAL_DIR)/$(DESIGN).odb $(BUILD_DIR)/synth/$(DESIGN).v
 gds: $(FINAL_DIR)/$(DESIGN).gds
 image: $(BUILD_DIR)/5_place.png $(if $(wildcard $(FINAL_DIR)/$(DESIGN).odb),$(FINAL_DIR)/$(DESIGN).png $(FINAL_DIR)/$(DESIGN)_clock.png)

@@ -1,92 +1,53 @@
 source [file join [file dirname [info script]] settings.tcl]
-source scripts/eco_touched_nets.tcl
 set_thread_count $threads
 
-# The routed database and its parasitics come from the final stage, unless
-# another folder is given.
-set eco_input [expr {[info exists ::env(ECO_INPUT_DIR)] ? $::env(ECO_INPUT_DIR) : "$build_dir/final"}]
-set final_dir $build_dir/final
+read_db $build_dir/8_detail_route.odb
 set report_dir $build_dir/reports
-file mkdir $final_dir $report_dir
+file mkdir $report_dir
 
-read_db $eco_input/$design.odb
-read_corner_libs {SS FF}
+# EXTRACTED TIMING AT FF
+# The hold repair after global routing works on estimated wires. On the routed
+# wires the worst hold at FF came out 5 ps short of its margin (run r12), so
+# hold is repaired once more here on the extracted parasitics, with the fast
+# corner and the functional mode alone, as sign-off reads them. The scan
+# inputs are timed in that mode too.
+read_corner_libs {FF}
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
-
-# SHIFT CONSTRAINTS
-# Shift holds the scan misses, and the slew limits are those of every mode.
 set ::clock_tree_built 1
-read_sdc constraints/shift.sdc
-foreach corner {SS FF} {
-  read_spef -corner $corner $eco_input/$design.spef
-}
+read_sdc $::env(SDC_FILE)
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $build_dir/8_eco_routed.spef
+read_spef $build_dir/8_eco_routed.spef
+read_sdc $::env(SDC_FILE)
+read_spef $build_dir/8_eco_routed.spef
+puts "Before: FF func"
 report_worst_slack -min
 report_worst_slack -max
-set instances_before [instance_record]
-set nets_before [net_record]
+set block [ord::get_db_block]
+set instances_before [dict create]
+foreach inst [$block getInsts] {
+  dict set instances_before [$inst getName] 1
+}
 
-# INCREMENTAL ROUTING
-remove_fillers
+# HOLD REPAIR
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
 global_route -start_incremental
-
-# PORT BUFFERS
-source scripts/port_buffers.tcl
-
-# SCAN CLOCK
-# One buffer drives the scan gates of all three controllers, and the rx
-# controller lies 90 um from it. Each group of sinks gets a buffer beside it.
-set block [ord::get_db_block]
-set scan_clock_net [[[$block findInst u_occ_rx.double_pulse_reg] findITerm CLK] getNet]
-foreach {controller group} {rx {u_occ_rx} core {u_occ_core u_occ_cfg}} {
-  set pins {}
-  set xs {}
-  set ys {}
-  foreach iterm [$scan_clock_net getITerms] {
-    set inst [$iterm getInst]
-    if {[lsearch -exact $group [lindex [split [$inst getName] .] 0]] >= 0} {
-      lappend pins [$inst getName]/[[$iterm getMTerm] getName]
-      lassign [$inst getLocation] x y
-      lappend xs $x
-      lappend ys $y
-    }
-  }
-  insert_buffer -net [$scan_clock_net getName] -load_pins [get_pins $pins] -buffer_cell $port_clock_buffer \
-    -buffer_name scan_clock_buffer_$controller -net_name scan_clock_net_$controller
-  set sink [$block findInst [lindex [split [lindex $pins 0] /] 0]]
-  set buffer [[[[$sink findITerm CLK] getNet] getFirstOutput] getInst]
-  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
-  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
-  $buffer setLocation $x $y
-  puts "Scan clock buffer [$buffer getName] for $controller at $x $y"
-}
-
-# SCAN ENABLE SLEW
-# The test pins are constant under case analysis, so repair sees no slew on
-# their nets. The analysis is lifted for the repair and set again after it.
-unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design
-set_case_analysis 1 [get_ports {scan_en test_mode}]
-report_check_types -max_slew -max_capacitance -violators
-
-# SHIFT HOLD
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells
+puts "After: FF func, new wires not extracted"
 report_worst_slack -min
 report_worst_slack -max
 
 # PLACEMENT
-# Cells that the ECO left alone are locked, so that only new and resized cells
+# Cells that the repair left alone are locked, so that only the new buffers
 # move in legalization.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set status [$inst getPlacementStatus]
-  if {[dict exists $instances_before $name] && [lindex [dict get $instances_before $name] 0] eq [[$inst getMaster] getName]
-      && $status eq "PLACED"} {
+  if {[dict exists $instances_before $name] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -99,31 +60,29 @@ check_placement -verbose
 global_connect
 
 # ROUTING
-set touched [lsort -unique [concat [touched_nets $instances_before $nets_before] [neighbour_nets $instances_before 1.0]]]
-puts "ECO: [llength $touched] nets to route again"
-foreach name $touched {
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+# Every signal and clock wire is routed again along its guides, of which only
+# the repaired nets' are new. Kept wires beside the new buffers left the
+# router without access points and with shorts throughout its first pass.
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
 }
-write_db $build_dir/eco_placed.odb
 global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
 detailed_route \
   -output_drc $report_dir/route_drc_eco.rpt \
   -drc_report_iter_step 5 \
   -save_guide_updates \
   -verbose 1
+write_db $build_dir/8_eco.odb
 
-# FILL
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-
-write_db $final_dir/$design.odb
-write_def $final_dir/$design.def
-write_verilog -remove_cells [concat $fill_cells $tap_cell] $final_dir/$design.v
-
-# EXTRACTION
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $final_dir/$design.spef
+set markers 0
+set channel [open $report_dir/route_drc_eco.rpt]
+foreach line [split [read $channel] "\n"] {
+  if {[string match "violation type:*" [string trim $line]]} {
+    incr markers
+  }
+}
+close $channel
+puts "ECO detailed route: $markers violations"

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $threads
 
-read_db $build_dir/8_detail_route.odb
+read_db $build_dir/8_eco.odb
 set final_dir $build_dir/final
 file mkdir $final_dir
 

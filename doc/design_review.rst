@@ -82,14 +82,14 @@ named by their plusargs, as the sign-off command names them.
        3.9 mW each with both port clocks running, and sign-off adds 2 mW.
      - Each SRAM port clock is gated to the cycles that use it, and the grid
        is designed for the Liberty's power plus 2 mW per macro.
-     - power and ir checks of the full sign-off run (run r12: 50.3 mW, 1.36% drop)
+     - power and ir checks of the full sign-off run (run r14: 50.3 mW, 1.36% drop)
    * - DR-9
      - none
      - The chip's own grid drop adds to the block's.
      - No change to the limit of 3% per rail, which the requirements give to
        this flat block. The supply pins are full-length straps, and the
        integration notes give the measured drop.
-     - ir check of the full sign-off run (run r12); integration notes
+     - ir check of the full sign-off run (run r14); integration notes
    * - DR-10
      - medium
      - The rx tree fed from the east end of a 145 um lane row estimates at
@@ -101,7 +101,7 @@ named by their plusargs, as the sign-off command names them.
        kit, so the trunk's east-west run is on M6), and the registers sit in
        the north-east near the core root.
      - ``scripts/clock_report.tcl`` after the tree and after routing, with
-       its check of the trunk's ends (run r12: rx 251 ps, cfg 224 ps at SS)
+       its check of the trunk's ends (run r14: rx 252 ps, cfg 224 ps at SS)
    * - DR-11
      - high
      - All ten lanes restart with new skews while the deskew lane stays

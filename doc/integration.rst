@@ -44,7 +44,7 @@ Clocks
 ------
 
 The chip's clock trees must allow for the block's own latency. The project's
-clock report of run r12 gives these arrivals from each clock pin to the
+clock report of run r14 gives these arrivals from each clock pin to the
 block's registers and SRAM clock pins, after routing and without OCV
 derate. The last column is the mean arrival at the registers behind the
 ports, as the sign-off command's port skew check gives it, from which the
@@ -59,20 +59,20 @@ port budgets count.
      - FF (ps)
      - port registers' mean, SS / TT / FF (ps)
    * - ``rx_clk``
-     - 220.4 to 251.2
-     - 172.0 to 197.2
-     - 146.9 to 169.1
-     - 225.3 / 177.8 / 153.3 (lane capture)
+     - 221.0 to 251.9
+     - 173.0 to 197.9
+     - 147.9 to 169.8
+     - 226.0 / 178.5 / 154.1 (lane capture)
    * - ``core_clk``
-     - 168.5 to 186.2
-     - 130.2 to 146.2
-     - 110.0 to 125.6
-     - 172.2 / 134.0 / 114.1 (outputs)
+     - 168.4 to 186.0
+     - 130.2 to 145.9
+     - 110.0 to 125.3
+     - 172.3 / 134.1 / 114.1 (outputs)
    * - ``cfg_clk``, from ``core_clk``
-     - 214.0 to 224.1
-     - 167.0 to 174.3
-     - 142.2 to 149.7
-     - 211.8 / 165.4 / 141.3 (AXI4-Lite)
+     - 214.1 to 223.5
+     - 167.1 to 174.3
+     - 142.1 to 150.0
+     - 211.8 / 165.5 / 141.4 (AXI4-Lite)
 
 Test
 ----
@@ -94,7 +94,7 @@ Power
 -----
 
 The supply pins are full-length straps on M8, the power grid's top layer.
-With the block fed at those straps, the sign-off run r12 measured 50.3 mW on
+With the block fed at those straps, the sign-off run r14 measured 50.3 mW on
 the full-rate workload (34.0 mW of it in the SRAMs, 2 mW each added) and a
 static drop of 1.36% (9.5 mV) inside the block. The chip's own grid drop
 comes on top of this figure.
@@ -130,22 +130,22 @@ database:
   ``cfg_clk_out`` edge with a two-cycle multicycle path, as
   ``bantayan_dsk_model_top.sdc`` does.
 * The models take the latest clock-to-output for hold as well, so hold at
-  the outputs reads up to 10.4 ps better than the netlist gives (run r12).
+  the outputs reads up to 10.4 ps better than the netlist gives (run r14).
   Keep 15 ps of hold margin on ``out_*`` and the AXI4-Lite outputs, or time
   them with the netlist and parasitics.
 * The models leave out common-path pessimism removal, which costs up to
-  9.3 ps of setup at the AXI4-Lite inputs (run r12).
+  9.4 ps of setup at the AXI4-Lite inputs (run r14).
 * The SRAM view is typical only, so the models' paths through the SRAMs are
   estimates at SS and FF.
-* Inside the block the worst hold slack at FF is +5.0 ps (run r12), on the
-  deskew lane's SRAM write data. A chip that times the block flat, with its
-  own parasitics and derates around it, should expect a few ps less there
-  and check that path.
+* Inside the block the worst hold slack at FF is +8.3 ps (run r14), on
+  lane 2's SRAM write data, after the hold ECO on the routed design. A
+  chip that times the block flat, with its own parasitics and derates
+  around it, should expect a few ps less there and check that path.
 
 ``make views_trial`` puts one instance of the model in a top whose ports
 carry the block's budgets, and compares each interface's worst slack with
 the flat routed design under the block's own constraints, both without OCV
-derate. Run r12 gave these slacks in ps:
+derate. Run r14 gave these slacks in ps:
 
 .. list-table::
    :header-rows: 1
@@ -155,21 +155,21 @@ derate. Run r12 gave these slacks in ps:
      - hold SS, flat / model
      - hold FF, flat / model
    * - lane inputs
-     - 559.9 / 559.9
-     - 104.3 / 104.3
-     - 47.8 / 47.8
+     - 557.9 / 557.9
+     - 105.2 / 105.2
+     - 47.5 / 47.5
    * - framer outputs
-     - 338.5 / 334.5
-     - 143.0 / 153.4
-     - 87.8 / 93.5
+     - 338.8 / 334.8
+     - 145.2 / 155.6
+     - 88.9 / 94.6
    * - AXI4-Lite inputs
      - 711.7 / 702.4
-     - 40.3 / 40.5
+     - 40.4 / 40.6
      - 16.1 / 16.3
    * - AXI4-Lite outputs
-     - 649.2 / 651.1
-     - 78.8 / 84.8
-     - 31.3 / 34.5
+     - 648.4 / 649.2
+     - 77.8 / 83.8
+     - 30.9 / 34.0
 
 The trial fails when a difference exceeds 12 ps or a model slack is
 negative.

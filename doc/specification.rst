@@ -755,7 +755,7 @@ the rx trunk is a tree buffer within a tenth of the row's length of its
 middle.
 
 The insertion stage tables below give the worst path of each domain at SS
-after routing, with extracted parasitics and without OCV derates (run r12,
+after routing, with extracted parasitics and without OCV derates (run r14,
 from the project's clock report). Times are the arrival at each stage's
 output, in ps. The rx root buffer stands at the middle of the lane row, and
 the 49 ps before it are the trunk's wire and the buffer. The cfg domain's
@@ -770,31 +770,31 @@ worst path ends at a register behind a clock gate from synthesis
      - at (ps)
    * - clock port buffer
      - BUFx12 SLVT
-     - 24.7
+     - 24.6
    * - controller clock gate
      - ICGx4 SLVT
-     - 41.6
+     - 42.4
    * - controller mux
      - OR2x6 SLVT
-     - 67.0
+     - 67.8
    * - root buffer
      - BUFx24 SLVT
-     - 116.3
+     - 117.0
    * - branch buffer
      - BUFx16f SLVT
-     - 142.9
+     - 143.7
    * - branch buffer
      - BUFx24 SLVT
-     - 174.5
+     - 175.3
    * - leaf buffer
      - BUFx16f SLVT
-     - 205.4
+     - 206.2
    * - SRAM read clock gate
      - ICGx5 SLVT
-     - 245.2
+     - 245.9
    * - SRAM clock pin
      -
-     - 251.2
+     - 251.9
 
 .. list-table:: core_clk
    :header-rows: 1
@@ -804,28 +804,28 @@ worst path ends at a register behind a clock gate from synthesis
      - at (ps)
    * - clock port buffer
      - BUFx12 SLVT
-     - 26.3
+     - 26.2
    * - controller clock gate
      - ICGx4 SLVT
-     - 44.3
+     - 44.2
    * - controller mux
      - OR2x6 SLVT
      - 67.7
    * - root buffer
      - BUFx24 SLVT
-     - 94.9
+     - 95.0
    * - root buffer
      - BUFx24 SLVT
-     - 119.0
+     - 119.1
    * - branch buffer
      - BUFx16f SLVT
-     - 149.9
+     - 150.1
    * - leaf buffer
      - BUFx16f SLVT
-     - 183.7
+     - 183.6
    * - register clock pin
      -
-     - 186.2
+     - 186.0
 
 .. list-table:: cfg_clk
    :header-rows: 1
@@ -835,31 +835,31 @@ worst path ends at a register behind a clock gate from synthesis
      - at (ps)
    * - clock port buffer
      - BUFx12 SLVT
-     - 26.3
+     - 26.2
    * - divider clock gate
      - ICGx4 SLVT
-     - 49.2
+     - 49.1
    * - controller clock gate
      - ICGx4 SLVT
-     - 66.9
+     - 67.0
    * - controller mux
      - OR2x6 SLVT
      - 92.9
    * - root buffer
      - BUFx24 SLVT
-     - 140.8
+     - 140.7
    * - branch buffer
      - BUFx24 SLVT
-     - 165.8
+     - 165.7
    * - leaf buffer
      - BUFx16f SLVT
-     - 188.7
+     - 188.4
    * - register clock gate
      - ICGx5 SLVT
-     - 221.3
+     - 221.1
    * - register clock pin
      -
-     - 224.1
+     - 223.5
 
 
 .. _size:

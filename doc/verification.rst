@@ -8,7 +8,7 @@ and compares every valid output word with the reference model
 ``tests/cases/`` (``python3 model/make_cases.py``), and
 ``python3 model/check_model.py`` checks the model against the transmitter on
 its own. The sign-off command runs the bench on the RTL, counts coverage and
-draws mutants. Figures below are from the sign-off run r12 at commit cace59f.
+draws mutants. Figures below are from the sign-off run r14 at commit 1338a7a.
 
 Bench runs
 ----------

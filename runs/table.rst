@@ -153,3 +153,14 @@ judged. Area is the standard-cell area without the SRAMs.
      - 0 (router and deck)
      - 40,863
      - 6,093
+   * - :doc:`r14_hold_eco`
+     - 1338a7a
+     - GDS and full sign-off, from a clean build, with the hold ECO on the
+       routed design: SIGNOFF PASS, every own check passed
+     - +201.8 / +422.9 / +621.6
+     - 0
+     - +8.3 at FF in every mode
+     - 0
+     - 0 (router and deck)
+     - 38,665
+     - 5,869

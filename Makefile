@@ -66,7 +66,7 @@ $(BUILD_DIR)/4_global_place.odb: $(STAMPS)/global_place.hash
 	$(call run_stage,openroad -no_init -exit flow/global_place.tcl,4_global_place)
 
 $(STAMPS)/place.hash: $(BUILD_DIR)/4_global_place.odb FORCE
-	$(call hash_inputs,$< $(SDC_FILE) $(SDC_FILES) $(SETTINGS) flow/place.tcl flow/report.tcl scripts/port_buffers.tcl)
+	$(call hash_inputs,$< $(SDC_FILE) $(SDC_FILES) $(SETTINGS) flow/place.tcl flow/report.tcl scripts/port_buffers.tcl scripts/scan_enable_delay.tcl)
 $(BUILD_DIR)/5_place.odb: $(STAMPS)/place.hash
 	$(call run_stage,openroad -no_init -exit flow/place.tcl,5_place)
 
@@ -97,11 +97,22 @@ $(STAMPS)/detail_route.hash: $(BUILD_DIR)/7_global_route.odb FORCE
 $(BUILD_DIR)/8_detail_route.odb: $(STAMPS)/detail_route.hash
 	$(call run_stage,openroad -no_init -exit flow/detail_route.tcl,8_detail_route)
 
-# Hold at FF once more, on the extracted wires of the routed design.
+# Hold at FF once more, on the extracted wires of the routed design, in a
+# session for each mode. A mode with nothing under the margin keeps its wires.
+ECO_STEPS := 1:func 2:shift 3:capture
 $(STAMPS)/eco.hash: $(BUILD_DIR)/8_detail_route.odb FORCE
 	$(call hash_inputs,$< $(SDC_FILE) $(SDC_FILES) $(SETTINGS) flow/eco.tcl)
 $(BUILD_DIR)/8_eco.odb: $(STAMPS)/eco.hash
-	$(call run_stage,openroad -no_init -exit flow/eco.tcl,8_eco)
+	@cp $(BUILD_DIR)/8_detail_route.odb $(BUILD_DIR)/8_eco_0.odb
+	@for step in $(ECO_STEPS); do \
+	  IFS=: read -r n mode <<< "$$step"; \
+	  start=$$(date +%s); \
+	  ECO_SDC=constraints/$$mode.sdc ECO_INPUT=$(BUILD_DIR)/8_eco_$$((n - 1)).odb ECO_OUTPUT=$(BUILD_DIR)/8_eco_$$n.odb \
+	    openroad -no_init -exit flow/eco.tcl > $(LOGS)/8_eco_$$n.log 2>&1 \
+	    || { tail -n 30 $(LOGS)/8_eco_$$n.log; exit 1; }; \
+	  echo "8_eco_$$n: $$mode: $$(grep -h '^ECO ' $(LOGS)/8_eco_$$n.log | tr '\n' ' ')in $$(( $$(date +%s) - start )) s"; \
+	done
+	cp $(BUILD_DIR)/8_eco_3.odb $@
 
 $(STAMPS)/final.hash: $(BUILD_DIR)/8_eco.odb FORCE
 	$(call hash_inputs,$< $(SDC_FILE) $(SDC_FILES) $(SETTINGS) flow/final.tcl flow/report.tcl)

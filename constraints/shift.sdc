@@ -5,8 +5,10 @@ source $constraints/clocks.sdc
 # Test mode: the controllers switch to scan_clk and the reset synchronizers are bypassed.
 set_case_analysis 1 [get_ports test_mode]
 
-# Shift: every controller passes scan_clk and blocks its fast clock.
-set_case_analysis 1 [get_ports scan_en]
+# Shift: every controller passes scan_clk and blocks its fast clock. The constant goes on each
+# fast gate's enable rather than on scan_en, which the tester holds at 1 through shift, so that
+# the paths from scan_en to the scan flops and to the controllers are timed in this mode.
+set_case_analysis 0 [get_pins {u_occ_rx.u_fast_gate.u_icg/ENA u_occ_core.u_fast_gate.u_icg/ENA u_occ_cfg.u_fast_gate.u_icg/ENA}]
 
 # CONTROLLER OUTPUTS
 # Each controller passes scan_clk alone during shift.
@@ -54,3 +56,24 @@ foreach {clock first last} {scan_clk_rx 0 9 scan_clk_core 10 14 scan_clk_cfg 15 
     set_output_delay {*}$reference -min 0 [get_ports "scan_out\[$chain\]"]
   }
 }
+
+# SCAN ENABLE
+# The tester changes scan_en up to 2 ns after a scan_clk edge (its input delay) and then holds
+# scan_clk low for three fast cycles, three cfg cycles on chain 15. Each controller opens its scan
+# gate two fast cycles after scan_en reaches its synchronizer.
+foreach {clock cycles} {scan_clk_rx 4293 scan_clk_core 3000 scan_clk_cfg 6000} {
+  # Every scan flop and clock gate takes the new scan_en within three fast cycles of the change.
+  set_max_delay [expr {2000 + $cycles}] -from [get_ports scan_en] -to [get_clocks $clock]
+}
+
+foreach {controller half_cycle} {u_occ_rx 715 u_occ_core 500 u_occ_cfg 1000} {
+  # scan_en reaches the synchronizer within half a fast cycle of the change.
+  set_max_delay -ignore_clock_latency [expr {2000 + $half_cycle}] -from [get_ports scan_en] \
+    -to [get_pins $controller.u_shift_sync.meta_reg/D]
+  # The synchronizer's output reaches the scan gate within the other half.
+  set_max_delay -ignore_clock_latency $half_cycle -from [get_pins $controller.u_shift_sync.stable_reg/CLK] \
+    -to [get_pins $controller.u_scan_gate.u_icg/ENA]
+}
+
+# The synchronizers sample scan_en with the fast clocks, which have no phase relation to the tester.
+set_false_path -hold -from [get_ports scan_en] -to [get_pins u_occ_*.u_shift_sync.meta_reg/D]

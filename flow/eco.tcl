@@ -1,27 +1,33 @@
 source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $threads
 
-read_db $build_dir/8_detail_route.odb
+foreach name {ECO_SDC ECO_INPUT ECO_OUTPUT} {
+  if {![info exists ::env($name)]} {
+    error "$name is not set"
+  }
+}
+set mode [file rootname [file tail $::env(ECO_SDC)]]
+read_db $::env(ECO_INPUT)
 set report_dir $build_dir/reports
 file mkdir $report_dir
 
 # EXTRACTED TIMING AT FF
 # The hold repair after global routing works on estimated wires. On the routed
 # wires the worst hold at FF came out 5 ps short of its margin (run r12), so
-# hold is repaired once more here on the extracted parasitics, with the fast
-# corner and the functional mode alone, as sign-off reads them. The scan
-# inputs are timed in that mode too.
+# hold is repaired once more here on the extracted parasitics, at the fast
+# corner, in one session for each mode as sign-off reads them: mission mode
+# first, then shift and capture on the result.
 read_corner_libs {FF}
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+read_sdc $::env(ECO_SDC)
 extract_parasitics -ext_model_file $rcx_rules
-write_spef $build_dir/8_eco_routed.spef
-read_spef $build_dir/8_eco_routed.spef
-read_sdc $::env(SDC_FILE)
-read_spef $build_dir/8_eco_routed.spef
-puts "Before: FF func"
+write_spef $build_dir/8_eco_$mode.spef
+read_spef $build_dir/8_eco_$mode.spef
+read_sdc $::env(ECO_SDC)
+read_spef $build_dir/8_eco_$mode.spef
+puts "Before: FF $mode"
 report_worst_slack -min
 report_worst_slack -max
 set block [ord::get_db_block]
@@ -37,9 +43,17 @@ global_route -start_incremental
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells
-puts "After: FF func, new wires not extracted"
+puts "After: FF $mode, new wires not extracted"
 report_worst_slack -min
 report_worst_slack -max
+
+# A mode in which nothing was under the margin keeps its routing.
+set added [expr {[llength [$block getInsts]] - [dict size $instances_before]}]
+puts "ECO $mode: $added cells added"
+if {$added == 0} {
+  write_db $::env(ECO_OUTPUT)
+  exit
+}
 
 # PLACEMENT
 # Cells that the repair left alone are locked, so that only the new buffers
@@ -68,21 +82,21 @@ foreach net [$block getNets] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
+global_route -end_incremental -congestion_report_file $report_dir/congestion_eco_$mode.rpt
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 detailed_route \
-  -output_drc $report_dir/route_drc_eco.rpt \
+  -output_drc $report_dir/route_drc_eco_$mode.rpt \
   -drc_report_iter_step 5 \
   -save_guide_updates \
   -verbose 1
-write_db $build_dir/8_eco.odb
+write_db $::env(ECO_OUTPUT)
 
 set markers 0
-set channel [open $report_dir/route_drc_eco.rpt]
+set channel [open $report_dir/route_drc_eco_$mode.rpt]
 foreach line [split [read $channel] "\n"] {
   if {[string match "violation type:*" [string trim $line]]} {
     incr markers
   }
 }
 close $channel
-puts "ECO detailed route: $markers violations"
+puts "ECO $mode detailed route: $markers violations"

@@ -26,13 +26,11 @@ set_wire_rc -clock -layer $clock_wire_layer
 set ::clock_tree_built 1
 read_sdc $::env(HOLD_SDC)
 
-# OpenSTA passes no clock edge through an ICG whose SE is held at 1, so with
-# scan_en at 1 every register behind a clock gate would be left untimed in
-# shift, and its SI paths unrepaired (sign-off times them). In shift the
-# constant is put on the scan flops' SE pins instead, and the gates' SE pins
-# are left free.
+# OpenSTA passes no clock edge through an ICG whose SE is held at 1, so
+# shift's constraints leave scan_en free. Here the scan flops' SE pins are
+# held at 1, so that the repair sees the SI paths of shift alone, and the
+# gates' SE pins stay free.
 if {[file tail $::env(HOLD_SDC)] eq "shift.sdc"} {
-  unset_case_analysis [get_ports scan_en]
   set scan_flops [get_cells -filter "ref_name =~ SDF*" *]
   set scan_enables [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
   if {[llength $scan_enables] != [llength $scan_flops] || [llength $scan_flops] == 0} {

@@ -22,6 +22,7 @@ set_timing_derate -cell_delay -late [expr {1.0 + $sram_derate}] [get_lib_cells *
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 set port_buffer_scope data
 source scripts/port_buffers.tcl
+source scripts/scan_enable_delay.tcl
 
 # cfg_clk_out is a forwarded clock. Its buffer comes with the clock tree
 # (scripts/forward_cfg_clock.tcl), fed from a leaf of the cfg tree, so the

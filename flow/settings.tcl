@@ -94,6 +94,12 @@ set min_clock_routing_layer M6
 set port_buffer BUFx4_ASAP7_75t_L
 set port_clock_buffer BUFx12_ASAP7_75t_SL
 
+# SCAN ENABLE DELAY
+# Eight delay cells give about 240 ps at FF and 420 ps at SS, against scan
+# clock insertion of 175 to 220 ps at FF and 250 to 300 ps at SS.
+set scan_enable_delay_cell HB4xp67_ASAP7_75t_L
+set scan_enable_delay_cells 8
+
 # PLACEMENT
 set place_density 0.60
 set setup_derate 0.05

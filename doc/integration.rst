@@ -3,7 +3,133 @@ Integration notes
 
 These notes are for the chip team that places four copies of Bantayan-DSK,
 one per line port. Ports and registers are in :doc:`interface`, behaviour in
-:doc:`specification`.
+:doc:`specification`. Figures are from run r14 (commit 1338a7a) unless a
+row says otherwise.
+
+Outline and pins
+----------------
+
+The block's outline is 176.904 x 82.89 um, with its long edge south, and
+holds a core of 172.6 x 78.6 um inside a margin of 2.16 um. The wide
+interfaces sit on the south edge in the pin order of the line-side strip,
+the register and test pins on the north edge, and ``core_clk`` with
+``core_rst_n`` on the east edge. The west edge has no pins. Every signal
+pin is a 0.024 x 0.3 um shape on the die edge, on M5 for the south and
+north edges and on M4 for the east edge.
+
+.. image:: ../runs/images/r14_pins.png
+   :width: 700
+
+The picture is drawn from the routed database of run r14 by
+``scripts/pin_map.py``, which also prints the table below::
+
+  klayout -zz -r scripts/pin_map.py -rd def_file=build/flow/final/bantayan_dsk.def \
+    -rd sram_lef=$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef \
+    -rd image=runs/images/r14_pins.png
+
+Positions are x from the block's west edge (y for the east edge) in um.
+Each run is placed in the order given, from west to east, with the most
+significant bit first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins, in order
+     - count
+     - layer
+     - from
+     - to
+     - pitch
+   * - south
+     - ``rx_lane0[15:0]``, ``rx_lane1[15:0]``
+     - 32
+     - M5
+     - 11.244
+     - 20.172
+     - 0.288
+   * - south
+     - ``rx_lane2[15:0]``, ``rx_lane3[15:0]``
+     - 32
+     - M5
+     - 38.364
+     - 47.292
+     - 0.288
+   * - south
+     - ``rx_lane4[15:0]``, ``rx_lane5[15:0]``
+     - 32
+     - M5
+     - 65.436
+     - 74.364
+     - 0.288
+   * - south
+     - ``rx_lane6[15:0]``, ``rx_lane7[15:0]``
+     - 32
+     - M5
+     - 92.556
+     - 101.484
+     - 0.288
+   * - south
+     - ``rx_lane8[15:0]``, ``rx_lane9[15:0]``
+     - 32
+     - M5
+     - 119.676
+     - 128.604
+     - 0.288
+   * - south
+     - ``rx_dsk[15:0]``
+     - 16
+     - M5
+     - 149.100
+     - 153.420
+     - 0.288
+   * - south
+     - ``rx_clk``
+     - 1
+     - M5
+     - 153.996
+     -
+     -
+   * - south
+     - ``out_data[127:0]``, ``out_valid``, ``out_sof``, ``out_mfas[7:0]``
+     - 138
+     - M5
+     - 154.860
+     - 174.588
+     - 0.144
+   * - north
+     - ``scan_clk``, ``scan_en``, ``test_mode``, ``scan_in[15:0]``,
+       ``scan_out[15:0]``, ``rx_rst_n``
+     - 36
+     - M5
+     - 35.820
+     - 52.620
+     - 0.48
+   * - north
+     - ``s_axi_awaddr[11:0]``, ``awvalid``, ``awready``,
+       ``s_axi_wdata[31:0]``, ``wstrb[3:0]``, ``wvalid``, ``wready``,
+       ``s_axi_bresp[1:0]``, ``bvalid``, ``bready``,
+       ``s_axi_araddr[11:0]``, ``arvalid``, ``arready``,
+       ``s_axi_rdata[31:0]``, ``rresp[1:0]``, ``rvalid``, ``rready``,
+       ``cfg_clk_out``, ``cfg_rst_n``
+     - 108
+     - M5
+     - 107.004
+     - 158.364
+     - 0.48
+   * - east
+     - ``core_clk``, ``core_rst_n``
+     - 2
+     - M4
+     - 41.436
+     - 41.916
+     - 0.48
+
+Each pair of lanes sits under the channel between its two SRAMs, so the
+lane pins come in five groups of 32 with about 18 um between the groups.
+The deskew lane's pins lie beside its SRAM at the east end of the row, two
+pitches before ``rx_clk``. The 138 output pins follow ``rx_clk`` at
+0.144 um, three M5 tracks.
 
 Line side
 ---------
@@ -40,13 +166,72 @@ Registers
   stops only while ``core_rst_n`` and ``cfg_rst_n`` are both low, and the
   ready and valid outputs are then held low.
 
+Port budgets
+------------
+
+The block is closed against these budgets in every mode that the last
+column names. They are set in ``constraints/interfaces.sdc`` and
+``constraints/func.sdc``, and the sign-off configuration holds the same
+figures as limits. The chip must meet the other side of each budget. Every
+port is driven by a ``BUFx4_ASAP7_75t_L`` and loaded with 10 fF in the
+block's sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - max / min (ps)
+     - counted from
+     - modes
+   * - ``rx_lane*``, ``rx_dsk``, input
+     - ``rx_clk``
+     - 570 / 60
+     - the ``rx_clk`` pin, since the lanes are source-synchronous
+     - func, capture
+   * - ``out_*``, output
+     - ``core_clk``
+     - 450 / 30
+     - the mean clock arrival at the output registers (172.3 ps at SS,
+       134.1 at TT, 114.1 at FF)
+     - all three
+   * - ``s_axi_*``, input and output
+     - ``cfg_clk_out``
+     - 1,100 / 0
+     - the ``cfg_clk_out`` pin
+     - all three
+   * - ``scan_en``, ``test_mode``, input
+     - ``scan_clk``
+     - 2,000 / 0
+     - the ``scan_clk`` pin
+     - all three
+   * - ``scan_in*`` input, ``scan_out*`` output
+     - ``scan_clk``
+     - 2,000 / 0
+     - the ``scan_clk`` pin
+     - shift, capture
+   * - ``rx_rst_n``, ``core_rst_n``, ``cfg_rst_n``
+     - none
+     - 1,000 to every synchronizer, no hold
+     - the pin, without clock latency
+     - all three
+
+In the functional mode the scan pins reach no register through a selected
+path. They are bound as crossings, 3,000 ps from ``scan_in*`` and to
+``scan_out*``. In shift, ``scan_en`` must reach every scan flop and clock
+gate within the three fast cycles that the tester waits after changing it
+(three cfg cycles on chain 15), counted from its 2,000 ps input delay. Setup uncertainty is 3% of each clock's period (43 ps on
+``rx_clk``, 30 ps on ``core_clk``, 60 ps on ``cfg_clk`` and 240 ps on
+``scan_clk``) and hold
+uncertainty 10 ps, with 5% OCV on cells and 10% on the SRAMs.
+
 Clocks
 ------
 
 The chip's clock trees must allow for the block's own latency. The project's
 clock report of run r14 gives these arrivals from each clock pin to the
 block's registers and SRAM clock pins, after routing and without OCV
-derate. The last column is the mean arrival at the registers behind the
+derate. The fifth column is the mean arrival at the registers behind the
 ports, as the sign-off command's port skew check gives it, from which the
 port budgets count.
 
@@ -58,21 +243,52 @@ port budgets count.
      - TT (ps)
      - FF (ps)
      - port registers' mean, SS / TT / FF (ps)
+     - skew, SS / TT / FF (ps)
    * - ``rx_clk``
      - 221.0 to 251.9
      - 173.0 to 197.9
      - 147.9 to 169.8
      - 226.0 / 178.5 / 154.1 (lane capture)
+     - 30.9 / 24.9 / 21.9
    * - ``core_clk``
      - 168.4 to 186.0
      - 130.2 to 145.9
      - 110.0 to 125.3
      - 172.3 / 134.1 / 114.1 (outputs)
+     - 17.6 / 15.7 / 15.2
    * - ``cfg_clk``, from ``core_clk``
      - 214.1 to 223.5
      - 167.1 to 174.3
      - 142.1 to 150.0
      - 211.8 / 165.5 / 141.4 (AXI4-Lite)
+     - 9.4 / 7.2 / 7.9
+
+The specification's caps are 350 ps of insertion on ``rx_clk`` and
+``core_clk``, 420 ps on ``cfg_clk`` and 80 ps of skew in each domain.
+
+In shift, ``scan_clk`` reaches each domain through that domain's clock
+controller. The sign-off run r14 gives these mean arrivals at the registers
+behind the ports in the shift mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - domain
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - rx
+     - 294.6
+     - 235.0
+     - 204.1
+   * - core
+     - 240.0
+     - 189.9
+     - 163.6
+   * - cfg
+     - 259.4
+     - 206.4
+     - 178.7
 
 Test
 ----
@@ -89,21 +305,62 @@ Test
   program changes ``rx_rst_n``, ``core_rst_n`` and ``cfg_rst_n`` only while
   no controller passes a clock (``scan_clk`` low in shift, no capture
   pulse under way).
+* In test mode ``core_rst_n`` and ``cfg_rst_n`` must not be low together.
+  The divided clock stops while both are low, and with the synchronizers
+  bypassed no register holds the cfg reset until it runs again, so the
+  registers keep their old values. The test program resets rx and cfg
+  first and core on its own.
 
 Power
 -----
 
-The supply pins are full-length straps on M8, the power grid's top layer.
-With the block fed at those straps, the sign-off run r14 measured 50.3 mW on
-the full-rate workload (34.0 mW of it in the SRAMs, 2 mW each added) and a
-static drop of 1.36% (9.5 mV) inside the block. The chip's own grid drop
-comes on top of this figure.
+The supply pins are full-length straps on M8, the power grid's top layer:
+eight ``VSS`` and seven ``VDD`` straps, 1.0 um wide, from x = 2.16 um to
+174.744 um. Each net repeats every 10.8 um, and a ``VSS`` strap lies 0.6 um
+below each ``VDD`` strap. The chip's grid must drop onto these straps from
+M9, since the abstract blocks M1 to M8 over the block.
+
+Inside the block (``flow/pdn.tcl``) the grid has rails on M1 and M2, a
+5.4 um mesh on M5 (0.12 um wide) and M6 (0.288 um), and M7 at 10.8 um
+(0.288 um) under the M8 straps. Over each SRAM, M5 straps at 2.4 um pick up
+the macro's M4 supply bars.
+
+With the block fed at the M8 straps, the sign-off run r14 measured these
+figures on the full-rate workload (``test=workload``, functional mode, TT).
+The SRAMs' power is what their typical Liberty view gives plus the 2 mW
+per SRAM that the specification counts, so both power and drop are
+estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r14
+   * - total power
+     - 50.3 mW
+   * - of it in the SRAMs
+     - 34.0 mW
+   * - clock network
+     - 4.4 mW
+   * - leakage
+     - 1.5 mW
+   * - static IR drop, ``VDD``
+     - 1.36% (9.5 mV)
+   * - static IR drop, ``VSS``
+     - 1.11%
+
+The limit is 3% per rail, shared between the levels of the chip, since
+their drops add. The chip's own grid drop comes on top of these figures.
 
 Hand-off views
 --------------
 
 ``make views`` writes the views into ``build/flow/views`` from the routed
-database:
+database, in one OpenROAD session for the netlists and parasitics, one per
+corner for the timing models and one per mode for the constraints. The
+abstract, the timing models and the constraints are committed in
+``views/``. The netlists, the SPEF and the GDS are not, and
+``views/checksums.sha256`` holds their SHA-256 instead.
 
 .. list-table::
    :header-rows: 1
@@ -111,15 +368,35 @@ database:
    * - file
      - contents
    * - ``bantayan_dsk.lef``
-     - abstract, 176.85 x 82.89 um, 463 pins
+     - abstract, 176.904 x 82.89 um, 461 signal pins and the two supply
+       pins
    * - ``bantayan_dsk_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - timing models, one OpenROAD session per corner
    * - ``bantayan_dsk_func.sdc``, ``_shift.sdc``, ``_capture.sdc``
      - the block's constraints of each mode, with the port budgets as numbers
    * - ``bantayan_dsk_model_top.sdc``
      - the constraints that a top needs around a timing model
-   * - ``bantayan_dsk.v``, ``.spef``, ``.gds``
-     - netlist without fillers and taps, extracted parasitics, layout
+   * - ``bantayan_dsk.v``
+     - routed netlist without fillers and taps
+   * - ``bantayan_dsk_physical.v``
+     - routed netlist with every filler and tap
+   * - ``bantayan_dsk.spef``
+     - extracted parasitics, for every corner
+   * - ``bantayan_dsk.gds``
+     - layout, written without timestamps
+   * - ``checksums.sha256``
+     - SHA-256 of the two netlists, the SPEF and the GDS
+
+A rebuild from the same routed database gives the same bytes, so the
+views can be rebuilt from a checkout and its build and checked against the
+committed ones::
+
+  make views
+  signoff run signoff/bantayan_dsk.toml --only rebuilt
+  (cd build/flow/views && sha256sum -c checksums.sha256)
+
+The sign-off run's ``rebuilt`` check allows Liberty figures to differ by 1%
+or 0.5 ps and holds every other file to its committed bytes.
 
 * The timing models carry no OCV derate and no driving cell on the inputs,
   since the chip applies its own derates and drives the ports itself.
@@ -174,4 +451,19 @@ derate. Run r14 gave these slacks in ps:
 The trial fails when a difference exceeds 12 ps or a model slack is
 negative.
 
-No chip-level run has used the views yet.
+Known limits
+------------
+
+* No chip-level run has used the views yet.
+* The timing models are written in the functional mode only. Shift and
+  capture at the chip level need the netlist, the SPEF and the mode's SDC.
+* The kit's extraction rules hold one RC corner, so one SPEF serves SS, TT
+  and FF, and no corner has its own wire parasitics.
+* The kit has no layout for the register-file SRAMs, so their cells in the
+  GDS are empty, and their timing and power views are typical only.
+* The kit has no antenna rules and no antenna diode cell, so the sign-off
+  run's antenna check had nothing to judge and the block is not checked for
+  antennas.
+* The abstract's obstructions start at x = 2.16 um, so the empty margin
+  along the west edge is left open to the chip's router.
+* The lane bit order of the SerDes is still to be confirmed (see Line side).

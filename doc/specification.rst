@@ -472,6 +472,13 @@ Divider and controllers
   low for at least three fast cycles after every change of ``scan_en`` (6 ns
   for cfg), and leaves at least six fast cycles between the fall and the rise
   of ``scan_en`` (12 ns for cfg).
+* ``scan_en`` reaches the scan flops and the clock gates through eight delay
+  cells after its port buffer, about 240 ps at FF and 420 ps at SS. The scan
+  clock trees take up to 220 ps at FF and 300 ps at SS, so a change of
+  ``scan_en`` that comes with a ``scan_clk`` edge at the pins is taken at the
+  next edge at every corner. The controllers' synchronizers take ``scan_en``
+  ahead of the delay cells, because each scan gate must open within three
+  fast cycles of the change.
 * The cfg pulses are whole core pulses, 500 ps high, 2 ns apart.
 * The controllers' and the divider's clock gates have their test enable tied
   low. Every other clock gate opens on ``scan_en`` for shift.
@@ -504,6 +511,14 @@ Every register is clocked in every mode. In ``capture`` the constraints also
 define each output on ``scan_clk``, because the scan gate stays open until the
 fall of ``scan_en`` has crossed its synchronizer. Once the capture pulses have
 passed, ``scan_clk`` reaches no tree until ``scan_en`` rises again.
+
+In ``shift`` the constraints hold each controller's fast gate enable at 0
+rather than ``scan_en`` itself, so that the paths from the ``scan_en`` pin are
+timed there: to every scan flop and clock gate within three fast cycles of
+the change (4.293 ns on rx, 3 ns on core, 6 ns on cfg), to each controller's
+synchronizer within half a fast cycle, and from the synchronizer to the scan
+gate within the other half. Each bound counts from the ``scan_clk`` edge
+that the pin's 2 ns input delay counts from.
 
 Resets
 ~~~~~~

@@ -60,16 +60,85 @@ Test-mode bench
 ---------------
 
 A second bench, ``bantayan_dsk_test_tb`` (``tb/test_mode_tb.sv``), runs the
-block in shift mode. It is an extra bench of the sign-off, so it counts for
-coverage and mutants but not at a release, and it does not run on the
-netlists, where ``scan_en`` shifts the chains. It brings the block up in the
-tester's order: fast clocks running, ``test_mode`` and ``scan_en`` raised
-together, ``scan_clk`` held low for 16 ns, then the resets applied and
-released on ``scan_clk`` edges. The RTL has no scan chains, so from then on
-every ``scan_clk`` pulse is one cycle of the rx, core and cfg logic, and the
-lane source follows ``scan_clk``. The core side takes 128 of every 160 bits
-per cycle, so the FIFO overflows. We do not check the output stream in this
-mode, only that ``fifo_overflow`` is set.
+block with ``test_mode`` high, in shift on ``scan_clk`` and in capture on the
+controllers' fast pulses. It is an extra bench of the sign-off, so it counts
+for coverage and mutants but not at a release. Its capture run also runs on
+the routed netlist, through its own script.
+
+Shift on the RTL
+~~~~~~~~~~~~~~~~
+
+The bench brings the block up in the tester's order: fast clocks running,
+``test_mode`` and ``scan_en`` raised together, ``scan_clk`` held low for
+16 ns, then the resets applied and released on ``scan_clk`` edges. The RTL
+has no scan chains, so from then on every ``scan_clk`` pulse is one cycle of
+the rx, core and cfg logic, and the lane source follows ``scan_clk``.
+
+The FIFO is written 160 bits in every cycle and the gearbox takes 128, so
+the FIFO overflows and keeps four words of every five in a fixed pattern.
+The framer checks a FAS that it finds again 1,020 words later, which is
+then 163,200 stream bits on (1.25 frames), in the second row of a frame,
+where no FAS lies. The framer therefore never goes in frame, and these
+outputs can be predicted exactly:
+
+* ``out_valid`` and ``out_sof`` stay low from the end of the reset to the
+  end of the run. The bench checks them at every change.
+* ``CORE_STATUS`` and ``CORE_EVENTS`` read 0 at the end of each run.
+* ``fifo_overflow`` is set at the lock and again after every clear.
+* The registers read their reset values after the reset (``ID``,
+  ``CONTROL``, ``DSK_DELAY``, ``CORE_STATUS``, ``CORE_EVENTS``,
+  ``CAPABILITY`` at 32, every ``LANE_CFG``), the lanes lock at the model's
+  delays, and no fault event is raised.
+* ``cfg_clk_out`` runs at the ``scan_clk`` period, every response is OKAY,
+  and ``scan_out`` is low.
+
+``out_data`` and ``out_mfas`` cannot be predicted in shift, because the
+interface gives them no defined value while ``out_valid`` is low. The
+FIFO's pattern of dropped words reaches no port.
+
+Capture on the fast clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``test=capture_frames`` runs the whole block on capture pulses. One
+``scan_clk`` pulse with ``scan_en`` high, before the resets, loads the
+controls: one rx pulse, two core pulses and two cfg pulses per capture.
+``scan_clk`` then stays low, and ``scan_en`` is low for 14 ns (seven cfg
+cycles, which cover the controllers' synchronizers and both pulses) and
+high for 8 ns in turn. Each capture is one rx cycle, the lanes step once
+per capture, and the core side can read 256 bits for every 160 written, so
+the FIFO never overflows.
+
+The resets are applied between captures. ``rx_rst_n`` and ``cfg_rst_n`` go
+low together for eight captures, then ``core_rst_n`` alone. Note that a
+joint reset of core and cfg leaves the cfg registers unchanged in capture.
+It stops the divided clock, and in test mode no synchronizer holds the
+reset until the clock runs again, so the cfg logic sees no edge in reset.
+
+These outputs are checked exactly:
+
+* ``cfg_clk_out`` gives two pulses, 2 ns apart, in each of four captures.
+* The registers read their reset values. A skew case whose ``D`` differs
+  from 2,048 writes it and sees ``global_search`` once.
+* The lanes lock at the model's delays, and ``RX_EVENTS`` shows neither a
+  fault nor ``fifo_overflow``.
+* A core reset in capture reads ``CORE_STATUS`` as ``core_reset`` alone and
+  holds ``out_valid`` low. From then on ``out_valid`` stays low until the
+  first ``out_sof``. Every valid word then equals the model's descrambled
+  word, ``out_mfas`` equals the frame's count, ``out_sof`` marks word 0
+  alone, every frame has 1,020 words, and the frames follow each other.
+  Two whole frames are checked.
+* Each start of frame comes 816 rx cycles (130,560 / 160) after the
+  previous one, within one capture.
+* After the two frames ``CORE_STATUS`` reads ``in_frame`` and
+  ``mf_locked``, ``CORE_EVENTS`` reads ``frame_found``, ``RX_EVENTS`` reads
+  0 and the delays are unchanged.
+
+The cycle in which each word leaves is not predicted. The crossing takes one
+capture more or less with the phase of ``rx_clk`` and ``core_clk`` in each
+capture, and the bench cannot see which ``core_clk`` edges carry the core
+pulses. It samples the outputs on every falling ``core_clk`` edge and counts
+a word when they change. Neighbouring words of the model's frame always
+differ, which the bench checks before it starts.
 
 .. list-table::
    :header-rows: 1
@@ -90,10 +159,72 @@ mode, only that ``fifo_overflow`` is set.
        lanes and the block relocks at the same delays, a cfg pulse returns
        the registers to their reset values; then two captures give one and
        two ``cfg_clk_out`` pulses 2 ns apart
+   * - ``test=capture_frames``
+     - skew case 0 (``+case=N`` picks another) on capture pulses, with the
+       checks above
 
-Both deskew runs read ``RX_STATUS`` and every ``LANE_DELAY`` on
+The shift runs read ``RX_STATUS`` and every ``LANE_DELAY`` on
 ``cfg_clk_out``, compare them with the model, and check that locks, delays
 and fault events do not change over the next 1,000 cycles.
+
+Routed netlist
+~~~~~~~~~~~~~~
+
+On the netlist ``scan_en`` high makes every scan flop take its scan input,
+so the shift runs cannot run there. ``tests/test_mode/run.py`` runs
+``test=capture_frames`` on the routed netlist, where ``scan_en`` low gives
+every flop its functional input and ``scan_clk`` pulses only once, before
+the resets. Verilator builds the bench with the netlist, cell models that
+Yosys writes from the ASAP7 Liberty files, the clock gate and OR models of
+``tests/cells`` and the SRAM model, all without delays::
+
+    python3 tests/test_mode/run.py --netlist build/flow/final/bantayan_dsk.v
+
+It runs four skew cases at once, each from registers and SRAM words filled
+by Verilator, and prints one line, ``TEST MODE PASS`` or
+``TEST MODE FAIL``. ``--wrong-expected`` flips one bit of an expected word,
+and every run must then fail. The test-mode trial of 23 December 2026,
+on the routed netlist of run r14, gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - skew case
+     - start
+     - lock at rx cycle
+     - first frame at rx cycle
+     - result
+   * - ``workload``
+     - 0
+     - all ones
+     - 1,744
+     - 2,943
+     - pass, 2 frames
+   * - ``early_0``
+     - 1 (``D`` = 4,095)
+     - random
+     - 1,871
+     - 3,750
+     - pass, 2 frames
+   * - ``late_0``
+     - 5 (``D`` = 0)
+     - random
+     - 1,616
+     - 2,934
+     - pass, 2 frames
+   * - ``top_word``
+     - 17
+     - random
+     - 1,744
+     - 2,937
+     - pass, 2 frames
+
+The RTL gives the same lock and frame cycles in every case. The build took
+58 s and the four runs 9 s. With ``--wrong-expected`` all four runs failed
+on word 5 of their first frame. A copy of the netlist with the rx
+controller's control bit tied high, which gives two rx pulses per capture,
+failed all four runs: the FIFO overflowed and no lane locked.
 
 A probe build of the bench of commit 55b0492, which watched the framer's
 input word and is not part of the project, saw the FAS at all 64 even positions in ``test=framer``
@@ -128,6 +259,17 @@ Other tests
 * ``tests/occ/run.sh``: each controller alone, 1 or 2 fast pulses per capture
   for rx (1.431 ns), core (1.0 ns) and cfg (pulses 2 ns apart), with the
   narrowest pulse and gap measured at both switches.
+* ``tests/occ/netlist.py``: the same checks on the routed netlist, with the
+  delays of SS and FF. The script writes each corner's SDF with OpenSTA from
+  the final database and its extracted parasitics, and cuts the three
+  controllers and the cfg divider from the netlist, together with every cell
+  between them and the ports (277 cells). Icarus runs all three controllers
+  at once on the kit's cell models, renamed to the L and SL flavours, with
+  three seeds a corner. Every pulse and gap after a switch must be as wide as
+  those of the steady clock, to within 1 ps. The delay from each port clock
+  to its controller output must equal the arrival that OpenSTA reports, to
+  within 0.5 ps, which shows that every cell and net on the way was
+  annotated. A run that expects one pulse too many is caught.
 * ``tests/scan/run.py``: three patterns flushed through all sixteen chains of
   the placed netlist, compared bit for bit at ``scan_out`` and at every flop.
 * ``tests/four_state/run.sh``: Icarus with four-state values. The AXI ready
@@ -142,16 +284,177 @@ Other tests
   clears. Commit 965de5c holds the FIFO's write side for 16 cycles after the
   rx reset, and the check passes.
 
+The controllers' netlist trial of 23 December 2026 ran on the routed
+database of run r14, with the late SDF values at SS and the early ones at
+FF. Every capture gave its programmed pulses (12 single and 12 double per
+domain and corner), and every check passed. The narrowest pulse beside each
+switch is a fast pulse of the steady width. Figures are in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - domain
+     - port to output
+     - steady pulse
+     - steady gap
+     - fast to scan pulse
+     - fast to scan gap
+     - scan to fast pulse
+     - scan to fast gap
+   * - SS
+     - rx
+     - 67.8
+     - 723.9
+     - 707.1
+     - 723.9
+     - 9,576.4
+     - 723.9
+     - 6,378.8
+   * - SS
+     - core
+     - 67.7
+     - 508.3
+     - 491.7
+     - 508.3
+     - 9,558.0
+     - 508.3
+     - 4,767.7
+   * - SS
+     - cfg
+     - 92.9
+     - 507.8
+     - 1,492.2
+     - 507.8
+     - 10,536.7
+     - 507.8
+     - 8,286.9
+   * - FF
+     - rx
+     - 39.4
+     - 717.3
+     - 713.7
+     - 717.3
+     - 9,846.8
+     - 717.3
+     - 5,830.6
+   * - FF
+     - core
+     - 39.7
+     - 501.7
+     - 498.3
+     - 501.7
+     - 10,199.8
+     - 501.7
+     - 4,796.2
+   * - FF
+     - cfg
+     - 52.6
+     - 501.3
+     - 1,498.7
+     - 501.3
+     - 10,534.2
+     - 501.3
+     - 8,305.3
+
+Icarus 13 annotates the kit's models only after four changes, which the
+script makes to its own copies of the models and of the SDF:
+
+* The models take a unit of 1 ps in place of 1 ns. Icarus reads SDF values
+  in the unit of the annotated module and ignores the file's ``TIMESCALE``,
+  so every cell delay first came out 1,000 times too long.
+* The edge-sensitive ``ifnone`` paths of the divider's register
+  (``DFFASRHQNx1``) are commented out. Icarus stops on them with "sorry:
+  ifnone with an edge-sensitive path is not supported".
+* The ``COND`` entries and the timing checks are dropped from the SDF.
+  Icarus annotates neither, and its parser rejected the whole file at
+  OpenSTA's condition ``(~A1 & A2)``.
+* Instance names are flattened (``u_occ_cfg.u_mux.u_cell`` becomes
+  ``u_occ_cfg_u_mux_u_cell``), because Icarus reads an escaped dot in an SDF
+  path as a level of hierarchy.
+
+Icarus applies no timing checks and warns once for each of the 59 in the
+models, so the setup and hold of the clock gates' enables rest on the
+sign-off's timing alone.
+
+Planted faults
+--------------
+
+Each of the project's own checks is shown to fail on one planted fault. The
+sign-off command's ``faults`` check plants each fault in a copy of the
+project and its build, runs the check on a clean copy and on the faulted
+one, and wants a pass, then a failure that prints the expected text. The
+patches and build steps are in ``tests/faults/``, and the entries are the
+``[[fault]]`` tables of the sign-off configuration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - planted by
+     - check
+     - what the check printed
+   * - ``weak_rx_branch``: three rx tree buffers in series on the west
+       branch (``clkbuf_2_0_0``, ``clkbuf_3_0__f``, ``clkbuf_leaf_2``)
+       become BUFx2
+     - OpenROAD on the final database
+     - ``make clock_report_final``
+     - ``rx_clk skew 117.2 ps over 80`` at SS (30.9 ps clean), TT and FF
+       pass
+   * - ``occ_extra_pulse``: the capture load asks for two pulses whatever
+       the control bit
+     - patch to ``rtl/occ.sv``
+     - ``tests/occ/run.sh``
+     - ``capture: 2 fast pulses, 1 expected`` in all nine runs
+   * - ``swap_scan_inputs``: the scan inputs of chain 2 position 301 and
+       chain 12 position 101 exchanged
+     - OpenROAD on the final database
+     - ``tests/scan/run.py``
+     - 1,450 mismatches in 39,813 bits compared
+   * - ``bvalid_without_reset``: ``write_response`` (``s_axi_bvalid``) out
+       of both resets
+     - patch to ``rtl/axi_regs.sv``
+     - ``tests/four_state/run.sh``
+     - ``AXI ready and valid in reset are 00x00``, then ``bvalid=x`` after
+       reset
+   * - ``sram_pair_orientation``: MY and R0 exchanged in the SRAM placement,
+       so every pin edge faces away from its channel
+     - patch to ``scripts/place_srams.tcl``, then ``make floorplan``
+     - ``make check_floorplan``
+     - orientation wrong at lanes 0 to 10, every other item passes
+   * - ``early_out_valid_arc``: the clock-to-output delays of ``out_valid``
+       20% early in the SS timing model
+     - Python on ``bantayan_dsk_SS.lib``
+     - ``make -o views views_trial``
+     - framer outputs hold 95.2 ps in the model against 145.2 ps flat, FF
+       passes
+
+The faults trial of 23 December 2026 ran on a copy of the build of run r14
+and caught all six in 327 s with four jobs. The clean copies passed every
+check. The BUFx2 cells are moved along their rows by up to 0.9 um, so that
+their output pins stay under the routed wires and extraction still finds
+the drivers. The views trial runs with ``-o views`` because ``make views``
+would write the models again from the final database and remove the damage.
+
+The views trial compares only the worst slack of each interface, so a
+damaged arc is caught only when it moves that worst slack. A first attempt
+made the ``out_sof`` arc 15% late and was not caught. Its setup slack fell to
+337.9 ps in the model, which is still above the interface's worst of
+334.8 ps at ``out_mfas[0]``.
+
 Known gaps
 ----------
 
-* The test-mode bench checks no output stream, and the FIFO, gearbox and
-  framer are seen there only through the overflow event. Only
-  ``test=scan_clock_top`` catches the lane 7 write-enable mutant; the hold
-  check after lock has not been shown to catch anything by itself.
-* The test-mode bench runs on the RTL alone. On the netlists ``scan_en``
-  high shifts the chains, and the sign-off runs only the design's own bench
-  there.
+* In shift the test-mode bench checks no output data, since ``out_data``
+  and ``out_mfas`` have no defined value while ``out_valid`` is low, and
+  the FIFO's dropped words reach no port. Only ``test=scan_clock_top``
+  catches the lane 7 write-enable mutant. The hold check after lock has not
+  been shown to catch anything by itself.
+* The capture run checks the content and order of the output words, not
+  the cycle of each. On the netlist it runs without delays, on the routed
+  netlist alone, and the synthesized netlist is not run in test mode.
+  Shift on a netlist is covered only by the scan flush, which checks the
+  chains and no function.
 * With the SRAMs unknown at power-up, ``out_valid`` turns unknown in Icarus,
   because the framer searches words read from unwritten addresses. In
   silicon these words are arbitrary but known, and a false frame needs two

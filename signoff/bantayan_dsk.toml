@@ -61,7 +61,7 @@ output_ns = [0.0, 1.100]
 [[extra_bench]]
 top = "bantayan_dsk_test_tb"
 files = ["tb/bench_pkg.sv", "tb/lane_source.sv", "tb/test_mode_tb.sv"]
-plusargs = ["+test=scan_clock_top", "+test=scan_clock_spread", "+test=scan_clock_resets"]
+plusargs = ["+test=scan_clock_top", "+test=scan_clock_spread", "+test=scan_clock_resets", "+test=capture_frames"]
 timescale = "1ns/1ps"
 
 # SCAN
@@ -97,3 +97,89 @@ reason = "no register has a field at these bit positions, and the ID value has z
 workload = "test=workload"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
+
+# HAND-OFF VIEWS
+# Written by make views from the routed database. The netlists, SPEF and GDS are held by their checksums.
+[[rebuilt]]
+committed = "views/bantayan_dsk.lef"
+built = "build/flow/views/bantayan_dsk.lef"
+
+[[rebuilt]]
+committed = "views/bantayan_dsk_SS.lib"
+built = "build/flow/views/bantayan_dsk_SS.lib"
+
+[[rebuilt]]
+committed = "views/bantayan_dsk_TT.lib"
+built = "build/flow/views/bantayan_dsk_TT.lib"
+
+[[rebuilt]]
+committed = "views/bantayan_dsk_FF.lib"
+built = "build/flow/views/bantayan_dsk_FF.lib"
+
+[[rebuilt]]
+committed = "views/bantayan_dsk_func.sdc"
+built = "build/flow/views/bantayan_dsk_func.sdc"
+
+[[rebuilt]]
+committed = "views/bantayan_dsk_shift.sdc"
+built = "build/flow/views/bantayan_dsk_shift.sdc"
+
+[[rebuilt]]
+committed = "views/bantayan_dsk_capture.sdc"
+built = "build/flow/views/bantayan_dsk_capture.sdc"
+
+[[rebuilt]]
+committed = "views/bantayan_dsk_model_top.sdc"
+built = "build/flow/views/bantayan_dsk_model_top.sdc"
+
+[[rebuilt]]
+committed = "views/checksums.sha256"
+built = "build/flow/views/checksums.sha256"
+
+# PLANTED FAULTS
+# Each one trips one of the project's own checks that make signoff runs after
+# the sign-off command. The stages ahead of a damaged database are needed too,
+# since make hashes each stage's input before it trusts the next.
+[[fault]]
+name = "weak_rx_branch"
+build = "openroad -no_init -exit tests/faults/weak_rx_branch.tcl"
+command = "make clock_report_final"
+says = "rx_clk skew"
+needs = ["$flow/1_synth.v", "$flow/2_floorplan.odb", "$flow/3_pdn.odb", "$flow/4_global_place.odb", "$flow/5_place.odb",
+         "$flow/6_cts.odb", "$flow/7_global_route.odb", "$flow/8_detail_route.odb", "$flow/8_eco.odb", "$flow/final/bantayan_dsk.odb"]
+
+[[fault]]
+name = "occ_extra_pulse"
+patch = "tests/faults/occ_extra_pulse.patch"
+command = "bash tests/occ/run.sh"
+says = "capture: 2 fast pulses, 1 expected"
+
+[[fault]]
+name = "swap_scan_inputs"
+build = "openroad -no_init -exit tests/faults/swap_scan_inputs.tcl"
+command = "python3 tests/scan/run.py --odb build/flow/final/bantayan_dsk.odb"
+says = "mismatches in 39813 bits compared"
+needs = ["$flow/final/bantayan_dsk.odb", "$flow/scan_chains.txt"]
+
+[[fault]]
+name = "bvalid_without_reset"
+patch = "tests/faults/bvalid_without_reset.patch"
+command = "bash tests/four_state/run.sh"
+says = "bvalid=x"
+
+[[fault]]
+name = "sram_pair_orientation"
+patch = "tests/faults/sram_pair_orientation.patch"
+build = "make floorplan"
+command = "make check_floorplan"
+says = "R0 on odd lanes (wrong: 0 1 2 3 4 5 6 7 8 9 10)"
+needs = ["$flow/1_synth.v", "$flow/2_floorplan.odb", "$flow/4_global_place.odb"]
+
+# Building the views again would overwrite the damaged model, so the trial
+# runs on the views as they were built.
+[[fault]]
+name = "early_out_valid_arc"
+build = "python3 tests/faults/early_out_valid_arc.py"
+command = "make -o build/flow/views/checksums.sha256 views_trial"
+says = "views trial SS: FAIL"
+needs = ["$flow/final/bantayan_dsk.odb", "$flow/final/bantayan_dsk.spef", "$flow/views/*"]

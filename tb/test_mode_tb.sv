@@ -1,13 +1,17 @@
-// Self-checking testbench of bantayan_dsk in test mode, with every domain on scan_clk.
+// Self-checking testbench of bantayan_dsk in test mode, in shift on scan_clk and in capture on the fast clocks.
 module bantayan_dsk_test_tb;
 
   import bench_pkg::*;
 
   // REGISTER MAP
   localparam logic [11:0] ID = 12'h000;
+  localparam logic [11:0] CONTROL = 12'h004;
+  localparam logic [11:0] DSK_DELAY = 12'h008;
   localparam logic [11:0] RX_STATUS = 12'h00c;
   localparam logic [11:0] RX_EVENTS = 12'h010;
   localparam logic [11:0] CORE_STATUS = 12'h014;
+  localparam logic [11:0] CORE_EVENTS = 12'h018;
+  localparam logic [11:0] CAPABILITY = 12'h01c;
   localparam logic [11:0] LANE_CFG = 12'h040;
   localparam logic [11:0] LANE_DELAY = 12'h080;
 
@@ -20,6 +24,11 @@ module bantayan_dsk_test_tb;
   localparam logic [31:0] GLOBAL_SEARCH = 32'h2000_0000;
   localparam logic [31:0] FIFO_OVERFLOW = 32'h4000_0000;
   localparam logic [31:0] RX_FAULTS = SEARCH_FAILED | LANE_DROPPED | DSK_LOCK_LOST | GLOBAL_SEARCH;
+  localparam logic [31:0] IN_FRAME = 32'h0000_0001;
+  localparam logic [31:0] MF_LOCKED = 32'h0000_0002;
+  localparam logic [31:0] FRAME_LOST = 32'h0000_0001;
+  localparam logic [31:0] FRAME_FOUND = 32'h0000_0002;
+  localparam logic [31:0] OFFSETS_IN_BUILD = 32'd32;
 
   localparam int  TOP_WORD_CASE = 17;
   localparam int  SPREAD_CASE = 0;
@@ -32,9 +41,13 @@ module bantayan_dsk_test_tb;
   // The monitor takes a lane 320 cycles after its unfreeze and drops it after
   // four mismatching frames of 42 cycles, so this covers both with margin.
   localparam longint HOLD_CYCLES = 1000;
+  localparam longint FRAME_CYCLES = FRAME_BITS / 160;   // rx cycles per OTU4 frame
+  localparam int  CHECKED_FRAMES = 2;
 
   // CLOCKS, RESETS AND PINS
   real          core_period;
+  real          capture_low;
+  real          capture_high;
   logic         core_clk = 1'b0;
   logic         rx_clk = 1'b0;
   logic         scan_clk = 1'b0;
@@ -77,6 +90,11 @@ module bantayan_dsk_test_tb;
     if (!$value$plusargs("period_ns=%f", core_period)) begin
       core_period = 1.0;
     end
+    // In capture scan_en stays low for seven cfg cycles, which cover the
+    // controllers' synchronizers and both pulses, and high for four, so that
+    // every controller has seen the rise before the next fall.
+    capture_low = 14.0 * core_period;
+    capture_high = 8.0 * core_period;
     forever begin
       #(core_period / 2.0) core_clk = ~core_clk;
     end
@@ -93,18 +111,43 @@ module bantayan_dsk_test_tb;
     end
   end
 
+  // Every scan_clk pulse in shift and every capture gives the rx logic one
+  // cycle, which rx_cycle counts.
+  longint rx_cycle = 0;
+  event   rx_tick;
+
   // The tester clock runs in whole cycles, so a stop always leaves it low.
   bit     scan_running = 1'b0;
-  longint scan_cycle = 0;
 
   initial begin
     forever begin
       wait (scan_running);
       #(SCAN_PERIOD_NS / 2.0);
       scan_clk = 1'b1;
-      scan_cycle++;
+      rx_cycle++;
+      -> rx_tick;
       #(SCAN_PERIOD_NS / 2.0);
       scan_clk = 1'b0;
+    end
+  end
+
+  // A capture lowers scan_en for the controllers' pulses. The lanes move on
+  // once the pulses are over.
+  bit   capture_running = 1'b0;
+  logic lane_step = 1'b0;
+
+  initial begin
+    forever begin
+      wait (capture_running);
+      scan_en = 1'b0;
+      #(capture_low);
+      scan_en = 1'b1;
+      lane_step = 1'b1;
+      rx_cycle++;
+      -> rx_tick;
+      #(capture_high / 2.0);
+      lane_step = 1'b0;
+      #(capture_high / 2.0);
     end
   end
 
@@ -155,12 +198,126 @@ module bantayan_dsk_test_tb;
     .core_rst_n   (core_rst_n)
   );
 
-  // In shift every rx cycle is a scan_clk cycle, so the lanes follow scan_clk.
+  // The lanes step with every rx cycle that the bench gives.
   lane_source u_source (
-    .clk  (scan_clk),
+    .clk  (scan_clk | lane_step),
     .lanes(lanes),
     .dsk  (dsk)
   );
+
+  // OUTPUTS OUT OF FRAME
+  // Out of frame out_valid and out_sof stay low, and out_data and out_mfas
+  // carry no defined value.
+  bit outputs_quiet = 1'b0;
+
+  always @(out_valid or out_sof) begin
+    if (outputs_quiet && (out_valid !== 1'b0 || out_sof !== 1'b0)) begin
+      error($sformatf("out_valid %b and out_sof %b out of frame", out_valid, out_sof));
+    end
+  end
+
+  task automatic expect_quiet_outputs(string what);
+    if (out_valid !== 1'b0 || out_sof !== 1'b0) begin
+      error($sformatf("%s: out_valid %b and out_sof %b", what, out_valid, out_sof));
+    end
+  endtask
+
+  // OUTPUT STREAM IN CAPTURE
+  // The core logic takes its pulses on core_clk edges that the bench cannot
+  // name, so the outputs are sampled on every falling core_clk edge and a
+  // word counts when they change. The bench checks first that neighbouring
+  // words of the model's frames always differ.
+  localparam int STREAM_OFF = 0;
+  localparam int STREAM_WAIT = 1;      // out of frame until the first start of frame
+  localparam int STREAM_FRAMES = 2;
+
+  int           stream_state = STREAM_OFF;
+  longint       stream_frame = -1;
+  int           stream_word = 0;
+  longint       frames_checked = 0;
+  longint       sof_cycle = -1;
+  logic [137:0] last_sample = '0;
+  bit           wrong_expected = 1'b0;  // +wrong_expected: a word that must be reported
+
+  function automatic longint frame_of_key(logic [127:0] data);
+    longint found = -1;
+    longint current = u_source.current_frame();
+    for (longint candidate = current + 1; candidate >= current - 8; candidate--) begin
+      if (candidate >= 0 && frame_key(int'(candidate)) == key_of_first_word(data)) begin
+        found = candidate;
+      end
+    end
+    return found;
+  endfunction
+
+  function automatic void check_word();
+    logic [127:0] expected;
+    if (out_sof) begin
+      if (stream_state == STREAM_WAIT) begin
+        stream_frame = frame_of_key(out_data);
+        if (stream_frame < 0) begin
+          error($sformatf("first start of frame with unknown key %08x", key_of_first_word(out_data)));
+          stream_state = STREAM_OFF;
+          return;
+        end
+        stream_state = STREAM_FRAMES;
+        $display("note %0.1f ns: first frame %0d at rx cycle %0d", $realtime, stream_frame, rx_cycle);
+      end else begin
+        if (stream_word != FRAME_WORDS) begin
+          error($sformatf("frame %0d cut after %0d words", stream_frame, stream_word));
+        end
+        // The crossing takes one capture more or less with the phase of the
+        // fast clocks in each capture.
+        if (rx_cycle - sof_cycle < FRAME_CYCLES - 1 || rx_cycle - sof_cycle > FRAME_CYCLES + 1) begin
+          error($sformatf("start of frame %0d rx cycles after the previous one", rx_cycle - sof_cycle));
+        end
+        stream_frame++;
+      end
+      sof_cycle = rx_cycle;
+      stream_word = 0;
+    end else if (stream_state == STREAM_WAIT) begin
+      error("valid word out of frame");
+      return;
+    end else if (stream_word == FRAME_WORDS) begin
+      error($sformatf("frame %0d has more than %0d words", stream_frame, FRAME_WORDS));
+      return;
+    end
+
+    expected = rx_word(int'(stream_frame), stream_word);
+    if (wrong_expected && frames_checked == 0 && stream_word == 5) begin
+      expected[0] = !expected[0];
+    end
+    if (out_data !== expected || out_mfas !== mfas_count(int'(stream_frame))) begin
+      error($sformatf("frame %0d word %0d: data %032x mfas %02x, expected %032x mfas %02x", stream_frame,
+                      stream_word, out_data, out_mfas, expected, mfas_count(int'(stream_frame))));
+    end
+    stream_word++;
+    if (stream_word == FRAME_WORDS) begin
+      frames_checked++;
+    end
+  endfunction
+
+  always @(negedge core_clk) begin
+    logic [137:0] sample;
+    sample = {out_valid, out_sof, out_mfas, out_data};
+    if (stream_state != STREAM_OFF && sample !== last_sample) begin
+      if (out_sof && !out_valid) begin
+        error("out_sof without out_valid");
+      end
+      if (out_valid) begin
+        check_word();
+      end
+    end
+    last_sample = sample;
+  end
+
+  task automatic check_neighbours();
+    for (int word = 1; word + 1 < FRAME_WORDS; word++) begin
+      if (rx_template[word] == rx_template[word + 1]) begin
+        fail_now($sformatf("words %0d and %0d of the model's frame are equal", word, word + 1));
+      end
+    end
+  endtask
 
   // ERRORS
   int errors = 0;
@@ -173,7 +330,7 @@ module bantayan_dsk_test_tb;
   endfunction
 
   task automatic finish_bench();
-    $display("scan cycles %0d, errors %0d", scan_cycle, errors);
+    $display("rx cycles %0d, frames checked %0d, errors %0d", rx_cycle, frames_checked, errors);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -205,8 +362,11 @@ module bantayan_dsk_test_tb;
     end
   end
 
+  // The RTL has no chains. A netlist run gives +netlist.
+  bit netlist = 1'b0;
+
   always @(posedge scan_clk) begin
-    if (scan_out !== 16'h0000) begin
+    if (!netlist && scan_out !== 16'h0000) begin
       error($sformatf("scan_out %04x in the RTL", scan_out));
     end
   end
@@ -292,14 +452,35 @@ module bantayan_dsk_test_tb;
   task automatic wait_register(logic [11:0] address, logic [31:0] mask, logic [31:0] expected,
                                longint cycles, string what);
     logic [31:0] value;
-    longint      limit = scan_cycle + cycles;
+    longint      limit = rx_cycle + cycles;
     do begin
       axi_read(address, value);
-      if (scan_cycle > limit) begin
-        fail_now($sformatf("%s: %03x still reads %08x after %0d scan cycles, waiting for %08x under mask %08x",
+      if (rx_cycle > limit) begin
+        fail_now($sformatf("%s: %03x still reads %08x after %0d rx cycles, waiting for %08x under mask %08x",
                            what, address, value, cycles, expected, mask));
       end
     end while ((value & mask) != (expected & mask));
+  endtask
+
+  task automatic check_reset_values(string what);
+    expect_register(ID, 32'hffff_ffff, ID_VALUE, what);
+    expect_register(CONTROL, 32'hffff_ffff, 32'h0000_0001, what);
+    expect_register(DSK_DELAY, 32'hffff_ffff, 32'h0000_0800, what);
+    expect_register(CORE_STATUS, 32'hffff_ffff, 32'h0, what);
+    expect_register(CORE_EVENTS, 32'hffff_ffff, 32'h0, what);
+    expect_register(CAPABILITY, 32'hffff_ffff, OFFSETS_IN_BUILD, what);
+    for (int lane = 0; lane < 10; lane++) begin
+      expect_register(LANE_CFG + 12'(4 * lane), 32'hffff_ffff, 32'h0, $sformatf("%s, lane %0d", what, lane));
+    end
+  endtask
+
+  // In shift the FIFO keeps four words of every five. A find of the FAS is
+  // then checked 1,020 words later at stream bit 163,200 beyond it, a row
+  // into the next frame, so the framer never goes in frame.
+  task automatic check_out_of_frame(string what);
+    expect_register(CORE_STATUS, 32'hffff_ffff, 32'h0, what);
+    expect_register(CORE_EVENTS, 32'hffff_ffff, 32'h0, what);
+    expect_quiet_outputs(what);
   endtask
 
   // Checks the fault events, clears every bit that was set and tells whether
@@ -344,7 +525,7 @@ module bantayan_dsk_test_tb;
 
   task automatic wait_locked(string what);
     wait_register(RX_STATUS, 32'hffff_ffff, ALL_LOCKED, LOCK_TIMEOUT_CYCLES, what);
-    $display("note %0.1f ns: %s at scan cycle %0d", $realtime, what, scan_cycle);
+    $display("note %0.1f ns: %s at rx cycle %0d", $realtime, what, rx_cycle);
   endtask
 
   // TESTER CLOCK AND MODE
@@ -411,8 +592,10 @@ module bantayan_dsk_test_tb;
     load_case(index);
     enter_shift();
     reset_on_scan_clock();
+    expect_quiet_outputs($sformatf("%s after reset", what));
+    outputs_quiet = 1'b1;
     check_cfg_clock();
-    expect_register(ID, 32'hffff_ffff, ID_VALUE, "ID in shift");
+    check_reset_values($sformatf("%s, reset values in shift", what));
     wait_locked($sformatf("%s lock", what));
     check_delays(index, what);
     expect_no_faults($sformatf("%s lock", what), overflow);
@@ -428,7 +611,11 @@ module bantayan_dsk_test_tb;
     wait_scan_cycles(HOLD_CYCLES);
     expect_register(RX_STATUS, 32'hffff_ffff, ALL_LOCKED, what);
     expect_no_faults(what, overflow);
+    if (!overflow) begin
+      error($sformatf("%s: no FIFO overflow since the last clear", what));
+    end
     check_delays(index, what);
+    check_out_of_frame(what);
   endtask
 
   // RUNS
@@ -504,6 +691,7 @@ module bantayan_dsk_test_tb;
     capture(1'b0);
     capture(1'b1);
     expect_register(ID, 32'hffff_ffff, ID_VALUE, "ID after capture");
+    check_out_of_frame("after the captures");
   endtask
 
   // The control bits load from the chain heads on the last shift edges.
@@ -546,14 +734,146 @@ module bantayan_dsk_test_tb;
     start_scan_clock();
   endtask
 
+  // CAPTURE ON THE FAST CLOCKS
+  // The control bits are loaded once, before the resets: one rx pulse and
+  // two core and cfg pulses per capture, so the core side can read 256 bits
+  // for every 160 written. scan_clk then stays low, because on a netlist
+  // every scan_clk edge with scan_en high shifts the chains.
+  task automatic enter_capture();
+    #20;
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    #(SCAN_HOLD_NS);
+    scan_in[0] = 1'b0;
+    scan_in[10] = 1'b1;
+    scan_in[15] = 1'b1;
+    scan_clk = 1'b1;
+    #(SCAN_PERIOD_NS / 2.0);
+    scan_clk = 1'b0;
+    scan_in = '0;
+    #(SCAN_HOLD_NS);
+    capture_running = 1'b1;
+  endtask
+
+  // Pins change between captures, while no controller passes a clock.
+  task automatic between_captures();
+    @(rx_tick);
+    #1.0;
+  endtask
+
+  // core_rst_n and cfg_rst_n low together stop the divided clock, and in test
+  // mode no synchronizer holds the reset until the clock runs again, so the
+  // cfg registers would see no edge in reset. The core reset comes alone.
+  task automatic reset_on_captures();
+    between_captures();
+    rx_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    #0.1;
+    cfg_in_reset = 1'b1;
+    repeat (8) @(rx_tick);
+    #1.0;
+    cfg_in_reset = 1'b0;
+    rx_rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+
+    between_captures();
+    core_rst_n = 1'b0;
+    repeat (8) @(rx_tick);
+    #1.0;
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic check_capture_pulses();
+    longint first;
+    repeat (4) begin
+      @(negedge scan_en);
+      first = cfg_rises;
+      @(posedge scan_en);
+      if (cfg_rises - first != 2) begin
+        error($sformatf("capture: %0d cfg pulses, control bit 1", cfg_rises - first));
+      end else if (cfg_gap < 2.0 * core_period - 0.01 || cfg_gap > 2.0 * core_period + 0.01) begin
+        error($sformatf("capture: cfg pulses %0.3f ns apart", cfg_gap));
+      end
+    end
+  endtask
+
+  // The framer restarts out of frame, so the output stream is checked from
+  // the core reset on.
+  task automatic core_reset_on_captures();
+    between_captures();
+    core_rst_n = 1'b0;
+    repeat (4) @(rx_tick);
+    expect_quiet_outputs("core reset in capture");
+    stream_state = STREAM_WAIT;
+    expect_register(CORE_STATUS, 32'hffff_ffff, RESET_FLAG, "during a core reset in capture");
+    between_captures();
+    core_rst_n = 1'b1;
+    axi_write(CORE_EVENTS, FRAME_FOUND | FRAME_LOST);
+    expect_register(CORE_EVENTS, 32'hffff_ffff, 32'h0, "after a core reset in capture");
+  endtask
+
+  task automatic wait_frames(int frames);
+    longint limit = rx_cycle + longint'(frames + 3) * FRAME_CYCLES;
+    while (frames_checked < frames) begin
+      @(rx_tick);
+      if (rx_cycle > limit) begin
+        fail_now($sformatf("%0d of %0d frames checked by rx cycle %0d", frames_checked, frames, rx_cycle));
+      end
+    end
+  endtask
+
+  task automatic run_capture(int index);
+    bit overflow;
+    for (int lane = 0; lane < 10; lane++) begin
+      if (expected_delay(index, lane) == NO_DELAY) begin
+        fail_now($sformatf("case %0d leaves lane %0d unlocked", index, lane));
+      end
+    end
+    check_neighbours();
+    load_case(index);
+    enter_capture();
+    reset_on_captures();
+    check_capture_pulses();
+    check_reset_values("reset values in capture");
+
+    // A new D restarts the search, which raises global_search.
+    if (case_value(index, 0) != 16'h0800) begin
+      axi_write(DSK_DELAY, {16'd0, case_value(index, 0)});
+      wait_register(RX_EVENTS, 32'hffff_ffff, GLOBAL_SEARCH, 64, "search restart by D");
+      axi_write(RX_EVENTS, GLOBAL_SEARCH);
+    end
+    wait_locked("capture lock");
+    check_delays(index, "capture lock");
+    expect_no_faults("capture lock", overflow);
+    if (overflow) begin
+      error("capture lock: FIFO overflow with two core pulses per rx pulse");
+    end
+
+    core_reset_on_captures();
+    wait_frames(CHECKED_FRAMES);
+    expect_register(CORE_STATUS, 32'hffff_ffff, IN_FRAME | MF_LOCKED, "in frame in capture");
+    expect_register(CORE_EVENTS, 32'hffff_ffff, FRAME_FOUND, "in frame in capture");
+    expect_register(RX_STATUS, 32'hffff_ffff, ALL_LOCKED, "in frame in capture");
+    expect_register(RX_EVENTS, 32'hffff_ffff, 32'h0, "in frame in capture");
+    check_delays(index, "in frame in capture");
+    stream_state = STREAM_OFF;
+  endtask
+
   // SEQUENCE
   string test;
+  int    skew_case;
 
   initial begin
     if (!$value$plusargs("test=%s", test)) begin
       test = "scan_clock_top";
     end
+    if (!$value$plusargs("case=%d", skew_case)) begin
+      skew_case = SPREAD_CASE;
+    end
     $readmemh("tests/cases/otu4_tx_frame.hex", tx_template);
+    $readmemh("tests/cases/otu4_rx_frame.hex", rx_template);
+    netlist = $test$plusargs("netlist");
+    wrong_expected = $test$plusargs("wrong_expected");
     $readmemh("tests/cases/skew_cases.hex", skew_cases);
     clear_frames();
     mfas_base = 0;
@@ -563,6 +883,7 @@ module bantayan_dsk_test_tb;
       "scan_clock_top":    run_scan_clock(TOP_WORD_CASE, "top word");
       "scan_clock_spread": run_scan_clock(SPREAD_CASE, "spread");
       "scan_clock_resets": run_scan_clock_resets();
+      "capture_frames":    run_capture(skew_case);
       default:             fail_now($sformatf("unknown test %s", test));
     endcase
     finish_bench();
@@ -570,7 +891,7 @@ module bantayan_dsk_test_tb;
 
   // WATCHDOG
   initial begin
-    #200us;
+    #300us;
     fail_now("watchdog: run did not finish");
   end
 

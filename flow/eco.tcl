@@ -21,12 +21,14 @@ read_corner_libs {FF}
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set ::clock_tree_built 1
-read_sdc $::env(ECO_SDC)
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $build_dir/8_eco_$mode.spef
 read_spef $build_dir/8_eco_$mode.spef
+
+# The constraints are read once, after the parasitics, since the port
+# budgets count from the mean clock arrival. Reading them a second time
+# crashed the timer in capture mode (reference pins of input delays).
 read_sdc $::env(ECO_SDC)
-read_spef $build_dir/8_eco_$mode.spef
 puts "Before: FF $mode"
 report_worst_slack -min
 report_worst_slack -max

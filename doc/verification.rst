@@ -38,7 +38,8 @@ Bench runs
    * - ``test=framer``
      - FAS loss after five bad frames and regain, multiframe lock and its
        loss, FIFO overflow with a slow core clock, the FAS at all 64 even bit
-       positions
+       positions, and the latency from the pins to the FIFO (below); prints
+       ``pin_to_fifo_cycles``
    * - ``test=fas_odd``
      - frames that start on lane 3, so the FAS reaches the framer only at odd
        bit positions, stepped through all 64 of them by longer manual delays
@@ -55,6 +56,73 @@ Bench runs
    * - ``test=registers``
      - every field, partial strobes, W1C against a new event, a joint core
        and cfg reset with a write on offer
+
+Latency from the pins to the FIFO
+---------------------------------
+
+The specification fixes the path from a lane pin to the FIFO write at
+``d_k`` bits plus ``P`` = 12 rx cycles on every lane, and the limit is 14.
+The FIFO write is not at a port, and the sign-off command does not let the
+bench reach inside the design or add a thirteenth run. The measurement is
+therefore part of ``test=framer`` and uses the ports alone, so it also runs
+on both netlists.
+
+Every lane is set manual at a delay ``d_k``, and its arrival is moved so that
+``s_k + d_k`` is 4,100 bits on all lanes, which keeps the stream aligned. The
+framer is started by a core reset. The bench then stops ``rx_clk`` low after
+a chosen edge ``E``, lets the core empty the FIFO for 60 ns, and stops
+``core_clk`` as well. With the FIFO empty and its reader stopped, the rx side
+writes the FIFO on edges ``E`` + 1 to ``E`` + 8 and drops every later word,
+until ``core_clk`` runs again 24 rx cycles later. The output is unbroken up
+to the end of the eighth word. For each lane the first output bit that
+differs from the model's frame therefore lies in the first lane word after
+that eighth word, which gives the lane bits ``t`` of the word written on
+edge ``E`` + 8. With ``t = 16 (E + 9 - P) - s_k - d_k``, each lane gives its
+own ``P``.
+
+The bench measures three sets of delays, each with ``E`` at all four phases
+of the packed word, so the last word kept starts at every packer phase:
+
+* ``d`` = 0 on every lane,
+* ``d`` = 4,095 on every lane,
+* lane ``k`` at ``64k + 16 (k mod 4) + (3k + 1) mod 16`` (1 to 604 bits),
+  which gives every chunk offset and a bit shift other than 0.
+
+Any lane whose ``P`` is not 12 is an error, and the run prints the largest
+value as ``FIGURE pin_to_fifo_cycles``, which the goal
+``bench_max_pin_to_fifo_cycles`` (at most 14) reads. The measurement adds
+26 us of simulated time to the run.
+
+The bench trial of 23 December 2026, on the RTL at commit db10662 with the
+new bench, gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - where
+     - stops
+     - result
+   * - RTL, ``test=framer``
+     - 12, on all ten lanes
+     - ``P`` = 12 on every lane, ``bench_max_pin_to_fifo_cycles`` 12, goal
+       met
+   * - synthesized and routed netlists of run r14, three random starts and
+       all ones each
+     - 12 per run
+     - all 24 gate-level runs pass, each of the eight ``test=framer`` runs
+       prints 12
+
+Two planted faults show that the bench sees a change of ``P``:
+
+* ``extra_lane_stage``: one more register on lane 6 ahead of its front end.
+  The search then finds that lane's delay 16 bits short, and every run fails
+  on its delay check before the latency is measured (``test=workload``:
+  ``lane 6: 098 reads 00010e65, expected 00010e75``).
+* ``extra_east_stage``: a third interleave register on the way east, on all
+  ten lanes. The lanes stay aligned, every other check passes, and only the
+  latency fails: ``P`` = 13 on every lane in all 12 stops (120 errors).
+
+The faults trial of 23 December 2026 caught both, in 61 s.
 
 Test-mode bench
 ---------------
@@ -241,20 +309,48 @@ abort during a running search and its several-match result.
 29 of 30 mutants over all modules and 18 of 20 in control logic are caught,
 and 28 of 30 by the design's own bench alone. The lane 7 write enable stuck
 at 1 is caught only by ``test=scan_clock_top``, where lane 7 never locks. The
-three survivors could not be shown from the ports:
+bench trial of 23 December 2026, with the latency measurement, gave the same
+coverage and the same three survivors. The measurement catches none of
+them, since none touches the lane path.
 
-* The framer's ``found_held`` without its reset. In functional mode the reset
-  synchronizer always gives at least two reset cycles, and the register
-  reloads with zero in the second. A one-cycle reset is possible only in test
-  mode, where the framer never finds frames because the FIFO overflows.
-* The reset value of the rx-reset synchronizer inside ``cfg_to_rx``, which only
-  delays a resend that is already pending after a cfg reset.
-* An inverted resend condition in ``cfg_to_rx``, which repeats the same
-  configuration continuously. Only the latency changes, and the
-  specification does not bound it.
+The framer's ``found_held`` without its reset cannot change any output in
+functional mode, and ``tests/proofs/run.sh`` proves it with SymbiYosys:
+
+* ``framer``: the mutated ``found_held`` and ``frame_found`` are added beside
+  the original ones in a copy of ``otu4_framer``, which shares all other
+  logic, since the mutant changes nothing else. With every reset at least two
+  cycles long, ``frame_found`` of both is equal in every cycle, from any
+  start state, by k-induction. The register reloads ``confirm_now`` in each
+  reset cycle, and after one reset cycle ``confirming`` and ``stage2_valid``
+  are low, so it holds zero when the reset ends.
+* ``reset``: ``reset_sync`` with ``test_mode`` low never gives a reset of one
+  cycle, for any timing of ``rst_n_in`` against the clock (multiclock, the
+  pin changing on any solver step). ``u_framer`` takes ``core_rst`` from
+  ``u_rst_core``.
+
+Each proof has a task that drops one assumption and must fail, and both do:
+with one-cycle resets allowed the framer's outputs differ in step 2, and
+with ``test_mode`` free a one-cycle reset appears in step 7. A one-cycle
+reset needs test mode, where the framer never finds frames.
+
+The two survivors in ``cfg_to_rx`` change only when a configuration reaches
+the rx domain, never which one. The reset value of its rx-reset
+synchronizer holds back the resend after a cfg reset for one cfg cycle. The
+inverted resend condition sends the same set again and again, so that a new
+write can wait for the transfer under way, about one round trip of the
+handshake. The specification bounds neither delay, and the crossing's own
+synchronizers move it by a cycle from one phase of the clocks to another,
+so no test against the specification can catch them. They stay survivors.
+A bounded property of this crossing (the rx side holds the registers'
+values once no write or reset has come for a while) was started with
+SymbiYosys in multiclock mode, but its induction did not finish in 30
+minutes, so it is not part of the proofs.
 
 Other tests
 -----------
+
+* ``tests/proofs/run.sh``: the two proofs above, each with the task that
+  must fail. It needs ``sby`` and ``yices-smt2`` and takes 2 s.
 
 * ``tests/occ/run.sh``: each controller alone, 1 or 2 fast pulses per capture
   for rx (1.431 ns), core (1.0 ns) and cfg (pulses 2 ns apart), with the
@@ -444,6 +540,13 @@ made the ``out_sof`` arc 15% late and was not caught. Its setup slack fell to
 
 Known gaps
 ----------
+
+* The latency from the pins to the FIFO is inferred from the output stream.
+  It rests on the specification's eight-word FIFO that is written in every
+  cycle until it is full, and a change of that depth would show as a wrong
+  ``P``. The planted faults show that a change of ``P`` is caught.
+* Two mutants in ``cfg_to_rx`` survive, because they change only the latency
+  of a configuration change, which the specification leaves free.
 
 * In shift the test-mode bench checks no output data, since ``out_data``
   and ``out_mfas`` have no defined value while ``out_valid`` is low, and

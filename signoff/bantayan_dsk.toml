@@ -183,3 +183,17 @@ build = "python3 tests/faults/early_out_valid_arc.py"
 command = "make -o build/flow/views/checksums.sha256 views_trial"
 says = "views trial SS: FAIL"
 needs = ["$flow/final/bantayan_dsk.odb", "$flow/final/bantayan_dsk.spef", "$flow/views/*"]
+
+# The bench's latency measurement (test=framer). One more register on one
+# lane is found by the deskew search, which then reads a delay 16 bits short;
+# one more register on every lane keeps the lanes aligned and is seen only as
+# P = 13 by the measurement.
+[[fault]]
+name = "extra_lane_stage"
+patch = "tests/faults/extra_lane_stage.patch"
+fails = "bench"
+
+[[fault]]
+name = "extra_east_stage"
+patch = "tests/faults/extra_east_stage.patch"
+fails = "bench"

@@ -71,11 +71,16 @@ module bantayan_dsk_tb;
   logic         s_axi_rvalid;
   logic         s_axi_rready = 1'b0;
 
+  // Either clock can be stopped low by the latency measurement.
+  bit           core_stopped = 1'b0;
+  bit           rx_stopped = 1'b0;
+
   initial begin
     if (!$value$plusargs("period_ns=%f", core_period)) begin
       core_period = 1.0;
     end
     forever begin
+      wait (core_clk || !core_stopped);
       #(core_period / 2.0) core_clk = ~core_clk;
     end
   end
@@ -88,6 +93,7 @@ module bantayan_dsk_tb;
       #0.715;
       rx_clk = 1'b0;
       #0.716;
+      wait (!rx_stopped);
     end
   end
 
@@ -976,6 +982,7 @@ module bantayan_dsk_tb;
     hold_locked(10'h3ff, 1, "after overflow");
     expect_events(32'h0, RX_EVENT_BITS, "after overflow");
     fas_positions();
+    pin_to_fifo();
   endtask
 
   // FAS AT MANY POSITIONS
@@ -1032,6 +1039,144 @@ module bantayan_dsk_tb;
     u_checker.check_structure = 1'b1;
     wait_good_frames(1, 4 * FRAME_NS, "framing after the FAS positions");
     expect_events(32'h0, RX_EVENT_BITS, "after the FAS positions");
+  endtask
+
+  // PIN TO FIFO LATENCY
+  // The FIFO write is not at a port, so the bench finds it in the output
+  // stream. The rx clock stops, the core empties the FIFO, and the core clock
+  // stops too. The rx side then writes the FIFO on its next eight edges and
+  // drops every later word until the core clock runs again. The output is
+  // unbroken to the end of the eighth word, so the first wrong bit of each
+  // lane gives the lane bits of a word written on a known edge.
+  localparam int PIN_TO_FIFO_CYCLES = 12;       // P of the specification
+  localparam int FIFO_WORDS = 8;
+  localparam int ALIGNED_ARRIVAL = 4100;        // s_k + d_k of every lane
+
+  bit     watch_armed = 1'b0;
+  longint watch_frame = -1;
+  int     watch_word = 0;
+  longint first_wrong [10];                     // lane bit of each lane's first wrong bit
+  int     lanes_wrong = 0;
+
+  function automatic longint frame_of_key(logic [127:0] data);
+    longint found = -1;
+    longint current = u_source.current_frame();
+    for (longint candidate = current + 1; candidate >= current - 8; candidate--) begin
+      if (candidate >= 0 && frame_key(int'(candidate)) == key_of_first_word(data)) begin
+        found = candidate;
+      end
+    end
+    return found;
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (out_valid) begin
+      if (out_sof) begin
+        watch_frame = frame_of_key(out_data);
+        watch_word = 0;
+      end
+      if (watch_armed && watch_frame >= 0 && watch_word < FRAME_WORDS && lanes_wrong < 10) begin
+        logic [127:0] wrong;
+        longint       stream_bit;
+        int           lane;
+        wrong = out_data ^ rx_word(int'(watch_frame), watch_word);
+        for (int position = 0; position < 128; position++) begin
+          stream_bit = watch_frame * FRAME_BITS + 128 * watch_word + position;
+          lane = int'(stream_bit % 10);
+          if (wrong[127 - position] && first_wrong[lane] < 0) begin
+            first_wrong[lane] = stream_bit / 10;
+            lanes_wrong++;
+          end
+        end
+      end
+      watch_word++;
+    end
+  end
+
+  // Raises worst to the largest latency of the ten lanes, in rx cycles beyond the delay.
+  task automatic stop_fifo(int delays [10], int phase, string what, inout int worst);
+    longint last_edge;
+    real    limit;
+
+    // Framing from a core reset
+    u_checker.check_structure = 1'b0;
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    repeat (4) @(negedge core_clk);
+    core_rst_n = 1'b1;
+    u_checker.restart_structure();
+    u_checker.check_structure = 1'b1;
+    watch_frame = -1;
+    wait_register(CORE_STATUS, IN_FRAME, IN_FRAME, 3 * FRAME_NS, what);
+    limit = $realtime + FRAME_NS;
+    while (watch_frame < 0) begin
+      #10;
+      if ($realtime > limit) begin
+        fail_now($sformatf("%s: no start of frame with a known key", what));
+      end
+    end
+    #100;
+
+    foreach (first_wrong[lane]) begin
+      first_wrong[lane] = -1;
+    end
+    lanes_wrong = 0;
+    watch_armed = 1'b1;
+    do @(posedge rx_clk); while (u_source.cycle % 4 != phase);
+    last_edge = u_source.cycle;
+    rx_stopped = 1'b1;
+    #60;
+    core_stopped = 1'b1;
+    #2;
+    rx_stopped = 1'b0;
+    repeat (3 * FIFO_WORDS) @(posedge rx_clk);
+    core_stopped = 1'b0;
+    limit = $realtime + 200.0;
+    while (lanes_wrong < 10) begin
+      #10;
+      if ($realtime > limit) begin
+        fail_now($sformatf("%s: only %0d lanes changed after the dropped words", what, lanes_wrong));
+      end
+    end
+    watch_armed = 1'b0;
+
+    // The last word kept was written on edge last_edge + 8 and holds lane
+    // bits t .. t + 15 with t = 16 (edge - P + 1) - s_k - d_k.
+    for (int lane = 0; lane < 10; lane++) begin
+      longint boundary = first_wrong[lane] - (first_wrong[lane] + ALIGNED_ARRIVAL) % 16;
+      longint cycles = last_edge + FIFO_WORDS + 2 - (boundary + ALIGNED_ARRIVAL) / 16;
+      if (cycles != PIN_TO_FIFO_CYCLES) begin
+        error($sformatf("%s, edge %0d: lane %0d at delay %0d reaches the FIFO %0d rx cycles after its pins, expected %0d",
+                        what, last_edge, lane, delays[lane], cycles, PIN_TO_FIFO_CYCLES));
+      end
+      worst = int'(cycles) > worst ? int'(cycles) : worst;
+    end
+  endtask
+
+  // Every lane at the same delay, 0 and then 4,095 bits, and then each at
+  // its own fine offset. Each is stopped at all four phases of the word.
+  task automatic pin_to_fifo();
+    int delays [10];
+    int worst = 0;
+
+    u_checker.tolerate(MAX_FRAMES);
+    for (int step = 0; step < 3; step++) begin
+      string what;
+      for (int lane = 0; lane < 10; lane++) begin
+        delays[lane] = step == 0 ? 0 : step == 1 ? 4095 : 64 * lane + 16 * (lane % 4) + (3 * lane + 1) % 16;
+        u_source.arrival[lane] = ALIGNED_ARRIVAL - delays[lane];
+        axi_write(LANE_CFG + 12'(4 * lane), {15'd0, 1'b1, 4'd0, 12'(delays[lane])});
+      end
+      what = step == 2 ? "fine offsets" : $sformatf("delay %0d", delays[0]);
+      wait_register(LANE_DELAY + 12'h024, 32'hffff_ffff, {15'd0, 1'b1, 4'd0, 12'(delays[9])}, 200.0, what);
+      repeat (400) @(posedge rx_clk);
+      for (int phase = 0; phase < 4; phase++) begin
+        stop_fifo(delays, phase, what, worst);
+      end
+      $display("note %0.1f ns: %s: pin to FIFO checked at four phases on every lane", $realtime, what);
+    end
+    $display("FIGURE pin_to_fifo_cycles %0d", worst);
+    axi_write(RX_EVENTS, RX_EVENT_BITS);
   endtask
 
   // FAS AT THE ODD POSITIONS

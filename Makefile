@@ -289,5 +289,8 @@ signoff-checks: final gds $(VIEWS_DIR)/checksums.sha256 clock_report_cts
 	python3 tests/scan/run.py --odb $(FINAL_DIR)/$(DESIGN).odb || status=1; \
 	python3 tests/test_mode/run.py --netlist $(FINAL_DIR)/$(DESIGN).v || status=1; \
 	bash tests/four_state/run.sh || status=1; \
+	bash tests/proofs/run.sh || status=1; \
+	python3 scripts/scan_enable_report.py --odb $(FINAL_DIR)/$(DESIGN).odb --spef $(FINAL_DIR)/$(DESIGN).spef \
+	  --run final --out $(BUILD_DIR)/reports/scan_enable.rst || status=1; \
 	$(MAKE) --no-print-directory views_trial || status=1; \
 	exit $$status

@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work against the requirements alone:
 once for ordinary operation, once for limits, errors and mode changes, and
-once against the budgets. A second pass over the plan added DR-11 to DR-15.
+once against the budgets. A second pass over the plan added DR-11 to DR-15,
+and the closure of the routed design found DR-16 to DR-19.
 Each row gives the failing case, its severity, the fix now in the
 specification, and the bench run or flow run that covers it. Bench runs are
 named by their plusargs, as the sign-off command names them.
@@ -143,3 +144,46 @@ named by their plusargs, as the sign-off command names them.
      - Bit 0 is the earliest bit of every lane word. The integration notes
        ask the chip team to confirm this against the SerDes.
      - every bench run drives bit 0 first
+   * - DR-16
+     - medium
+     - The specification fixes ``P`` = 12 rx cycles from a lane pin to the
+       FIFO write, beyond the lane's delay, but no test measured it. One more
+       register on one lane is absorbed by the deskew search, which then
+       reads that lane's delay 16 bits short, and one more register on every
+       lane changes no check at all.
+     - The bench measures ``P`` on every lane at ``d`` = 0, at ``d`` = 4,095
+       and at offsets with every packer phase, and the goal
+       ``bench_max_pin_to_fifo_cycles`` (at most 14) reads it.
+     - ``test=framer``; planted faults ``extra_lane_stage`` and
+       ``extra_east_stage``
+   * - DR-17
+     - high
+     - ``scan_en`` was held by case analysis in every mode and so timed in
+       none. On the database of run r14 it reached shallow scan flops before
+       ``scan_clk`` did (SE hold -263.5 ps at SS and -185.8 ps at FF), and
+       the core controller's synchronizer 895 ps after the pin at SS,
+       against a bound of 500 ps.
+     - Shift holds the fast gates' enables instead of ``scan_en``, bounds
+       ``scan_en`` to every scan clock and to each synchronizer, and an
+       eight-cell delay chain feeds every ``scan_en`` load except the three
+       synchronizers.
+     - shift timing at SS and FF of run r15;
+       ``scripts/scan_enable_report.py``
+   * - DR-18
+     - medium
+     - The controllers' pulses were simulated on the RTL with cell models
+       alone. A clock gate without its latch, tried on the netlist, gave a
+       pulse of 374 ps in place of 724 ps, which only a gate-level
+       simulation with delays shows.
+     - No design change. The controllers are simulated on the routed
+       netlist with SDF at SS and FF.
+     - ``tests/occ/netlist.py``
+   * - DR-19
+     - low
+     - In test mode the reset synchronizers are bypassed. With ``core_rst_n``
+       and ``cfg_rst_n`` low together, ``cfg_clk`` stops and the cfg
+       registers keep their power-up values (``DSK_DELAY`` read 0xfef on the
+       netlist).
+     - The integration notes require the test program never to hold both
+       resets low together in test mode.
+     - ``test=capture_frames`` on the RTL and the routed netlist

@@ -406,6 +406,76 @@ in :doc:`interface`.
   from ``core_clk`` and timed with it. Core events are stretched to two core
   cycles so that a ``cfg_clk`` edge sees them.
 
+Configuration latency
+~~~~~~~~~~~~~~~~~~~~~
+
+The handshake sets how soon the rx domain uses a new configuration. Below, a
+cfg edge is a rising edge of ``cfg_clk_out``, an rx edge is one of
+``rx_clk``, and the set is taken on the rx edge on which the rx domain loads
+it into its own register.
+
+* A write to ``CONTROL``, ``DSK_DELAY`` or ``LANE_CFG`` changes the register
+  on the cfg edge on which ``s_axi_bvalid`` rises (edge B). If no transfer is
+  under way, the set is sent on edge B + 1 and taken on the third rx edge
+  after edge B + 1.
+* A transfer is under way from its send until the rx side's answer has come
+  back through its synchronizer, which takes at most 7 cfg cycles (6 with
+  ideal sampling). A write that meets a transfer is sent when it ends, by
+  edge B + 7. No transfer is under way when no other configuration write has
+  had its response, and no rx or cfg reset has ended, in the 16 cfg cycles
+  before edge B.
+* After a cfg reset, counting the first cfg edge at which ``cfg_rst_n`` is
+  high as edge 1, the cfg logic leaves reset on edge 4 and sends the reset
+  values on edge 5. The rx side restarts its half of the handshake once the
+  end of the reset has passed its own synchronizer, and takes the set on the
+  fifth rx edge after edge 4.
+* After an rx reset, counting the first rx edge at which ``rx_rst_n`` is high
+  as edge 1, the rx logic leaves reset on edge 4 and runs on the reset values
+  until the set comes. The cfg side sends it on the third cfg edge after rx
+  edge 4, and it is taken on the third rx edge after the send.
+
+These counts assume ideal sampling, which the RTL and a netlist without
+delays give. In silicon a synchronizer takes its input one edge late when the
+input changes close before the receiving edge, within the 1 ns that the
+constraints allow a crossing path plus the difference of the two trees'
+insertion delays. It can also take it one edge early when the receiving tree
+is the slower one. Each synchronizer on the way therefore moves the take by
+one edge either way:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - counted from
+     - taken with ideal sampling
+     - taken in silicon
+   * - write, no transfer under way
+     - cfg edge B + 1
+     - rx edge 3
+     - rx edge 2 to 4, at most 7.72 ns after edge B
+   * - write that meets a transfer
+     - the send, by cfg edge B + 6 (B + 7 in silicon)
+     - rx edge 3
+     - rx edge 2 to 4, at most 19.72 ns after edge B
+   * - cfg reset
+     - cfg edge 4
+     - rx edge 5
+     - rx edge 4 to 6
+   * - rx reset
+     - the send, on the third cfg edge after rx edge 4 (second to fourth
+       in silicon)
+     - rx edge 3
+     - rx edge 2 to 4
+
+The times in nanoseconds are for the nominal clocks.
+
+A new lane delay whose word and chunk parts are unchanged (bits 11 to 4)
+changes only the bit shifter. If the set is taken on rx edge C, the new delay
+is used from the FIFO word written on edge C + 5 on, after the delay
+register, the bit shifter, the two interleave registers and the FIFO write.
+A change of the chunk or word part arrives with the next chunk or word that
+the lane reads from its delay line.
+
 
 Clocks
 ------

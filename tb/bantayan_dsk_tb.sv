@@ -1855,6 +1855,313 @@ module bantayan_dsk_tb;
     hold_locked(10'h3ff, 1, "after the joint reset");
     expect_events(32'h0, RX_EVENT_BITS, "after the joint reset");
     check_delays(0, "after the joint reset");
+    config_latency();
+  endtask
+
+  // CONFIGURATION LATENCY
+  // Every lane is set manual in the top chunk of the range and aligned as
+  // above. A write then moves one lane's delay by 8 bits, and a cfg reset
+  // moves every lane to 4,095, so only the bit shifter changes. The first
+  // FIFO word with the new delay is then written exactly five rx edges
+  // after the rx domain takes the set, and the bench finds that word in the
+  // output stream. Each take is counted in rx edges from a cfg edge.
+  localparam int TAKE_TO_FIFO_CYCLES = 5;
+  localparam int LATENCY_BASE = 4080;
+  localparam int LATENCY_STEP = 8;
+  localparam int QUIET_CFG_CYCLES = 16;         // no transfer is under way after this
+
+  real        rx_edge_time [1024];              // by rx edge number, as u_source.cycle counts them
+  real        rx_rise_time = 0.0;
+  real        cfg_rise_time = 0.0;
+  int         delay_now [10];                   // delay in use on each lane
+  bit         shift_armed = 1'b0;
+  logic [9:0] shift_lanes = '0;
+  int         shift_old [10];                   // delay less the aligned one, before the change
+  int         shift_new [10];                   // and after it
+  longint     shift_frame = -1;
+  int         shift_word = 0;
+  longint     shift_group [10];                 // lane word under comparison, 16 lane bits
+  int         shift_bits [10];
+  bit         old_match [10];
+  bit         new_match [10];
+  longint     last_old [10];                    // last lane word that matched only the old delay
+  longint     first_new [10];                   // first lane word that did not match the old delay
+  int         words_after [10];
+  int         write_takes [8];                  // count of writes taken on each rx edge after the send
+  int         reset_takes [8];
+
+  always @(posedge rx_clk) begin
+    rx_edge_time[u_source.cycle % 1024] = $realtime;
+    rx_rise_time = $realtime;
+  end
+
+  always @(posedge cfg_clk_out) begin
+    cfg_rise_time = $realtime;
+  end
+
+  function automatic int aligned_delay(int lane);
+    return LATENCY_BASE + lane % 7;
+  endfunction
+
+  function automatic bit tx_stream_bit(longint stream_bit);
+    longint       frame = stream_bit / FRAME_BITS;
+    int           offset = int'(stream_bit % FRAME_BITS);
+    logic [127:0] word = tx_word(int'(frame), offset / 128);
+    return word[127 - offset % 128];
+  endfunction
+
+  function automatic void close_lane_word(int lane);
+    if (shift_bits[lane] != 16) begin
+      return;
+    end
+    if (first_new[lane] < 0) begin
+      if (!old_match[lane]) begin
+        if (!new_match[lane]) begin
+          error($sformatf("lane %0d word %0d matches neither delay %0d nor %0d", lane, shift_group[lane],
+                          aligned_delay(lane) + shift_old[lane], aligned_delay(lane) + shift_new[lane]));
+        end
+        first_new[lane] = shift_group[lane];
+      end else if (!new_match[lane]) begin
+        last_old[lane] = shift_group[lane];
+      end
+    end else begin
+      words_after[lane]++;
+      if (!new_match[lane]) begin
+        error($sformatf("lane %0d word %0d left delay %0d after taking it", lane, shift_group[lane],
+                        aligned_delay(lane) + shift_new[lane]));
+      end
+    end
+  endfunction
+
+  // Output bits are compared in the scrambled domain, where a lane delayed
+  // by n more bits carries the stream bit 10 n earlier.
+  always @(posedge core_clk) begin
+    if (out_valid) begin
+      if (out_sof) begin
+        shift_frame = shift_frame >= 0 && shift_word == FRAME_WORDS ? shift_frame + 1 : frame_of_key(out_data);
+        shift_word = 0;
+      end
+      if (shift_armed && shift_frame >= 0 && shift_word < FRAME_WORDS) begin
+        logic [127:0] scrambled;
+        longint       stream_bit;
+        longint       group;
+        int           lane;
+        scrambled = out_data ^ tx_template[shift_word] ^ rx_template[shift_word];
+        for (int position = 0; position < 128; position++) begin
+          stream_bit = shift_frame * FRAME_BITS + 128 * shift_word + position;
+          lane = int'(stream_bit % 10);
+          if (shift_lanes[lane] && words_after[lane] < 4) begin
+            group = (stream_bit / 10 + ALIGNED_ARRIVAL) / 16;
+            if (group != shift_group[lane]) begin
+              close_lane_word(lane);
+              shift_group[lane] = group;
+              shift_bits[lane] = 0;
+              old_match[lane] = 1'b1;
+              new_match[lane] = 1'b1;
+            end
+            shift_bits[lane]++;
+            old_match[lane] &= scrambled[127 - position] == tx_stream_bit(stream_bit - 10 * shift_old[lane]);
+            new_match[lane] &= scrambled[127 - position] == tx_stream_bit(stream_bit - 10 * shift_new[lane]);
+          end
+        end
+      end
+      shift_word++;
+    end
+  end
+
+  task automatic arm_shift(logic [9:0] lanes, int delays [10]);
+    for (int lane = 0; lane < 10; lane++) begin
+      shift_old[lane] = delay_now[lane] - aligned_delay(lane);
+      shift_new[lane] = delays[lane] - aligned_delay(lane);
+      shift_group[lane] = -1;
+      shift_bits[lane] = 0;
+      last_old[lane] = -1;
+      first_new[lane] = -1;
+      words_after[lane] = 0;
+    end
+    shift_lanes = lanes;
+    shift_armed = 1'b1;
+  endtask
+
+  // Waits for the new delays in the output and gives the range of rx edges,
+  // counted from the first edge after the given time, on which the set can
+  // have been taken. Lane words that match both delays widen the range.
+  task automatic taken_edges(real after, string what, output int earliest, output int latest);
+    real    limit = $realtime + 500.0;
+    bit     seen;
+    longint first_edge = -1;
+    do begin
+      #5;
+      seen = 1'b1;
+      for (int lane = 0; lane < 10; lane++) begin
+        seen &= !shift_lanes[lane] || words_after[lane] >= 4;
+      end
+      if ($realtime > limit) begin
+        fail_now($sformatf("%s: new delays not seen in the output", what));
+      end
+    end while (!seen);
+    shift_armed = 1'b0;
+
+    for (longint edge_number = u_source.cycle; edge_number > u_source.cycle - 1000; edge_number--) begin
+      if (rx_edge_time[edge_number % 1024] > after) begin
+        first_edge = edge_number;
+      end
+    end
+    earliest = 1000;
+    latest = -1000;
+    for (int lane = 0; lane < 10; lane++) begin
+      if (shift_lanes[lane]) begin
+        longint last_take = first_new[lane] + PIN_TO_FIFO_CYCLES - 1 - TAKE_TO_FIFO_CYCLES;
+        longint first_take = last_old[lane] < 0 ? -1000 : last_old[lane] + PIN_TO_FIFO_CYCLES - TAKE_TO_FIFO_CYCLES;
+        earliest = int'(first_take - first_edge + 1) < earliest ? int'(first_take - first_edge + 1) : earliest;
+        latest = int'(last_take - first_edge + 1) > latest ? int'(last_take - first_edge + 1) : latest;
+      end
+    end
+  endtask
+
+  task automatic write_latency(int lane, int delay);
+    string what = $sformatf("lane %0d from %0d to %0d", lane, delay_now[lane], delay);
+    int    delays [10];
+    real   sent;
+    int    earliest;
+    int    latest;
+
+    repeat (QUIET_CFG_CYCLES + lane % 5) @(posedge cfg_clk_out);
+    delays = delay_now;
+    delays[lane] = delay;
+    arm_shift(10'(1) << lane, delays);
+    fork
+      axi_write(LANE_CFG + 12'(4 * lane), {15'd0, 1'b1, 4'd0, 12'(delay)});
+      begin
+        @(posedge s_axi_bvalid);
+        @(posedge cfg_clk_out);
+        sent = $realtime;
+      end
+    join
+    delay_now[lane] = delay;
+    taken_edges(sent, what, earliest, latest);
+    if (earliest < 2 || latest > 4) begin
+      error($sformatf("%s: taken on rx edge %0d to %0d after the send, expected 2 to 4", what, earliest, latest));
+    end
+    if (earliest == latest && latest >= 0 && latest < 8) begin
+      write_takes[latest]++;
+    end
+  endtask
+
+  // The release is placed so that the first rx edge after cfg edge 4 comes
+  // the given time after it.
+  task automatic reset_latency(real offset);
+    string what = $sformatf("cfg reset, first rx edge %0.2f ns after edge 4", offset);
+    int    delays [10];
+    real   rx_period = rx_edge_time[(u_source.cycle - 1) % 1024] - rx_edge_time[(u_source.cycle - 2) % 1024];
+    real   cfg_period = 2.0 * core_period;
+    real   fourth_edge;
+    real   next_rx;
+    int    earliest;
+    int    latest;
+
+    foreach (delays[lane]) begin
+      delays[lane] = 4095;
+    end
+    arm_shift(10'h3ff, delays);
+    @(negedge cfg_clk_out);
+    assert_cfg_reset();
+    repeat (8) @(negedge cfg_clk_out);
+    do begin
+      @(negedge cfg_clk_out);
+      #0.1;
+      fourth_edge = cfg_rise_time + 4.0 * cfg_period;
+      next_rx = rx_rise_time;
+      while (next_rx <= fourth_edge) begin
+        next_rx += rx_period;
+      end
+    end while (next_rx - fourth_edge < offset - 0.1 || next_rx - fourth_edge > offset + 0.1);
+    release_cfg_reset();
+    repeat (4) @(posedge cfg_clk_out);
+    if ($realtime - fourth_edge > 0.001 || fourth_edge - $realtime > 0.001) begin
+      error($sformatf("%s: edge 4 at %0.3f ns, predicted %0.3f ns", what, $realtime, fourth_edge));
+    end
+    foreach (delay_now[lane]) begin
+      delay_now[lane] = 4095;
+    end
+    taken_edges(fourth_edge, what, earliest, latest);
+    if (earliest < 4 || latest > 6) begin
+      error($sformatf("%s: taken on rx edge %0d to %0d after edge 4, expected 4 to 6", what, earliest, latest));
+    end
+    if (earliest == latest && latest >= 0 && latest < 8) begin
+      reset_takes[latest]++;
+    end
+    $display("note %0.1f ns: %s: reset values taken on rx edge %0d to %0d", $realtime, what, earliest, latest);
+  endtask
+
+  task automatic config_latency();
+    real   offsets [4] = '{0.25, 0.65, 1.05, 1.35};
+    string counts = "";
+
+    // Aligned manual lanes, and framing from a core reset
+    u_checker.tolerate(MAX_FRAMES);
+    for (int lane = 0; lane < 10; lane++) begin
+      delay_now[lane] = aligned_delay(lane);
+      u_source.arrival[lane] = ALIGNED_ARRIVAL - aligned_delay(lane);
+      axi_write(LANE_CFG + 12'(4 * lane), {15'd0, 1'b1, 4'd0, 12'(aligned_delay(lane))});
+    end
+    wait_register(LANE_DELAY + 12'h024, 32'hffff_ffff, {15'd0, 1'b1, 4'd0, 12'(aligned_delay(9))}, 200.0,
+                  "aligned manual lanes");
+    repeat (400) @(posedge rx_clk);
+    u_checker.check_structure = 1'b0;
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    repeat (4) @(negedge core_clk);
+    core_rst_n = 1'b1;
+    shift_frame = -1;
+    u_checker.restart_structure();
+    u_checker.check_structure = 1'b1;
+    wait_register(CORE_STATUS, IN_FRAME, IN_FRAME, 3 * FRAME_NS, "aligned manual lanes");
+
+    // Writes, each lane 8 bits later and back
+    foreach (write_takes[edge_number]) begin
+      write_takes[edge_number] = 0;
+      reset_takes[edge_number] = 0;
+    end
+    for (int lane = 0; lane < 10; lane++) begin
+      write_latency(lane, aligned_delay(lane) + LATENCY_STEP);
+      write_latency(lane, aligned_delay(lane));
+    end
+
+    // Cfg resets. A dead deskew lane keeps the lanes that the reset makes
+    // automatic from being searched, so they stay at 4,095.
+    u_source.dead_frames = 64'h7fff_ffff_ffff;
+    wait_register(RX_STATUS, 32'h0001_0000, 32'h0, 20 * DSK_FRAME_NS, "deskew lane dead");
+    foreach (offsets[trial]) begin
+      reset_latency(offsets[trial]);
+      for (int lane = 0; lane < 10; lane++) begin
+        write_latency(lane, aligned_delay(lane));
+      end
+    end
+    for (int edge_number = 1; edge_number < 8; edge_number++) begin
+      if (write_takes[edge_number] + reset_takes[edge_number] > 0) begin
+        counts = {counts, $sformatf(", edge %0d: %0d writes and %0d resets", edge_number,
+                                     write_takes[edge_number], reset_takes[edge_number])};
+      end
+    end
+    $display("note %0.1f ns: configuration taken%s", $realtime, counts);
+
+    // Back to the found delays from an rx reset
+    u_source.dead_frames = 0;
+    for (int lane = 0; lane < 10; lane++) begin
+      axi_write(LANE_CFG + 12'(4 * lane), 32'h0);
+    end
+    u_checker.tolerate(1);
+    @(negedge rx_clk);
+    rx_rst_n = 1'b0;
+    load_case(0);
+    #30;
+    release_rx();
+    wait_locked(10'h3ff, LOCK_TIMEOUT_NS, "after the latency checks");
+    check_delays(0, "after the latency checks");
+    axi_write(RX_EVENTS, RX_EVENT_BITS);
+    wait_good_frames(1, 10 * FRAME_NS, "framing after the latency checks");
+    expect_events(32'h0, RX_EVENT_BITS, "after the latency checks");
   endtask
 
   // SEQUENCE

@@ -55,7 +55,8 @@ Bench runs
        for 32 frames starting a global search
    * - ``test=registers``
      - every field, partial strobes, W1C against a new event, a joint core
-       and cfg reset with a write on offer
+       and cfg reset with a write on offer, and the configuration latency
+       after writes and cfg resets (below)
 
 Latency from the pins to the FIFO
 ---------------------------------
@@ -123,6 +124,74 @@ Two planted faults show that the bench sees a change of ``P``:
   latency fails: ``P`` = 13 on every lane in all 12 stops (120 errors).
 
 The faults trial of 23 December 2026 caught both, in 61 s.
+
+Configuration latency
+---------------------
+
+The specification gives the rx edge on which the rx domain takes the
+configuration set, counted from the write response or from the end of a cfg
+reset, with one edge either way for each synchronizer. The take itself is
+not at a port, so ``test=registers`` finds it in the output stream in the
+same way as the latency above.
+
+Every lane is set manual at ``d_k`` = 4,080 + (k mod 7) bits with
+``s_k + d_k`` = 4,100, and the framer is started by a core reset. These
+delays share their word and chunk parts with 4,095, so every change below
+moves only the bit shifter, and the first FIFO word with the new delay is
+written on edge C + 5 when the set is taken on edge C. For every output bit
+of a lane under watch the bench computes the expected bit under the old
+and the new delay, in the scrambled domain, where a lane delayed by n more
+bits carries the stream bit 10 n earlier. Each 16-bit lane word is marked as
+matching the old delay, the new one or both. The first word that no longer
+matches the old delay gives C, and the last word that matches the old delay
+alone bounds it from below. The rx edges are counted from the first one
+after the cfg edge in question.
+
+* Writes: each lane in turn moves 8 bits later and back, and after each cfg
+  reset below every lane returns from 4,095 to its delay, 60 writes in all.
+  Each write waits 16 to 20 cfg cycles after the previous take, so no
+  transfer is under way. The take must fall on rx edge 2 to 4 after edge
+  B + 1.
+* Cfg resets: the deskew lane is silenced until its framer is out of lock,
+  so that the lanes which the reset makes automatic are not searched and
+  stay at 4,095. The release is placed so that the first rx edge after cfg
+  edge 4 comes 0.25, 0.65, 1.05 and 1.35 ns after it. The take must fall on
+  rx edge 4 to 6 after edge 4.
+
+The run then goes back to the found delays from an rx reset. The check
+adds about 15 us of simulated time to ``test=registers``.
+
+The bench run of 23 December 2026 at commit 40f22da, and two copies of the
+RTL with one mutant each applied by hand, gave the results below. The
+sign-off's own runs of both mutants in ``test=registers`` gave the same
+takes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - writes (60)
+     - cfg resets at 0.25, 0.65, 1.05, 1.35 ns
+     - result
+   * - as committed
+     - all on rx edge 3
+     - rx edge 5, 5, 5, 5
+     - pass
+   * - mutant 93, resend condition inverted
+     - 18 on rx edge 3, 1 on edge 5, 18 on edge 6, 1 on edge 8, 22 on
+       edge 9
+     - rx edge 5, 5, 5, 5
+     - fail, 42 errors
+   * - mutant 91, reset value of ``u_rx_reset_sync`` inverted
+     - all on rx edge 3
+     - rx edge 6, 6, 6, 5
+     - pass
+
+Every take that the bench inferred on the committed RTL was compared once
+with a probe build that watched the rx configuration register, which is not
+part of the project, and all 64 agreed to the edge. Every take was found to
+one edge, and the edges are exactly the specification's counts with ideal
+sampling.
 
 Test-mode bench
 ---------------
@@ -313,6 +382,13 @@ bench trial of 23 December 2026, with the latency measurement, gave the same
 coverage and the same three survivors. The measurement catches none of
 them, since none touches the lane path.
 
+The mutants check of 23 December 2026 at commit 40f22da, with the
+configuration latency check, catches 29 of 30 over all modules and 19 of 20
+in control logic (28 of 30 and 19 of 20 by the design's own bench alone).
+The same 50 mutants are drawn as before, and the survivors are number 27 (the
+framer's ``found_held``) and number 91 (below). Coverage was not run again
+at that commit.
+
 The framer's ``found_held`` without its reset cannot change any output in
 functional mode, and ``tests/proofs/run.sh`` proves it with SymbiYosys:
 
@@ -333,14 +409,30 @@ with one-cycle resets allowed the framer's outputs differ in step 2, and
 with ``test_mode`` free a one-cycle reset appears in step 7. A one-cycle
 reset needs test mode, where the framer never finds frames.
 
-The two survivors in ``cfg_to_rx`` change only when a configuration reaches
-the rx domain, never which one. The reset value of its rx-reset
-synchronizer holds back the resend after a cfg reset for one cfg cycle. The
-inverted resend condition sends the same set again and again, so that a new
-write can wait for the transfer under way, about one round trip of the
-handshake. The specification bounds neither delay, and the crossing's own
-synchronizers move it by a cycle from one phase of the clocks to another,
-so no test against the specification can catch them. They stay survivors.
+The two mutants in ``cfg_to_rx`` change only when a configuration reaches
+the rx domain, never which one. The specification now bounds that latency,
+and the configuration latency check above catches one of them:
+
+* Number 93, the resend condition inverted, sends the same set again and
+  again, so an isolated write waits for the transfer under way. 42 of the
+  60 takes came 5 to 9 rx edges after the send, against at most 4, and
+  ``test=registers`` fails with 42 errors. The first is ``lane 0 from 4080
+  to 4088: taken on rx edge 6 to 6 after the send, expected 2 to 4``.
+* Number 91, the reset value of the rx-reset synchronizer inverted, holds
+  back the resend after a cfg reset by exactly one cfg cycle. On the rx side
+  this is one rx edge when the first rx edge after cfg edge 4 comes within
+  about 1.14 ns of it, and none otherwise. The reset values were taken on
+  rx edge 6 at 0.25, 0.65 and 1.05 ns and on edge 5 at 1.35 ns, against 5
+  at all four on the committed RTL. Edge 6 is within the specification,
+  because the synchronizer that carries the end of the cfg reset into rx
+  takes it one edge late in silicon whenever it changes within the 1 ns
+  crossing budget plus the difference of the cfg and rx insertion delays
+  (up to 420 ps and 350 ps) before an rx edge. A bound that rejected edge 6
+  would leave at most the 0.14 ns between that margin and 1.14 ns, and would
+  rest on insertion delays that the design does not fix. No port-visible
+  bound catches this mutant without denying the synchronizer's own
+  uncertainty, so it stays a survivor.
+
 A bounded property of this crossing (the rx side holds the registers'
 values once no write or reset has come for a while) was started with
 SymbiYosys in multiclock mode, but its induction did not finish in 30
@@ -545,8 +637,18 @@ Known gaps
   It rests on the specification's eight-word FIFO that is written in every
   cycle until it is full, and a change of that depth would show as a wrong
   ``P``. The planted faults show that a change of ``P`` is caught.
-* Two mutants in ``cfg_to_rx`` survive, because they change only the latency
-  of a configuration change, which the specification leaves free.
+* Mutant 91 in ``cfg_to_rx`` survives. It delays the resend after a cfg
+  reset by one rx edge at most, which the synchronizer's own uncertainty
+  allows.
+* The configuration latency check measures writes with no transfer under
+  way and cfg resets. Writes that meet a transfer and the resend after an
+  rx reset are not measured. After an rx reset the FIFO write side starts
+  16 rx cycles after the reset, so the first word written already carries
+  the resent set, and the delay lines still hold words from before the
+  reset.
+* The check accepts one rx edge either way, as the specification does for
+  silicon, so it does not hold the RTL to its exact counts with ideal
+  sampling. It has not been run on the netlists.
 
 * In shift the test-mode bench checks no output data, since ``out_data``
   and ``out_mfas`` have no defined value while ``out_valid`` is low, and

@@ -22,10 +22,11 @@ set_output_delay -clock $forwarded_clock -max 1100 $axi_outputs
 set_output_delay -clock $forwarded_clock -min 0 $axi_outputs
 
 # TEST PINS
-# The tester drives them a quarter of its cycle from the scan_clk pin.
+# The tester drives them within a quarter of its cycle from the mean arrival of scan_clk.
 set test_inputs [get_ports {scan_en test_mode}]
-set_input_delay -clock scan_clk -max 2000 $test_inputs
-set_input_delay -clock scan_clk -min 0 $test_inputs
+set test_reference [at_mean_arrival scan_clk]
+set_input_delay {*}$test_reference -max 2000 $test_inputs
+set_input_delay {*}$test_reference -min 0 $test_inputs
 
 # RESET PINS
 set reset_inputs [get_ports {rx_rst_n core_rst_n cfg_rst_n}]

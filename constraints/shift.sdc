@@ -58,7 +58,7 @@ foreach {clock first last} {scan_clk_rx 0 9 scan_clk_core 10 14 scan_clk_cfg 15 
 }
 
 # SCAN ENABLE
-# The tester changes scan_en up to 2 ns after a scan_clk edge (its input delay) and then holds
+# The tester changes scan_en up to 2 ns after the mean arrival of scan_clk (its input delay) and holds
 # scan_clk low for three fast cycles, three cfg cycles on chain 15. Each controller opens its scan
 # gate two fast cycles after scan_en reaches its synchronizer.
 foreach {clock cycles} {scan_clk_rx 4293 scan_clk_core 3000 scan_clk_cfg 6000} {

@@ -5,17 +5,17 @@ bantayan_dsk,bench_offsets,32
 bantayan_dsk,bench_power_from_ns,6638
 bantayan_dsk,bench_power_to_ns,17068
 bantayan_dsk,bench_reset_lock_cycles,2435
-bantayan_dsk,cell_area_um2,5869.47
+bantayan_dsk,cell_area_um2,5911.62
 bantayan_dsk,core_area_um2,13559.9
 bantayan_dsk,die_area_um2,14663.6
-bantayan_dsk,excepted_endpoints,19426
-bantayan_dsk,exceptions,25
-bantayan_dsk,hold_slack_ns,0.008347
+bantayan_dsk,excepted_endpoints,27016
+bantayan_dsk,exceptions,29
+bantayan_dsk,hold_slack_ns,0.009142
 bantayan_dsk,lock_cycles_at_16_offsets,3086
-bantayan_dsk,max_delays_ns,6.1
+bantayan_dsk,max_delays_ns,31.823
 bantayan_dsk,period_ns,1
-bantayan_dsk,power_mw,50.3374
-bantayan_dsk,setup_slack_ns,0.201779
+bantayan_dsk,power_mw,50.3605
+bantayan_dsk,setup_slack_ns,0.094477
 bantayan_dsk,synth_cells,33065
-bantayan_dsk,timed_endpoints,47850
-bantayan_dsk,wire_length_um,262335
+bantayan_dsk,timed_endpoints,55428
+bantayan_dsk,wire_length_um,262980

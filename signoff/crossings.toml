@@ -145,3 +145,10 @@ scheme = "other"
 modes = ["capture"]
 from = ["rx_lane*", "rx_dsk", "s_axi_*"]
 reason = "the inputs are timed against rx_clk and cfg_clk_out; their registers also carry the controllers' scan clocks in capture, which stay low through an at-speed capture, so those paths are only bounded by set_max_delay"
+
+# FUNCTIONAL INPUTS IN SHIFT
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rx_lane*", "rx_dsk", "s_axi_*"]
+reason = "the shift constraints leave scan_en free so that its own paths are timed, and the search takes it as 0; through shift the tester holds scan_en high, so the scan flops take SI and these inputs reach none of them; the AXI4-Lite ready and valid registers, which are not on a chain, take them on the cfg scan clock, and those paths are only bounded by set_max_delay, as in capture"

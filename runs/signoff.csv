@@ -2,6 +2,7 @@ name,figure,value
 bantayan_dsk,bench_duty_pct,87.35
 bantayan_dsk,bench_lock_cycles,1543
 bantayan_dsk,bench_offsets,32
+bantayan_dsk,bench_pin_to_fifo_cycles,12
 bantayan_dsk,bench_power_from_ns,6638
 bantayan_dsk,bench_power_to_ns,17068
 bantayan_dsk,bench_reset_lock_cycles,2435

@@ -3,7 +3,7 @@ Integration notes
 
 These notes are for the chip team that places four copies of Bantayan-DSK,
 one per line port. Ports and registers are in :doc:`interface`, behaviour in
-:doc:`specification`. Figures are from run r14 (commit 1338a7a) unless a
+:doc:`specification`. Figures are from run r15 (commit db10662) unless a
 row says otherwise.
 
 Outline and pins
@@ -17,15 +17,15 @@ the register and test pins on the north edge, and ``core_clk`` with
 pin is a 0.024 x 0.3 um shape on the die edge, on M5 for the south and
 north edges and on M4 for the east edge.
 
-.. image:: ../runs/images/r14_pins.png
+.. image:: ../runs/images/r15_pins.png
    :width: 700
 
-The picture is drawn from the routed database of run r14 by
+The picture is drawn from the routed database of run r15 by
 ``scripts/pin_map.py``, which also prints the table below::
 
   klayout -zz -r scripts/pin_map.py -rd def_file=build/flow/final/bantayan_dsk.def \
     -rd sram_lef=$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef \
-    -rd image=runs/images/r14_pins.png
+    -rd image=runs/images/r15_pins.png
 
 Positions are x from the block's west edge (y for the east edge) in um.
 Each run is placed in the order given, from west to east, with the most
@@ -192,8 +192,8 @@ block's sign-off.
    * - ``out_*``, output
      - ``core_clk``
      - 450 / 30
-     - the mean clock arrival at the output registers (172.3 ps at SS,
-       134.1 at TT, 114.1 at FF)
+     - the mean clock arrival at the output registers (172.2 ps at SS,
+       134.0 at TT, 114.1 at FF)
      - all three
    * - ``s_axi_*``, input and output
      - ``cfg_clk_out``
@@ -203,7 +203,9 @@ block's sign-off.
    * - ``scan_en``, ``test_mode``, input
      - ``scan_clk``
      - 2,000 / 0
-     - the ``scan_clk`` pin
+     - the mean arrival of ``scan_clk`` at its registers, the clock
+       controllers' ``double_pulse_reg`` (92.8 ps at SS, 75.1 at TT,
+       65.3 at FF)
      - all three
    * - ``scan_in*`` input, ``scan_out*`` output
      - ``scan_clk``
@@ -229,7 +231,7 @@ Clocks
 ------
 
 The chip's clock trees must allow for the block's own latency. The project's
-clock report of run r14 gives these arrivals from each clock pin to the
+clock report of run r15 gives these arrivals from each clock pin to the
 block's registers and SRAM clock pins, after routing and without OCV
 derate. The fifth column is the mean arrival at the registers behind the
 ports, as the sign-off command's port skew check gives it, from which the
@@ -245,29 +247,29 @@ port budgets count.
      - port registers' mean, SS / TT / FF (ps)
      - skew, SS / TT / FF (ps)
    * - ``rx_clk``
-     - 221.0 to 251.9
-     - 173.0 to 197.9
-     - 147.9 to 169.8
-     - 226.0 / 178.5 / 154.1 (lane capture)
-     - 30.9 / 24.9 / 21.9
+     - 222.4 to 254.4
+     - 173.5 to 200.0
+     - 148.2 to 171.8
+     - 227.2 / 179.4 / 154.8 (lane capture)
+     - 32.0 / 26.6 / 23.6
    * - ``core_clk``
-     - 168.4 to 186.0
-     - 130.2 to 145.9
-     - 110.0 to 125.3
-     - 172.3 / 134.1 / 114.1 (outputs)
-     - 17.6 / 15.7 / 15.2
+     - 168.5 to 187.3
+     - 130.3 to 147.3
+     - 110.0 to 126.7
+     - 172.2 / 134.0 / 114.1 (outputs)
+     - 18.8 / 17.0 / 16.7
    * - ``cfg_clk``, from ``core_clk``
-     - 214.1 to 223.5
-     - 167.1 to 174.3
-     - 142.1 to 150.0
-     - 211.8 / 165.5 / 141.4 (AXI4-Lite)
-     - 9.4 / 7.2 / 7.9
+     - 212.4 to 222.2
+     - 165.5 to 173.2
+     - 141.0 to 149.0
+     - 210.5 / 164.3 / 140.3 (AXI4-Lite)
+     - 9.7 / 7.7 / 8.0
 
 The specification's caps are 350 ps of insertion on ``rx_clk`` and
 ``core_clk``, 420 ps on ``cfg_clk`` and 80 ps of skew in each domain.
 
 In shift, ``scan_clk`` reaches each domain through that domain's clock
-controller. The sign-off run r14 gives these mean arrivals at the registers
+controller. The sign-off run r15 gives these mean arrivals at the registers
 behind the ports in the shift mode:
 
 .. list-table::
@@ -278,17 +280,17 @@ behind the ports in the shift mode:
      - TT (ps)
      - FF (ps)
    * - rx
-     - 294.6
-     - 235.0
-     - 204.1
+     - 296.3
+     - 236.4
+     - 205.3
    * - core
-     - 240.0
-     - 189.9
-     - 163.6
+     - 240.2
+     - 190.1
+     - 163.8
    * - cfg
-     - 259.4
-     - 206.4
-     - 178.7
+     - 258.3
+     - 205.5
+     - 178.0
 
 Test
 ----
@@ -301,6 +303,17 @@ Test
   ``scan_clk`` low for at least three fast cycles after every change of
   ``scan_en`` (6 ns for cfg), and leaves at least six fast cycles (12 ns
   for cfg) between the fall and the rise of ``scan_en``.
+* The tester changes ``scan_en`` and ``test_mode`` no earlier than the mean
+  arrival of ``scan_clk`` at its registers, the clock controllers'
+  ``double_pulse_reg``, and no later than 2 ns after it. In run r15 that
+  arrival is 92.8 ps after the ``scan_clk`` pin at SS and 65.3 ps at FF.
+* The run record "Run r15: scan_en in shift" times ``scan_en`` from its
+  pin in run r15. At SS it reaches the scan flop SE pins at most
+  1,846.0 ps after the pin, and the synchronizers of the rx, core and cfg
+  controllers at 101.9, 98.1 and 98.1 ps. Its earliest arrival at FF is
+  285.3 ps, at a scan flop. The worst slacks are +365.2 ps of setup at SS,
+  at the core controller's synchronizer, and +56.8 ps of hold at FF, at a
+  scan flop, and no endpoint is violated.
 * In test mode the reset pins bypass their synchronizers, so the test
   program changes ``rx_rst_n``, ``core_rst_n`` and ``cfg_rst_n`` only while
   no controller passes a clock (``scan_clk`` low in shift, no capture
@@ -325,7 +338,7 @@ Inside the block (``flow/pdn.tcl``) the grid has rails on M1 and M2, a
 (0.288 um) under the M8 straps. Over each SRAM, M5 straps at 2.4 um pick up
 the macro's M4 supply bars.
 
-With the block fed at the M8 straps, the sign-off run r14 measured these
+With the block fed at the M8 straps, the sign-off run r15 measured these
 figures on the full-rate workload (``test=workload``, functional mode, TT).
 The SRAMs' power is what their typical Liberty view gives plus the 2 mW
 per SRAM that the specification counts, so both power and drop are
@@ -335,9 +348,9 @@ estimates.
    :header-rows: 1
 
    * - figure
-     - r14
+     - r15
    * - total power
-     - 50.3 mW
+     - 50.4 mW
    * - of it in the SRAMs
      - 34.0 mW
    * - clock network
@@ -407,22 +420,24 @@ or 0.5 ps and holds every other file to its committed bytes.
   ``cfg_clk_out`` edge with a two-cycle multicycle path, as
   ``bantayan_dsk_model_top.sdc`` does.
 * The models take the latest clock-to-output for hold as well, so hold at
-  the outputs reads up to 10.4 ps better than the netlist gives (run r14).
+  the outputs reads up to 10.8 ps better than the netlist gives (run r15).
   Keep 15 ps of hold margin on ``out_*`` and the AXI4-Lite outputs, or time
   them with the netlist and parasitics.
 * The models leave out common-path pessimism removal, which costs up to
-  9.4 ps of setup at the AXI4-Lite inputs (run r14).
+  9.3 ps of setup at the AXI4-Lite inputs (run r15).
 * The SRAM view is typical only, so the models' paths through the SRAMs are
   estimates at SS and FF.
-* Inside the block the worst hold slack at FF is +8.3 ps (run r14), on
-  lane 2's SRAM write data, after the hold ECO on the routed design. A
-  chip that times the block flat, with its own parasitics and derates
-  around it, should expect a few ps less there and check that path.
+* Inside the block the worst hold slack at FF is +9.1 ps (run r15), in
+  lane 8's front end from a capture register to the packed word
+  (``captured[15]`` to ``packed_word[63]``), after the hold ECO on the
+  routed design. A chip that times the block flat, with its own parasitics
+  and derates around it, should expect a few ps less there and check that
+  path.
 
 ``make views_trial`` puts one instance of the model in a top whose ports
 carry the block's budgets, and compares each interface's worst slack with
 the flat routed design under the block's own constraints, both without OCV
-derate. Run r14 gave these slacks in ps:
+derate. Run r15 gave these slacks in ps:
 
 .. list-table::
    :header-rows: 1
@@ -432,21 +447,21 @@ derate. Run r14 gave these slacks in ps:
      - hold SS, flat / model
      - hold FF, flat / model
    * - lane inputs
-     - 557.9 / 557.9
-     - 105.2 / 105.2
-     - 47.5 / 47.5
+     - 553.9 / 553.9
+     - 105.9 / 105.9
+     - 46.5 / 46.5
    * - framer outputs
-     - 338.8 / 334.8
-     - 145.2 / 155.6
-     - 88.9 / 94.6
+     - 338.4 / 334.9
+     - 143.6 / 154.4
+     - 88.3 / 94.2
    * - AXI4-Lite inputs
-     - 711.7 / 702.4
-     - 40.4 / 40.6
-     - 16.1 / 16.3
+     - 711.6 / 702.3
+     - 39.7 / 40.6
+     - 15.6 / 16.3
    * - AXI4-Lite outputs
-     - 648.4 / 649.2
-     - 77.8 / 83.8
-     - 30.9 / 34.0
+     - 650.7 / 651.5
+     - 79.1 / 85.0
+     - 31.5 / 34.6
 
 The trial fails when a difference exceeds 12 ps or a model slack is
 negative.

@@ -27,6 +27,7 @@ read_sdc [file join [file dirname [info script]] .. constraints shift.sdc]
 set delay [expr {$corner eq "FF" ? "min" : "max"}]
 set channel [open $::env(REPORT_OUT) w]
 puts $channel "corner $corner delay $delay"
+puts $channel "reference [format %.1f [mean_clock_arrival scan_clk $corner]]"
 close $channel
 report_checks -from [get_ports scan_en] -path_delay $delay -group_path_count 100000 \
   -endpoint_path_count 1 -format end -digits 1 >> $::env(REPORT_OUT)

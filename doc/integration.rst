@@ -4,7 +4,8 @@ Integration notes
 These notes are for the chip team that places four copies of Bantayan-DSK,
 one per line port. Ports and registers are in :doc:`interface`, behaviour in
 :doc:`specification`. Figures are from run r15 (commit db10662) unless a
-row says otherwise.
+row says otherwise. The release run r16 (commit 4dfae1b) built the same
+layout byte for byte.
 
 Outline and pins
 ----------------
@@ -307,13 +308,14 @@ Test
   arrival of ``scan_clk`` at its registers, the clock controllers'
   ``double_pulse_reg``, and no later than 2 ns after it. In run r15 that
   arrival is 92.8 ps after the ``scan_clk`` pin at SS and 65.3 ps at FF.
-* The run record "Run r15: scan_en in shift" times ``scan_en`` from its
-  pin in run r15. At SS it reaches the scan flop SE pins at most
-  1,846.0 ps after the pin, and the synchronizers of the rx, core and cfg
-  controllers at 101.9, 98.1 and 98.1 ps. Its earliest arrival at FF is
-  285.3 ps, at a scan flop. The worst slacks are +365.2 ps of setup at SS,
-  at the core controller's synchronizer, and +56.8 ps of hold at FF, at a
-  scan flop, and no endpoint is violated.
+* The run record "Run r16: scan_en in shift" times ``scan_en`` from the
+  tester's change in run r16. At SS it reaches the scan flop SE pins at
+  most 1,852.3 ps after the change, the clock gates' SE pins at 1,710.2 ps,
+  and the synchronizers of the rx, core and cfg controllers at 108.1, 104.3
+  and 104.3 ps. Its earliest arrival at FF is 280.9 ps, at a scan flop. The
+  worst slacks are +266.2 ps of setup at SS, at the core controller's
+  synchronizer, and +117.7 ps of hold at FF, at a scan flop, and no
+  endpoint is violated.
 * In test mode the reset pins bypass their synchronizers, so the test
   program changes ``rx_rst_n``, ``core_rst_n`` and ``cfg_rst_n`` only while
   no controller passes a clock (``scan_clk`` low in shift, no capture

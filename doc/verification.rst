@@ -8,7 +8,39 @@ and compares every valid output word with the reference model
 ``tests/cases/`` (``python3 model/make_cases.py``), and
 ``python3 model/check_model.py`` checks the model against the transmitter on
 its own. The sign-off command runs the bench on the RTL, counts coverage and
-draws mutants. Figures below are from the sign-off run r14 at commit 1338a7a.
+draws mutants. Figures below are from the sign-off run r14 at commit 1338a7a
+unless a paragraph names another run. The release run r16 is summed up in
+the section below.
+
+Release run
+-----------
+
+Run r16 is ``make signoff SIGNOFF_ARGS=--release`` at commit 4dfae1b from an
+empty build folder. With the release bars only the design's own bench counts
+for coverage and mutants.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - r16
+   * - bench, on the RTL
+     - 12 of 12 runs (17 items with the test-mode bench), ``P`` = 12
+   * - gate-level, synthesized and routed netlists, three random starts and
+       all ones
+     - 24 of 24 runs
+   * - coverage, lines and branches
+     - 98.46% and 97.33%
+   * - mutants, all and control
+     - 28 of 30 and 19 of 20; survivors 22 (caught only by the test-mode
+       bench), 27 (proven below) and 91
+   * - planted faults
+     - 8 of 8 caught
+   * - project's own checks after the sign-off
+     - all passed: clock report, pulse simulation on the RTL and the routed
+       netlist, scan shift (16 chains, 39,813 bits), test-mode bench on the
+       routed netlist, four-state check, proofs, ``scan_en`` report, views
+       trial
 
 Bench runs
 ----------
@@ -107,11 +139,10 @@ new bench, gave:
      - 12, on all ten lanes
      - ``P`` = 12 on every lane, ``bench_max_pin_to_fifo_cycles`` 12, goal
        met
-   * - synthesized and routed netlists of run r14, three random starts and
+   * - synthesized and routed netlists of run r16, three random starts and
        all ones each
      - 12 per run
-     - all 24 gate-level runs pass, each of the eight ``test=framer`` runs
-       prints 12
+     - all 24 gate-level runs pass
 
 Two planted faults show that the bench sees a change of ``P``:
 

@@ -69,9 +69,33 @@ Run r16
 
 r16 is ``make signoff SIGNOFF_ARGS=--release`` at commit 4dfae1b in a clean
 checkout, from an empty build folder. The constraints change no repair, so
-every database from synthesis to the final one is byte for byte r15's, and
-only the three mode constraints among the views differ, in the test pins'
-input delays. The result is in the section below.
+every database from synthesis to the final one is byte for byte r15's. The
+final SPEF and GDS differ from r15's only in their date stamps, the views,
+which carry none, are byte for byte the committed ones, and only the three
+mode constraints among them differ from r15's, in the test pins' input
+delays. It gave::
+
+  PASS  rebuilt      9 of 9 items passed
+  PASS  crossings    28 of 28 items passed
+  PASS  sdc          31 of 31 items passed
+  PASS  gatesim      24 of 24 items passed
+  PASS  goals        4 of 4 items passed
+  PASS  faults       8 of 8 items passed
+  PASS  record       23 of 23 items passed
+  SIGNOFF PASS bantayan_dsk: 31 passed; not applicable: frozen, antenna, levels
+  SCAN PASS: 16 chains, 39813 bits compared
+  TEST MODE PASS: capture on build/flow/final/bantayan_dsk.v: workload pass (2 frames, 4609 rx cycles, 0 errors), ...
+  views trial SS: pass
+  views trial FF: pass
+
+The clock report passed at SS, TT and FF, the pulse simulation passed on
+the RTL and on the routed netlist at SS and FF, the four-state check passed
+and caught its four planted misses, and both proofs passed with their
+must-fail tasks caught. With the release bars the design's own bench alone
+counts: coverage 98.46% of lines and 97.33% of branches, mutants 28 of 30
+and 19 of 20 in control. ``record`` compared r16's figures with those that
+r15 wrote, together with the bench figures of commit 4dfae1b, and found all
+23 within their bounds.
 
 Figures
 -------

@@ -164,3 +164,27 @@ judged. Area is the standard-cell area without the SRAMs.
      - 0 (router and deck)
      - 38,665
      - 5,869
+   * - :doc:`r16_release`, r15
+     - db10662
+     - GDS and full sign-off, from a clean build, with the hold ECO in
+       every mode: SIGNOFF FAIL on ``sdc``, ``crossings`` (``scan_en``
+       newly timed in shift), ``rebuilt`` and ``goals`` (older views and
+       bench)
+     - +204.0 / +424.4 / +624.9
+     - 0
+     - +9.1 at FF in every mode
+     - 0
+     - 0 (router and deck)
+     - 39,053
+     - 5,912
+   * - :doc:`r16_release`, r16
+     - 4dfae1b
+     - GDS and full sign-off with ``--release``, from a clean build;
+       layout byte for byte r15's
+     - +204.0 / +424.4 / +624.9
+     - 0
+     - +9.1 at FF in every mode
+     - 0
+     - 0 (router and deck)
+     - 39,053
+     - 5,912

@@ -10,54 +10,74 @@ divided by two, and each clock domain has its own on-chip clock controller
 for at-speed capture. The block is one flat ASAP7 design of about 33,000
 cells.
 
-<img src="runs/images/r14_routed.png" alt="routed layout" width="480">
+<img src="runs/images/r15_routed.png" alt="routed layout" width="480">
 
-The routed design (run r14): eleven SRAMs in face-to-face pairs along the
-south edge, the lane logic above them, the FIFO, gearbox and framer in the
-east.
+The routed design of release 1.0 (drawn from run r15, whose layout run r16
+repeats byte for byte): eleven SRAMs in face-to-face
+pairs along the south edge, the lane logic above them, the FIFO, gearbox and
+framer in the east.
 
 ## Targets and results
 
-| target | limit | measured | run, commit |
-|---|---|---|---|
-| output duty at full OTU4 rate | at least 87.0% | 87.35% | bench `test=workload`, r14, 1338a7a |
-| lock of all lanes, scaled to 16 offsets | at most 4,000 rx cycles | 1,543 at 32 offsets (3,086 scaled) | bench `test=workload`, r14, 1338a7a |
-| bench runs | all pass | 12 of 12, also on both netlists; 3 of 3 in test mode | r14, 1338a7a |
-| mutants caught | 26 of 30, and 14 of 20 in control | 29 of 30, and 18 of 20 (28 of 30 by the design's bench alone) | r14, 1338a7a |
-| coverage of lines and branches | 90% each | 99.32% and 98.85% (98.5% and 97.3% by the design's bench alone) | r14, 1338a7a |
-| setup, all modes, SS, 5% OCV, extracted | no negative slack | core +201.8 ps, rx +422.9 ps, cfg +621.6 ps | r14, 1338a7a |
-| hold, func | no negative slack | SS +28.5, TT +15.9, FF +8.3 ps | r14, 1338a7a |
-| hold, shift and capture | no negative slack | SS +24.2, TT +15.9, FF +8.3 ps | r14, 1338a7a |
-| insertion delay rx / core / cfg | 350 / 350 / 420 ps | 252 / 186 / 224 ps at SS | r14, 1338a7a |
-| skew per domain | 80 ps | 31 / 18 / 9 ps at SS (project's report) | r14, 1338a7a |
-| clock slew | 60 ps | 38.3 ps at TT | r14, 1338a7a |
-| SLVT share | at most 35% | 1.5% | r14, 1338a7a |
-| power on the workload | none set | 50.3 mW, 34.0 mW of it in the SRAMs | r14, 1338a7a |
-| static IR drop per rail | 3% | 1.36% (9.5 mV) | r14, 1338a7a |
-| outline | near 2.2:1, long edge south | 172.6 x 78.6 um core (2.20:1) | r14, 1338a7a |
-| starting utilization | 53% | 53.0% at floorplan, 62.8% routed | r14, 1338a7a |
-| cells | about 50,000 planned, corrected to 33,000 | 33,065 synthesized, 38,665 routed | r14, 1338a7a |
-| DRC, LVS, routing | clean | 0 markers beyond the stock rules, LVS and routing pass | r14, 1338a7a |
+Every figure is from run r16, `make signoff SIGNOFF_ARGS=--release` from an
+empty build folder at commit 4dfae1b, unless the row says otherwise. Its
+layout is byte for byte that of run r15 (commit db10662), and
+`runs/r16_release.rst` gives both.
+
+| target | limit | measured |
+|---|---|---|
+| output duty at full OTU4 rate | at least 87.0% | 87.35% (bench `test=workload`) |
+| lock of all lanes, scaled to 16 offsets | at most 4,000 rx cycles | 1,543 at 32 offsets (3,086 scaled) |
+| latency from a lane pin to the FIFO, beyond the lane's delay | at most 14 rx cycles | 12 on every lane, at delays 0, 4,095 and every packer phase (bench `test=framer`) |
+| bench runs | all pass | 12 of 12 on the RTL and on both netlists; 4 of 4 in test mode, on the RTL and the routed netlist |
+| mutants caught, by the design's bench alone | 26 of 30, and 14 of 20 in control | 28 of 30, and 19 of 20; 29 of 30 with the test-mode bench as well (run r15) |
+| coverage of lines and branches, by the design's bench alone | 90% each | 98.46% and 97.33%; 99.32% and 98.85% with the test-mode bench as well (run r15) |
+| setup, all modes, SS, 5% OCV, extracted | no negative slack | core +204.0 ps, rx +424.4 ps, cfg +624.9 ps; shift +94.5 ps (core controller's scan gate enable, 500 ps bound) |
+| hold, every mode | no negative slack | SS +28.0 (func +30.1), TT +17.2, FF +9.1 ps |
+| `scan_en` in shift | three fast cycles to every scan flop, half a cycle to each controller | worst slack +1,006 ps at a scan flop, +266 ps at the core controller (SS); hold +117.7 ps (FF) |
+| insertion delay rx / core / cfg | 350 / 350 / 420 ps | 254 / 187 / 222 ps at SS |
+| skew per domain | 80 ps | 32 / 19 / 10 ps at SS (project's report) |
+| clock slew | 60 ps | 38.9 ps at TT |
+| SLVT share | at most 35% | 1.5% |
+| power on the workload | none set | 50.4 mW, 34.0 mW of it in the SRAMs |
+| static IR drop per rail | 3% | 1.36% (9.5 mV) |
+| die area | at most 14,700 um2 | 14,663.6 um2 (176.904 x 82.89 um, 2.13:1) |
+| outline | near 2.2:1, long edge south | 172.6 x 78.6 um core (2.20:1) |
+| starting utilization | 53% | 53.0% at floorplan, 63.1% routed |
+| cells | about 50,000 planned, corrected to 33,000 | 33,065 synthesized, 39,053 routed |
+| DRC, LVS, routing | clean | 0 markers beyond the stock rules, LVS and routing pass |
 
 ## Status
 
-The design is **signed off** in all three modes. `make signoff` at commit
-1338a7a built it from an empty build folder to GDS and gave
-`SIGNOFF PASS bantayan_dsk: 28 passed` (run r14), and the project's own
-checks and the trial of the hand-off views in the same run passed.
-`signoff/pending` is empty. Run r14 adds a hold ECO on the routed design
-(`flow/eco.tcl`), which lifts the worst hold at FF from +5.0 ps (run r12)
-to +8.3 ps with 133 hold buffers. Runs r07 to r10 had passed as well, but
-the four-state check of those runs did not look at `out_valid` and
-`out_sof`. Once it did, it failed, and the RTL change below answers it.
-`runs/` gives the figures of each run.
+Release 1.0 is tagged `v1.0`. `make signoff SIGNOFF_ARGS=--release` at
+commit 4dfae1b built the design from an empty build folder to GDS (run
+r16), and the sign-off command, with its release bars, and every check of
+the project passed. The commit tagged `v1.0` adds only documents and run
+records to 4dfae1b, and `doc/release_notes.rst` lists what it closes and
+what stays open. `signoff/pending` is empty.
 
 The `signoff` command is the sign-off. The project's own scripts, run by
 `make signoff` after it, measure what it does not: insertion delay, skew,
 SLVT share and utilization per corner, and the ends of the rx trunk
-(`scripts/clock_report.tcl`), the scan shift through all sixteen chains, the controllers' pulses, the
-four-state reset, and the port slacks through the timing models against the
-flat design (`make views_trial`).
+(`scripts/clock_report.tcl`), the scan shift through all sixteen chains,
+the controllers' pulses on the RTL and on the routed netlist with SDF, the
+test-mode bench on the routed netlist, the four-state reset, the two
+proofs of `tests/proofs`, the arrival of `scan_en` in shift, and the port
+slacks through the timing models against the flat design
+(`make views_trial`). The clock report, the scan shift, the pulse
+simulation, the four-state check, the floorplan check, the views trial and
+the bench's latency measurement each have a planted fault under `[[fault]]`
+in `signoff/bantayan_dsk.toml`, which the sign-off's `faults` check runs,
+and each proof has a task with a dropped assumption that must fail.
+
+Open, with the reason in `doc/release_notes.rst`:
+
+* mutant 91 (the reset value of the rx-reset synchronizer in `cfg_to_rx`)
+  survives. It moves a resend after a cfg reset by one edge, which a
+  synchronizer may do in silicon anyway, so no test against the
+  specification can catch it;
+* no chip-level run has used the hand-off views;
+* the SerDes lane bit order is still to be confirmed by the chip team.
 
 RTL freeze is declared at commit bf9a472. Two RTL changes have been made
 since, each with its reason from a report or a failing test:
@@ -74,7 +94,8 @@ since, each with its reason from a report or a failing test:
 
 The project needs these tools on the path: `signoff` (the sign-off command,
 which judges every check of the design), Yosys with `read_slang`, OpenROAD,
-Verilator, Icarus Verilog, KLayout and Python 3. The ASAP7 kit is read where
+Verilator, Icarus Verilog, KLayout, SymbiYosys with `yices-smt2`, and
+Python 3. The ASAP7 kit is read where
 the OpenROAD flow scripts install it (`$FLOW_HOME/platforms/asap7`).
 
 | command | what it does |
@@ -89,6 +110,11 @@ the OpenROAD flow scripts install it (`$FLOW_HOME/platforms/asap7`).
 | `tests/occ/run.sh` | the clock controller pulse simulation |
 | `tests/scan/run.py` | the scan shift simulation through all sixteen chains of the placed netlist |
 | `tests/four_state/run.sh` | the four-state reset simulation of the RTL in Icarus, with runs that must be caught |
+| `python3 tests/occ/netlist.py --build build/flow` | the three controllers of the routed netlist in Icarus, with SDF at SS and FF |
+| `python3 tests/test_mode/run.py --netlist build/flow/final/bantayan_dsk.v` | the test-mode bench on the routed netlist |
+| `tests/proofs/run.sh` | the proof that the framer's `found_held` without its reset changes no output, and the reset synchronizer's proof |
+| `python3 scripts/scan_enable_report.py` | the arrival of `scan_en` at every scan flop, clock gate and controller in shift, at SS and FF |
+| `python3 scripts/worst_paths.py` | the five worst setup and hold paths of each clock and mode from a sign-off folder |
 | `python3 model/make_cases.py` | regenerates the bench's inputs in `tests/cases/` from the reference model |
 
 `build/` holds every result and is not committed.
@@ -100,4 +126,6 @@ the OpenROAD flow scripts install it (`$FLOW_HOME/platforms/asap7`).
 - `doc/design_review.rst`: the faults found in the plan and what covers each.
 - `doc/integration.rst`: what the chip team needs to place the block.
 - `doc/verification.rst`: the bench, its runs, and what it does not reach.
+- `doc/release_notes.rst`: what release 1.0 contains and what stays open.
+- `views/`: the hand-off views that are committed, and the checksums of the rest.
 - `runs/`: the run table and a record of each run that decided something.

@@ -5,8 +5,10 @@ Release 1.0
 -----------
 
 Release 1.0 is the first hand-off of Bantayan-DSK to the chip team. It is
-tagged ``v1.0``. The design and its flow are those of commit 4dfae1b, and the
-tagged commit adds only documents and run records to it.
+tagged ``v1.0``. The design and its flow are those of commit 4dfae1b. Commit
+74e398a adds the documents and run records of run r16 and one line of the
+``scan_en`` report, and the commits after it up to the tag change only
+documents and run records.
 
 It contains:
 
@@ -29,7 +31,9 @@ We signed it off with run r16, ``make signoff SIGNOFF_ARGS=--release`` from
 an empty build folder at commit 4dfae1b. The sign-off command ran with its
 release bars and gave ``SIGNOFF PASS``, and every check of the project that
 ``make signoff`` runs after it passed. Run r16's layout is byte for byte
-that of run r15 (commit db10662), which ``runs/signoff.csv`` records.
+that of run r15 (commit db10662), which ``runs/signoff.csv`` records. Run
+r17, ``make signoff-checks SIGNOFF_ARGS=--release`` at commit 74e398a on
+r16's build, in which ``make`` rebuilt no stage, passed in the same way.
 
 .. list-table::
    :header-rows: 1

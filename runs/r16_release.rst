@@ -97,6 +97,17 @@ and 19 of 20 in control. ``record`` compared r16's figures with those that
 r15 wrote, together with the bench figures of commit 4dfae1b, and found all
 23 within their bounds.
 
+Run r17
+-------
+
+r17 is ``make signoff-checks SIGNOFF_ARGS=--release`` at commit 74e398a, in
+r16's checkout and on r16's build. 74e398a adds r16's documents and run
+records and the reference arrival of the ``scan_en`` report to 4dfae1b, so
+``make`` found every stage's inputs unchanged and rebuilt nothing. The
+sign-off command gave ``SIGNOFF PASS bantayan_dsk: 31 passed; not
+applicable: frozen, antenna, levels`` with the release bars, with the same
+figures as r16, and every check of the project passed again.
+
 Figures
 -------
 

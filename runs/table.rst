@@ -188,3 +188,13 @@ judged. Area is the standard-cell area without the SRAMs.
      - 0 (router and deck)
      - 39,053
      - 5,912
+   * - :doc:`r16_release`, r17
+     - 74e398a
+     - full sign-off with ``--release`` on r16's build, no stage rebuilt
+     - +204.0 / +424.4 / +624.9
+     - 0
+     - +9.1 at FF in every mode
+     - 0
+     - 0 (router and deck)
+     - 39,053
+     - 5,912

@@ -52,9 +52,12 @@ layout is byte for byte that of run r15 (commit db10662), and
 Release 1.0 is tagged `v1.0`. `make signoff SIGNOFF_ARGS=--release` at
 commit 4dfae1b built the design from an empty build folder to GDS (run
 r16), and the sign-off command, with its release bars, and every check of
-the project passed. The commit tagged `v1.0` adds only documents and run
-records to 4dfae1b, and `doc/release_notes.rst` lists what it closes and
-what stays open. `signoff/pending` is empty.
+the project passed. Commit 74e398a adds the documents and run records of
+r16 and the `scan_en` report's reference arrival. On r16's build, whose
+stages `make` found unchanged, `make signoff-checks SIGNOFF_ARGS=--release`
+at 74e398a passed as well (run r17). The commits after it up to `v1.0`
+change only documents and run records. `doc/release_notes.rst` lists what
+the release closes and what stays open. `signoff/pending` is empty.
 
 The `signoff` command is the sign-off. The project's own scripts, run by
 `make signoff` after it, measure what it does not: insertion delay, skew,

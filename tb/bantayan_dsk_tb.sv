@@ -1869,6 +1869,12 @@ module bantayan_dsk_tb;
   localparam int LATENCY_BASE = 4080;
   localparam int LATENCY_STEP = 8;
   localparam int QUIET_CFG_CYCLES = 16;         // no transfer is under way after this
+  // The specification's counts with ideal sampling, which the RTL and the
+  // netlists without delays give: the bench runs on nothing else. The
+  // ranges of one rx edge either way are the silicon's, and are checked
+  // first, so that a miss names the bound it breaks.
+  localparam int IDEAL_WRITE_TAKE = 3;          // rx edges after the send
+  localparam int IDEAL_RESET_TAKE = 5;          // rx edges after cfg edge 4
 
   real        rx_edge_time [1024];              // by rx edge number, as u_source.cycle counts them
   real        rx_rise_time = 0.0;
@@ -2042,6 +2048,9 @@ module bantayan_dsk_tb;
     taken_edges(sent, what, earliest, latest);
     if (earliest < 2 || latest > 4) begin
       error($sformatf("%s: taken on rx edge %0d to %0d after the send, expected 2 to 4", what, earliest, latest));
+    end else if (earliest > IDEAL_WRITE_TAKE || latest < IDEAL_WRITE_TAKE) begin
+      error($sformatf("%s: taken on rx edge %0d to %0d after the send, expected %0d with ideal sampling", what,
+                      earliest, latest, IDEAL_WRITE_TAKE));
     end
     if (earliest == latest && latest >= 0 && latest < 8) begin
       write_takes[latest]++;
@@ -2087,6 +2096,9 @@ module bantayan_dsk_tb;
     taken_edges(fourth_edge, what, earliest, latest);
     if (earliest < 4 || latest > 6) begin
       error($sformatf("%s: taken on rx edge %0d to %0d after edge 4, expected 4 to 6", what, earliest, latest));
+    end else if (earliest > IDEAL_RESET_TAKE || latest < IDEAL_RESET_TAKE) begin
+      error($sformatf("%s: taken on rx edge %0d to %0d after edge 4, expected %0d with ideal sampling", what,
+                      earliest, latest, IDEAL_RESET_TAKE));
     end
     if (earliest == latest && latest >= 0 && latest < 8) begin
       reset_takes[latest]++;

@@ -4,8 +4,8 @@ Integration notes
 These notes are for the chip team that places four copies of Bantayan-DSK,
 one per line port. Ports and registers are in :doc:`interface`, behaviour in
 :doc:`specification`. Figures are from run r15 (commit db10662) unless a
-row says otherwise. The release run r16 (commit 4dfae1b) built the same
-layout byte for byte.
+row says otherwise. The release runs r16 (commit 4dfae1b) and r19 (commit
+cbb94f9) built the same layout byte for byte.
 
 Outline and pins
 ----------------

@@ -5,10 +5,16 @@ Release 1.0
 -----------
 
 Release 1.0 is the first hand-off of Bantayan-DSK to the chip team. It is
-tagged ``v1.0``. The design and its flow are those of commit 4dfae1b. Commit
-74e398a adds the documents and run records of run r16 and one line of the
-``scan_en`` report, and the commits after it up to the tag change only
-documents and run records.
+tagged ``v1.0``. The design, its flow and its bench are those of commit
+cbb94f9, and the commits after it up to the tag change only documents and
+run records.
+
+An earlier candidate, commit 6eccef2 with the design and flow of commit
+4dfae1b, signed off in runs r16 and r17 but left mutant 91 surviving. Its
+tag did not reach the repository. Commit cbb94f9 changes only the bench,
+which now holds the configuration takes to the specification's counts with
+ideal sampling and catches mutant 91. Every stage of the flow has the same
+inputs as at 4dfae1b, so the layout is the same.
 
 It contains:
 
@@ -27,19 +33,22 @@ It contains:
 Sign-off
 --------
 
-We signed it off with run r16, ``make signoff SIGNOFF_ARGS=--release`` from
-an empty build folder at commit 4dfae1b. The sign-off command ran with its
-release bars and gave ``SIGNOFF PASS``, and every check of the project that
-``make signoff`` runs after it passed. Run r16's layout is byte for byte
-that of run r15 (commit db10662), which ``runs/signoff.csv`` records. Run
-r17, ``make signoff-checks SIGNOFF_ARGS=--release`` at commit 74e398a on
-r16's build, in which ``make`` rebuilt no stage, passed in the same way.
+Release 1.0 is signed off by run r19, ``make signoff SIGNOFF_ARGS=--release``
+in a clean checkout of commit cbb94f9, from an empty build folder, with the
+sign-off command at version 1.6d. The sign-off command ran with its release
+bars and gave ``SIGNOFF PASS`` (31 passed; frozen, antenna and levels not
+applicable), and every check of the project that ``make signoff`` runs after
+it passed. Run r19's netlists, SPEF, GDS and views are byte for byte those
+of runs r15 (commit db10662, whose figures ``runs/signoff.csv`` records) and
+r16. Run r20, ``make signoff-checks SIGNOFF_ARGS=--release`` on r19's build
+at the commit that adds r19's documents, in which ``make`` rebuilt no stage,
+is given in ``runs/table.rst``. ``runs/r19_release.rst`` is the record.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - run r16
+     - run r19
    * - setup at SS, core / rx / cfg
      - +204.0 / +424.4 / +624.9 ps
    * - worst setup in shift, SS
@@ -65,7 +74,7 @@ r16's build, in which ``make`` rebuilt no stage, passed in the same way.
    * - coverage of lines and branches, the design's bench alone
      - 98.46% and 97.33%
    * - mutants, the design's bench alone
-     - 28 of 30, and 19 of 20 in control
+     - 28 of 30, and 20 of 20 in control
 
 Closed in this release
 ----------------------
@@ -78,7 +87,8 @@ Closed in this release
   capture), on the extracted design.
 * The bench measures the latency from the pins to the FIFO on every lane.
 * The configuration latency is specified, and ``test=registers`` checks it,
-  which catches mutant 93.
+  both the silicon range and the count with ideal sampling, which catches
+  mutants 93 and 91.
 * The framer's ``found_held`` survivor is proven to change no output.
 * The controllers are simulated on the routed netlist with SDF at SS and FF,
   and the test-mode bench checks its outputs on the RTL and on the routed
@@ -93,13 +103,11 @@ Closed in this release
 Open
 ----
 
-* Mutant 91 survives. It inverts the reset value of the rx-reset
-  synchronizer inside ``cfg_to_rx`` and holds back the resend after a cfg
-  reset by one cfg cycle. The rx side then takes the set one edge later,
-  which the synchronizer that carries the cfg reset may also do in silicon,
-  so the specification's configuration latency allows both, and no test
-  against it can catch the mutant. We have no proof that the mutant's outputs
-  are always among those that the design can give.
+* Mutant 22 (lane 7's SRAM write enable stuck at 1) is caught only by the
+  test-mode bench, which does not count at a release; the design's own bench
+  catches 28 of 30. Mutant 27 survives and is proven to change no output.
+* No run with delays measures the configuration takes, so the silicon range
+  of the configuration latency is not exercised.
 * No chip-level run has used the views.
 * The lane bit order of the SerDes is still to be confirmed (see
   :doc:`integration`, Line side).

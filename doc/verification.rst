@@ -9,21 +9,24 @@ and compares every valid output word with the reference model
 ``python3 model/check_model.py`` checks the model against the transmitter on
 its own. The sign-off command runs the bench on the RTL, counts coverage and
 draws mutants. Figures below are from the sign-off run r14 at commit 1338a7a
-unless a paragraph names another run. The release run r16 is summed up in
+unless a paragraph names another run. The release run r19 is summed up in
 the section below.
 
 Release run
 -----------
 
-Run r16 is ``make signoff SIGNOFF_ARGS=--release`` at commit 4dfae1b from an
-empty build folder. With the release bars only the design's own bench counts
-for coverage and mutants.
+Run r19 is ``make signoff SIGNOFF_ARGS=--release`` in a clean checkout of
+commit cbb94f9 from an empty build folder. With the release bars only the
+design's own bench counts for coverage and mutants. The earlier release run
+r16 (commit 4dfae1b) gave the same figures except the mutants in control,
+19 of 20 with number 91 surviving, since its bench had only the range check
+of the configuration latency.
 
 .. list-table::
    :header-rows: 1
 
    * - check
-     - r16
+     - r19
    * - bench, on the RTL
      - 12 of 12 runs (17 items with the test-mode bench), ``P`` = 12
    * - gate-level, synthesized and routed netlists, three random starts and
@@ -32,8 +35,8 @@ for coverage and mutants.
    * - coverage, lines and branches
      - 98.46% and 97.33%
    * - mutants, all and control
-     - 28 of 30 and 19 of 20; survivors 22 (caught only by the test-mode
-       bench), 27 (proven below) and 91
+     - 28 of 30 and 20 of 20; survivors 22 (caught only by the test-mode
+       bench) and 27 (proven below)
    * - planted faults
      - 8 of 8 caught
    * - project's own checks after the sign-off
@@ -182,12 +185,21 @@ after the cfg edge in question.
   reset below every lane returns from 4,095 to its delay, 60 writes in all.
   Each write waits 16 to 20 cfg cycles after the previous take, so no
   transfer is under way. The take must fall on rx edge 2 to 4 after edge
-  B + 1.
+  B + 1, and its range must hold edge 3, the count with ideal sampling.
 * Cfg resets: the deskew lane is silenced until its framer is out of lock,
   so that the lanes which the reset makes automatic are not searched and
   stay at 4,095. The release is placed so that the first rx edge after cfg
   edge 4 comes 0.25, 0.65, 1.05 and 1.35 ns after it. The take must fall on
-  rx edge 4 to 6 after edge 4.
+  rx edge 4 to 6 after edge 4, and its range must hold edge 5, the count
+  with ideal sampling.
+
+The ranges of one edge either way are the silicon's. The bench runs only
+where sampling is ideal, on the RTL and on the netlists without delays (the
+sign-off's gate-level runs take cells from Liberty with no delay), so it
+also holds each take to the specification's count with ideal sampling. The
+silicon range is checked first, so that a miss names the bound it breaks.
+This second check came in at commit cbb94f9; the results below before it
+are from the range check alone.
 
 The run then goes back to the found delays from an rx reset. The check
 adds about 15 us of simulated time to ``test=registers``.
@@ -216,7 +228,8 @@ takes.
    * - mutant 91, reset value of ``u_rx_reset_sync`` inverted
      - all on rx edge 3
      - rx edge 6, 6, 6, 5
-     - pass
+     - pass with the range check alone; fail, 3 errors, with the count
+       with ideal sampling (commit cbb94f9)
 
 Every take that the bench inferred on the committed RTL was compared once
 with a probe build that watched the rx configuration register, which is not
@@ -442,7 +455,7 @@ reset needs test mode, where the framer never finds frames.
 
 The two mutants in ``cfg_to_rx`` change only when a configuration reaches
 the rx domain, never which one. The specification now bounds that latency,
-and the configuration latency check above catches one of them:
+and the configuration latency check above catches both:
 
 * Number 93, the resend condition inverted, sends the same set again and
   again, so an isolated write waits for the transfer under way. 42 of the
@@ -454,15 +467,25 @@ and the configuration latency check above catches one of them:
   this is one rx edge when the first rx edge after cfg edge 4 comes within
   about 1.14 ns of it, and none otherwise. The reset values were taken on
   rx edge 6 at 0.25, 0.65 and 1.05 ns and on edge 5 at 1.35 ns, against 5
-  at all four on the committed RTL. Edge 6 is within the specification,
+  at all four on the committed RTL. Edge 6 lies within the silicon range,
   because the synchronizer that carries the end of the cfg reset into rx
   takes it one edge late in silicon whenever it changes within the 1 ns
   crossing budget plus the difference of the cfg and rx insertion delays
-  (up to 420 ps and 350 ps) before an rx edge. A bound that rejected edge 6
-  would leave at most the 0.14 ns between that margin and 1.14 ns, and would
-  rest on insertion delays that the design does not fix. No port-visible
-  bound catches this mutant without denying the synchronizer's own
-  uncertainty, so it stays a survivor.
+  (up to 420 ps and 350 ps) before an rx edge, so the range check alone
+  passed it. The specification also gives the count with ideal sampling,
+  rx edge 5, and says that the RTL gives ideal sampling: the mutant sends
+  the reset values on cfg edge 6, not 5, and no synchronizer stands between
+  the end of the cfg reset and the send. Since commit cbb94f9 the bench
+  holds each take to that count, and ``test=registers`` fails on the mutant
+  with 3 errors, the first ``cfg reset, first rx edge 0.25 ns after edge 4:
+  taken on rx edge 6 to 6 after edge 4, expected 5 with ideal sampling``.
+  The bench trial of a copy of the RTL with the mutant applied by hand gave
+  those 3 errors, and the sign-off's mutants check of commit cbb94f9 (run
+  on 23 December 2026, ``--only lock,design,bench,coverage,mutants``)
+  caught mutant 91 with ``test=registers``: 29 of 30 over all modules and
+  20 of 20 in control logic, 28 of 30 and 20 of 20 by the design's own
+  bench alone. The survivors left are number 27 (proven above) and number
+  22 (caught only by the test-mode bench).
 
 A bounded property of this crossing (the rx side holds the registers'
 values once no write or reset has come for a while) was started with
@@ -668,18 +691,17 @@ Known gaps
   It rests on the specification's eight-word FIFO that is written in every
   cycle until it is full, and a change of that depth would show as a wrong
   ``P``. The planted faults show that a change of ``P`` is caught.
-* Mutant 91 in ``cfg_to_rx`` survives. It delays the resend after a cfg
-  reset by one rx edge at most, which the synchronizer's own uncertainty
-  allows.
 * The configuration latency check measures writes with no transfer under
   way and cfg resets. Writes that meet a transfer and the resend after an
   rx reset are not measured. After an rx reset the FIFO write side starts
   16 rx cycles after the reset, so the first word written already carries
   the resent set, and the delay lines still hold words from before the
   reset.
-* The check accepts one rx edge either way, as the specification does for
-  silicon, so it does not hold the RTL to its exact counts with ideal
-  sampling. It has not been run on the netlists.
+* The check holds each take to the count with ideal sampling, and to the
+  silicon range of one edge either way. It runs wherever the bench runs, on
+  the RTL and, in the sign-off's gate-level runs, on the netlists without
+  delays. No run with delays measures the takes, so the silicon range
+  itself is not exercised.
 
 * In shift the test-mode bench checks no output data, since ``out_data``
   and ``out_mfas`` have no defined value while ``out_valid`` is low, and

@@ -198,3 +198,26 @@ judged. Area is the standard-cell area without the SRAMs.
      - 0 (router and deck)
      - 39,053
      - 5,912
+   * - :doc:`r19_release`, r18
+     - 6eccef2
+     - stopped in global placement when the bench change of cbb94f9 was
+       ready; no result
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - :doc:`r19_release`, r19
+     - cbb94f9
+     - GDS and full sign-off with ``--release``, from a clean build on a new
+       machine, sign-off command 1.6d; SIGNOFF PASS, mutant 91 caught;
+       netlists, SPEF, GDS and views byte for byte r16's
+     - +204.0 / +424.4 / +624.9
+     - 0
+     - +9.1 at FF in every mode
+     - 0
+     - 0 (router and deck)
+     - 39,053
+     - 5,912

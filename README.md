@@ -12,17 +12,18 @@ cells.
 
 <img src="runs/images/r15_routed.png" alt="routed layout" width="480">
 
-The routed design of release 1.0 (drawn from run r15, whose layout run r16
+The routed design of release 1.0 (drawn from run r15, whose layout runs r16 and r19
 repeats byte for byte): eleven SRAMs in face-to-face
 pairs along the south edge, the lane logic above them, the FIFO, gearbox and
 framer in the east.
 
 ## Targets and results
 
-Every figure is from run r16, `make signoff SIGNOFF_ARGS=--release` from an
-empty build folder at commit 4dfae1b, unless the row says otherwise. Its
-layout is byte for byte that of run r15 (commit db10662), and
-`runs/r16_release.rst` gives both.
+Every figure is from run r19, `make signoff SIGNOFF_ARGS=--release` from an
+empty build folder in a clean checkout of commit cbb94f9, unless the row
+says otherwise. Its netlists, SPEF, GDS and timing views are byte for byte
+those of runs r15 and r16 (commits db10662 and 4dfae1b), and
+`runs/r19_release.rst` gives the run.
 
 | target | limit | measured |
 |---|---|---|
@@ -30,8 +31,8 @@ layout is byte for byte that of run r15 (commit db10662), and
 | lock of all lanes, scaled to 16 offsets | at most 4,000 rx cycles | 1,543 at 32 offsets (3,086 scaled) |
 | latency from a lane pin to the FIFO, beyond the lane's delay | at most 14 rx cycles | 12 on every lane, at delays 0, 4,095 and every packer phase (bench `test=framer`) |
 | bench runs | all pass | 12 of 12 on the RTL and on both netlists; 4 of 4 in test mode, on the RTL and the routed netlist |
-| mutants caught, by the design's bench alone | 26 of 30, and 14 of 20 in control | 28 of 30, and 19 of 20; 29 of 30 with the test-mode bench as well (run r15) |
-| coverage of lines and branches, by the design's bench alone | 90% each | 98.46% and 97.33%; 99.32% and 98.85% with the test-mode bench as well (run r15) |
+| mutants caught, by the design's bench alone | 26 of 30, and 14 of 20 in control | 28 of 30, and 20 of 20; 29 of 30 with the test-mode bench as well (`signoff run --only lock,design,bench,coverage,mutants` at cbb94f9) |
+| coverage of lines and branches, by the design's bench alone | 90% each | 98.46% and 97.33%; 99.32% and 98.85% with the test-mode bench as well (run r15, and the same source checks at cbb94f9) |
 | setup, all modes, SS, 5% OCV, extracted | no negative slack | core +204.0 ps, rx +424.4 ps, cfg +624.9 ps; shift +94.5 ps (core controller's scan gate enable, 500 ps bound) |
 | hold, every mode | no negative slack | SS +28.0 (func +30.1), TT +17.2, FF +9.1 ps |
 | `scan_en` in shift | three fast cycles to every scan flop, half a cycle to each controller | worst slack +1,006 ps at a scan flop, +266 ps at the core controller (SS); hold +117.7 ps (FF) |
@@ -49,15 +50,17 @@ layout is byte for byte that of run r15 (commit db10662), and
 
 ## Status
 
-Release 1.0 is tagged `v1.0`. `make signoff SIGNOFF_ARGS=--release` at
-commit 4dfae1b built the design from an empty build folder to GDS (run
-r16), and the sign-off command, with its release bars, and every check of
-the project passed. Commit 74e398a adds the documents and run records of
-r16 and the `scan_en` report's reference arrival. On r16's build, whose
-stages `make` found unchanged, `make signoff-checks SIGNOFF_ARGS=--release`
-at 74e398a passed as well (run r17). The commits after it up to `v1.0`
-change only documents and run records. `doc/release_notes.rst` lists what
-the release closes and what stays open. `signoff/pending` is empty.
+Release 1.0 is commit cbb94f9 with the documents and run records after it,
+tagged `v1.0`. `make signoff SIGNOFF_ARGS=--release` in a clean checkout of
+cbb94f9 built the design from an empty build folder to GDS (run r19), and
+the sign-off command, with its release bars, and every check of the project
+passed. Its netlists, SPEF, GDS and views are byte for byte those of the
+earlier release run r16 (commit 4dfae1b), whose bench let mutant 91
+survive. Run r20 is `make signoff-checks SIGNOFF_ARGS=--release` on r19's
+build at the commit that adds r19's documents; `runs/table.rst` gives its
+result. The commits after cbb94f9 change only documents and run records.
+`doc/release_notes.rst` lists what the release closes and what stays open.
+`signoff/pending` is empty.
 
 The `signoff` command is the sign-off. The project's own scripts, run by
 `make signoff` after it, measure what it does not: insertion delay, skew,
@@ -75,10 +78,11 @@ and each proof has a task with a dropped assumption that must fail.
 
 Open, with the reason in `doc/release_notes.rst`:
 
-* mutant 91 (the reset value of the rx-reset synchronizer in `cfg_to_rx`)
-  survives. It moves a resend after a cfg reset by one edge, which a
-  synchronizer may do in silicon anyway, so no test against the
-  specification can catch it;
+* mutant 22 (lane 7's SRAM write enable stuck at 1) is caught only by the
+  test-mode bench, which does not count at a release, and mutant 27 is
+  proven to change no output;
+* no run with delays measures the configuration latency, so its silicon
+  range is not exercised;
 * no chip-level run has used the hand-off views;
 * the SerDes lane bit order is still to be confirmed by the chip team.
 

@@ -115,9 +115,23 @@ design, ps)::
 Run r20
 -------
 
-``make signoff-checks SIGNOFF_ARGS=--release`` at the commit that adds
-this record, on r19's build, in which ``make`` rebuilt no stage. Its
-result is in ``runs/table.rst``.
+``make signoff-checks SIGNOFF_ARGS=--release`` at commit ff69bdf, which
+adds this record, on r19's build, in which ``make`` rebuilt no stage (its
+log names no flow stage). Exit status 0::
+
+   PASS  rebuilt      9 of 9 items passed, 0 s
+   PASS  mutants      2 of 2 items passed, 612 s
+   PASS  faults       8 of 8 items passed, 337 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS bantayan_dsk: 31 passed; not applicable: frozen, antenna, levels
+   SCAN PASS: 16 chains, 39813 bits compared
+   views trial SS: pass
+   views trial FF: pass
+
+Every figure, and every line of the project's own checks apart from run
+times, equals r19's (compared with ``diff``). The
+commits after ff69bdf up to the tag ``v1.0`` change only this record and
+the run table.
 
 Not done
 --------

@@ -221,3 +221,14 @@ judged. Area is the standard-cell area without the SRAMs.
      - 0 (router and deck)
      - 39,053
      - 5,912
+   * - :doc:`r19_release`, r20
+     - ff69bdf
+     - full sign-off with ``--release`` on r19's build, no stage rebuilt;
+       SIGNOFF PASS, own checks pass
+     - +204.0 / +424.4 / +624.9
+     - 0
+     - +9.1 at FF in every mode
+     - 0
+     - 0 (router and deck)
+     - 39,053
+     - 5,912

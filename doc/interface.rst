@@ -22,13 +22,15 @@ Ports
      - 16 each
      - ``rx_clk``
      - south
-     - data lanes; bit 0 is the earliest bit of each word
+     - data lanes; bit 0 is the earliest bit of each word (bit 15 when
+       ``CONTROL.bit_order`` is 1, release 1.1)
    * - ``rx_dsk``
      - in
      - 16
      - ``rx_clk``
      - south
-     - deskew lane; bit 0 earliest
+     - deskew lane; bit 0 earliest (bit 15 when ``CONTROL.bit_order`` is
+       1, release 1.1)
    * - ``rx_clk``
      - in
      - 1
@@ -190,12 +192,14 @@ Addresses are byte offsets. Fields not listed read 0.
    * - 0x000
      - ``ID``
      - RO
-     - 31:0 ``id``, 0x4253_4B01
+     - 31:0 ``id``, 0x4253_4B01 in release 1.0, 0x4253_4B02 in release 1.1
    * - 0x004
      - ``CONTROL``
      - RW
      - 0 ``search_enable``, 1; 1 ``restart``, reads 0 (write 1 unlocks all
-       lanes and searches them again)
+       lanes and searches them again); 8 ``bit_order``, 0 (release 1.1 only:
+       1 takes bit 15 of each lane word as the earliest; a change unlocks
+       all lanes and searches them again)
    * - 0x008
      - ``DSK_DELAY``
      - RW
@@ -242,3 +246,37 @@ Rx status and events are read from the latest snapshot, at most 16
 * Rx events raised in the last few cycles before an rx or cfg reset can be
   lost.
 * ``LANE_DELAY.delay`` reads 0 for an unlocked lane that is not manual.
+
+Change of bit order
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 only. A write that changes ``CONTROL.bit_order`` reads back at
+once and reaches the lanes with the configuration latency of any
+``CONTROL`` write. From the rx edge that takes it until the lanes lock
+again, within 2,000 ``rx_clk`` cycles at 32 offsets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - where
+     - seen
+   * - ``RX_STATUS.lane_locked``, ``LANE_DELAY``
+     - 0 from the next snapshot for every lane that is not manual, until the
+       lane locks again
+   * - ``RX_STATUS.dsk_locked``
+     - 0 for at least 256 rx cycles, then 1 once the deskew framer has found
+       the framing word in the new order
+   * - ``RX_EVENTS``
+     - ``global_search`` set; ``search_failed`` of a lane whose search the
+       change cut short; ``dsk_lock_lost`` is not set by the change
+   * - ``out_valid``, ``out_data``
+     - the same duty, words not aligned until every lane is locked
+   * - ``CORE_STATUS``, ``out_sof``, ``out_mfas``
+     - ``in_frame`` falls after five frames without the FAS and rises once
+       the frame is found again; ``out_sof`` and ``out_mfas`` follow the
+       frame as at any loss and regain
+
+A write of the value already set changes nothing. A cfg reset returns the
+setting to 0, which is a change when it was 1. An rx reset applies the
+setting again once the set is resent, and the lanes then lock as after any
+rx reset.

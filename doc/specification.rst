@@ -23,6 +23,13 @@ We number bits in time order throughout.
   ``rx_lane9`` and ``rx_dsk``, bit 0 is received first and bit 15 last. This
   is the order of the SerDes parallel interface; the integration notes repeat
   it for the chip team.
+* From release 1.1 the order at the pins is a setting, ``CONTROL.bit_order``.
+  At 0, its reset value, bit 0 is the earliest as above. At 1, bit 15 of each
+  word is the earliest, on all eleven lanes alike. Each lane front end reverses
+  the captured word when the setting is 1, after the capture register and
+  before the packer and the deskew framer, so every unit past the capture
+  register sees bit 0 earliest and everything below holds for both settings.
+  Release 1.0 has the order of setting 0 only.
 * Receive bit time: bit ``i`` of the word taken on ``rx_clk`` cycle ``n`` has
   receive time ``16n + i``.
 * The OTU4 stream bit ``10t + k`` is bit ``t`` of data lane ``k`` (lane bit
@@ -217,6 +224,48 @@ After a lane locks, its output is checked against the deskew lane.
   lane's ``search_failed``.
 * An unlocked lane that is not manual runs at ``d = 4095`` and reports a delay
   of 0.
+
+Change of bit order
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 only. The rx copy of ``CONTROL.bit_order`` crosses with the rest
+of the configuration set (see "Configuration latency"). Let rx edge C be the
+edge on which the rx domain takes a set whose ``bit_order`` differs from the
+one in use.
+
+* The lane word taken by the capture register on edge C is the first in the
+  new order, on every lane. The words already in the packers, the rings and
+  the realigner keep the old order.
+* On edge C + 1 the search restarts as for a change of ``D``. All lanes that
+  are not manual are unlocked on edge C + 2, an armed, frozen or searched lane
+  is aborted, and ``global_search`` is raised.
+* The deskew framer drops its lock on edge C + 2 and may not lock again until
+  64 write slots have passed since edge C + 1 (253 to 256 cycles). Every ring
+  has then been written again in the new order, and since a lane freezes at
+  least one write slot after it arms, no frozen ring holds a word of the old
+  order. The framer keeps looking for the framing word meanwhile, in the new
+  order only, and locks on the first confirmed find after the wait. The
+  forced loss of lock does not raise ``dsk_lock_lost``.
+* The configuration and status crossings and the FIFO are not reset, and
+  ``P`` stays 12.
+* Manual lanes keep their delays, which the chip's software must program for
+  the new order.
+
+All lanes must lock again within the lock time from reset, 4,000 cycles at
+16 offsets, which is 2,000 at the 32 offsets of this build. Counted from edge
+C, the lock of all ten lanes takes the wait of 256 cycles, up to one frame
+until the framer's next confirmed find, up to one frame until the first
+sample, ``D / 16`` cycles of freeze and ten searches in turn. At 32 offsets
+this sums to about 256 + 42 + 42 + 128 + 10 x 144 = 1,908 cycles at the reset
+``D`` and 2,036 at ``D = 4095``. The sum is an upper estimate, as it is for
+the lock from reset. The bench measures the time after a change in both
+directions at ``D = 0`` and ``D = 4095`` and prints the worst as a figure.
+
+Between the change and the new lock, ``out_valid`` keeps its duty, but the
+words are not aligned, as during any search. The OTU4 framer loses the frame
+after five frames without the FAS and finds it again once all lanes are
+locked. The setting changes nothing else, and a write of the same value does
+not restart the search.
 
 Manual lanes
 ~~~~~~~~~~~~
@@ -628,7 +677,9 @@ What a reset of one domain alone does:
      - The AXI4-Lite slave accepts nothing and its ready and valid outputs are
        low. The registers return to their reset values and are sent to the rx
        domain when the reset ends. If ``D`` had been changed, its return to
-       2,048 starts a new search of all lanes. Events are cleared.
+       2,048 starts a new search of all lanes. Events are cleared. In
+       release 1.1 ``CONTROL.bit_order`` returns to 0 as well, which is a
+       change of order when it was 1.
 
 
 Units
@@ -723,6 +774,11 @@ Unit ports
      - 12, 1, 1, 10, 120
      - configuration, held stable between updates; a change of
        ``restart_toggle`` is a restart
+   * - ``bit_order``
+     - in
+     - 1
+     - release 1.1: lane bit order, 1 for bit 15 earliest; held stable
+       between updates, and a change restarts the search
    * - ``fifo_data``
      - out
      - 160
@@ -750,7 +806,8 @@ registers, wired straight to the ports), ``in_frame``, ``mf_locked``,
 
 ``axi_regs`` (parameter ``CORR_OFFSETS``): ``clk``, ``rst``, ``rst_n_async`` (clears the ready and valid
 registers), the ``s_axi_*`` ports; out to ``cfg_to_rx`` the configuration set
-``{restart_toggle, search_enable, dsk_delay, manual, manual_delay}`` and
+``{restart_toggle, search_enable, dsk_delay, manual, manual_delay}``, with
+``bit_order`` above ``restart_toggle`` in release 1.1, and
 ``config_write`` (a pulse after each write to it); in from ``rx_to_cfg`` the
 rx status and event pulses and ``rx_in_reset``; in from the core domain
 ``in_frame``, ``mf_locked``, ``frame_lost``, ``frame_found`` and

@@ -264,11 +264,11 @@ again, within 2,000 ``rx_clk`` cycles at 32 offsets:
      - 0 from the next snapshot for every lane that is not manual, until the
        lane locks again
    * - ``RX_STATUS.dsk_locked``
-     - 0 for at least 256 rx cycles, then 1 once the deskew framer has found
+     - 0 for 253 to 256 rx cycles at least, then 1 once the deskew framer has found
        the framing word in the new order
    * - ``RX_EVENTS``
-     - ``global_search`` set; ``search_failed`` of a lane whose search the
-       change cut short; ``dsk_lock_lost`` is not set by the change
+     - ``global_search`` set; ``search_failed`` of a lane whose search result
+       met the restart; ``dsk_lock_lost`` is not set by the change
    * - ``out_valid``, ``out_data``
      - the same duty, words not aligned until every lane is locked
    * - ``CORE_STATUS``, ``out_sof``, ``out_mfas``

@@ -38,10 +38,9 @@ puts "Before: $corner $mode"
 report_worst_slack -min
 report_worst_slack -max
 
-# Only the ECO's own cells and nets may change.
+# Only the ECO's own nets may be buffered.
 protect_release_1_0
-
-set count_before [llength [$block getInsts]]
+set before [masters]
 
 # REPAIR
 # The slow corner takes the electrical and setup repair first.
@@ -58,10 +57,14 @@ unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells
 
-# The 1.0 cells are locked, so that only new buffers move.
+# Cells that were there before and kept their size are locked, so that
+# only new and resized cells move.
+set added [added_cells $before]
 set locked {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [$inst isDoNotTouch]} {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+      && [dict get $before $name] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -84,4 +87,4 @@ puts "After: $corner $mode"
 report_worst_slack -min
 report_worst_slack -max
 report_checks -path_delay min -group_path_count 5 -format end
-puts "REPAIR $corner $mode: [expr {[llength [$block getInsts]] - $count_before}] cells added"
+puts "REPAIR $corner $mode: [llength $added] cells added"

@@ -15,8 +15,9 @@ file mkdir $report_dir
 
 # EXTRACTED TIMING AT FF
 # Hold once more on the routed wires, a mode a session, as the 1.0 ECO stage
-# does, but on the ECO's own nets alone: the 1.0 endpoints keep the slack
-# that the 1.0 sign-off passed.
+# does, and on every net, so that the 1.0 endpoints get back the margin that
+# the new routing took. Nets that an earlier session buffered have lost
+# their wires and are timed without them.
 read_corner_libs {FF}
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
@@ -33,36 +34,33 @@ if {$mode eq "shift"} {
 puts "Before: FF $mode"
 report_worst_slack -min
 report_worst_slack -max
-report_checks -path_delay min -through [get_nets bit_order_net_*] -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
 
 # HOLD REPAIR
-protect_release_1_0
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [$inst isDoNotTouch]} {
-    lappend locked $inst
-  }
-}
-set count_before [llength [$block getInsts]]
+set before [masters]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
 global_route -start_incremental
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells
-release_marks
-set added [expr {[llength [$block getInsts]] - $count_before}]
 puts "After: FF $mode, new wires not extracted"
 report_worst_slack -min
-puts "ECO $mode: $added cells added"
-if {$added == 0} {
-  write_db $::env(ECO_OUTPUT)
-  exit
-}
 
-# PLACEMENT AND ROUTING
-foreach inst $locked {
-  $inst setPlacementStatus LOCKED
+set added [added_cells $before]
+puts "ECO $mode: [llength $added] cells added"
+
+# PLACEMENT
+# The new buffers are legalized with every other cell locked, and the nets
+# that they split lose their wires, to be routed again after the last mode.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+      && [dict get $before $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
 }
 detailed_placement -max_displacement {60 20}
 foreach inst $locked {
@@ -70,26 +68,15 @@ foreach inst $locked {
 }
 check_placement -verbose
 global_connect
-foreach net [$block getNets] {
-  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+set split 0
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr split
+    }
   }
 }
-global_route -end_incremental -congestion_report_file $report_dir/congestion_eco_$mode.rpt
-set_routing_layers -signal $min_routing_layer-$max_routing_layer
-detailed_route \
-  -output_drc $report_dir/route_drc_eco_$mode.rpt \
-  -drc_report_iter_step 5 \
-  -save_guide_updates \
-  -verbose 1
+puts "ECO $mode: wires of $split split nets removed"
 write_db $::env(ECO_OUTPUT)
-
-set markers 0
-set channel [open $report_dir/route_drc_eco_$mode.rpt]
-foreach line [split [read $channel] "\n"] {
-  if {[string match "violation type:*" [string trim $line]]} {
-    incr markers
-  }
-}
-close $channel
-puts "ECO $mode detailed route: $markers violations"

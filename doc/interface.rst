@@ -272,9 +272,9 @@ again, within 2,000 ``rx_clk`` cycles at 32 offsets:
    * - ``out_valid``, ``out_data``
      - the same duty, words not aligned until every lane is locked
    * - ``CORE_STATUS``, ``out_sof``, ``out_mfas``
-     - ``in_frame`` falls after five frames without the FAS and rises once
-       the frame is found again; ``out_sof`` and ``out_mfas`` follow the
-       frame as at any loss and regain
+     - ``in_frame`` falls only after five frames without the FAS, longer
+       than the lock after a change, so the frame is normally kept;
+       ``out_sof`` and ``out_mfas`` follow the frame as at any loss
 
 A write of the value already set changes nothing. A cfg reset returns the
 setting to 0, which is a change when it was 1. An rx reset applies the

@@ -257,15 +257,19 @@ C, the lock of all ten lanes takes the wait of 256 cycles, up to one frame
 until the framer's next confirmed find, up to one frame until the first
 sample, ``D / 16`` cycles of freeze and ten searches in turn. At 32 offsets
 this sums to about 256 + 42 + 42 + 128 + 10 x 144 = 1,908 cycles at the reset
-``D`` and 2,036 at ``D = 4095``. The sum is an upper estimate, as it is for
-the lock from reset. The bench measures the time after a change in both
-directions at ``D = 0`` and ``D = 4095`` and prints the worst as a figure.
+``D`` and 2,036 at ``D = 4095``, above the limit. The sum is an upper
+estimate, as it is for the lock from reset, since the first sample often
+comes sooner and the searches overlap the freezes. The bench measures the
+time after a change in both directions at ``D = 0`` and ``D = 4095`` and
+prints the worst as the figure ``order_lock_cycles``, which must be at most
+2,000.
 
 Between the change and the new lock, ``out_valid`` keeps its duty, but the
-words are not aligned, as during any search. The OTU4 framer loses the frame
-after five frames without the FAS and finds it again once all lanes are
-locked. The setting changes nothing else, and a write of the same value does
-not restart the search.
+words are not aligned, as during any search. The OTU4 framer drops the frame
+only after five frames without the FAS, about 4,100 ``rx_clk`` cycles, which
+is longer than the lock after a change, so it keeps the frame when the
+stream returns at the same alignment. The setting changes nothing else, and
+a write of the value already set does not restart the search.
 
 Manual lanes
 ~~~~~~~~~~~~

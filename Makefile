@@ -253,16 +253,180 @@ clean:
 	rm -rf $(BUILD_DIR)/1_synth.v $(BUILD_DIR)/*.odb $(BUILD_DIR)/*.def $(BUILD_DIR)/*.png $(BUILD_DIR)/abc.constr \
 	  $(STAMPS) $(LOGS) $(BUILD_DIR)/reports $(FINAL_DIR) $(BUILD_DIR)/synth
 
+# RELEASE 1.1: BIT ORDER ECO
+# The 1.0 RTL and flow stay as they are, so make still builds the 1.0
+# database. The patches in eco/bit_order/ are applied to a copy of the RTL,
+# bench and model, the copy is synthesized with the 1.0 script as the
+# reference for equivalence, and the ECO edits the 1.0 final database in a
+# build folder of its own.
+ECO_DIR := build/bit_order
+ECO_SRC := $(ECO_DIR)/src
+ECO_STAMPS := $(ECO_DIR)/stamps
+ECO_LOGS := $(ECO_DIR)/logs
+ECO_FINAL := $(ECO_DIR)/final
+ECO_PATCHES := $(sort $(wildcard eco/bit_order/*.patch))
+ECO_CONFIG := signoff/bantayan_dsk_bit_order.toml
+ECO_COPIED := rtl tb model
+
+define eco_hash
+	@mkdir -p $(ECO_STAMPS) $(ECO_LOGS)
+	@{ echo '$(TOOL_VERSIONS)'; sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+define eco_stage
+	@echo "$(2): $(1)"
+	@start=$$(date +%s); \
+	$(1) > $(ECO_LOGS)/$(2).log 2>&1 || { tail -n 30 $(ECO_LOGS)/$(2).log; exit 1; }; \
+	echo "$(2): done in $$(( $$(date +%s) - start )) s"
+endef
+
+$(ECO_STAMPS)/src.hash: FORCE
+	$(call eco_hash,$(shell find $(ECO_COPIED) -type f | sort) $(ECO_PATCHES))
+$(ECO_SRC)/applied: $(ECO_STAMPS)/src.hash
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r $(ECO_COPIED) $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -s -d $(ECO_SRC) -p1 < $$patch; done
+	touch $@
+
+ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+$(ECO_STAMPS)/synth.hash: $(ECO_SRC)/applied FORCE
+	$(call eco_hash,$(ECO_RTL_FILES) $(SETTINGS) flow/synth.tcl)
+$(ECO_DIR)/synth/$(DESIGN).v: $(ECO_STAMPS)/synth.hash
+	$(call eco_stage,env BUILD_DIR=$(ECO_DIR) RTL_FILES="$(ECO_RTL_FILES)" yosys -c flow/synth.tcl,1_synth)
+	@mkdir -p $(dir $@)
+	cp $(ECO_DIR)/1_synth.v $@
+
+# The new cells are added to the 1.0 final database with no 1.0 cell moved,
+# and setup and hold are repaired on global routing, a corner and a mode at
+# a time, on the new cells and nets alone, before every wire is routed again.
+ECO_REPAIR_STEPS := 1:SS:func 2:FF:func 3:FF:shift 4:FF:capture
+$(ECO_STAMPS)/insert.hash: $(FINAL_DIR)/$(DESIGN).odb $(ECO_DIR)/synth/$(DESIGN).v FORCE
+	$(call eco_hash,$(FINAL_DIR)/$(DESIGN).odb $(BUILD_DIR)/scan_chains.txt $(SDC_FILES) $(SETTINGS) \
+	  eco/bit_order/insert.tcl eco/bit_order/repair.tcl eco/bit_order/protect.tcl)
+$(ECO_DIR)/2_repair.odb: $(ECO_STAMPS)/insert.hash
+	$(call eco_stage,env BUILD_DIR=$(ECO_DIR) ECO_BASE=$(BUILD_DIR) openroad -no_init -exit eco/bit_order/insert.tcl,1_insert)
+	@cp $(ECO_DIR)/1_insert.odb $(ECO_DIR)/2_repair_0.odb
+	@for step in $(ECO_REPAIR_STEPS); do \
+	  IFS=: read -r n corner mode <<< "$$step"; \
+	  start=$$(date +%s); \
+	  BUILD_DIR=$(ECO_DIR) ECO_CORNER=$$corner ECO_SDC=constraints/$$mode.sdc ECO_INPUT=$(ECO_DIR)/2_repair_$$((n - 1)).odb \
+	  ECO_OUTPUT=$(ECO_DIR)/2_repair_$$n.odb openroad -no_init -exit eco/bit_order/repair.tcl > $(ECO_LOGS)/2_repair_$$n.log 2>&1 \
+	    || { tail -n 30 $(ECO_LOGS)/2_repair_$$n.log; exit 1; }; \
+	  echo "2_repair_$$n: $$(grep -h '^REPAIR ' $(ECO_LOGS)/2_repair_$$n.log | tr '\n' ' ')in $$(( $$(date +%s) - start )) s"; \
+	done
+	cp $(ECO_DIR)/2_repair_4.odb $@
+
+$(ECO_STAMPS)/route.hash: $(ECO_DIR)/2_repair.odb FORCE
+	$(call eco_hash,$< $(SETTINGS) eco/bit_order/route.tcl)
+$(ECO_DIR)/3_route.odb: $(ECO_STAMPS)/route.hash
+	$(call eco_stage,env BUILD_DIR=$(ECO_DIR) ECO_INPUT=$(ECO_DIR)/2_repair.odb ECO_OUTPUT=$@ openroad -no_init -exit eco/bit_order/route.tcl,3_route)
+
+# Hold at FF on the extracted wires, a session for each mode, on every net.
+# The buffers are placed in each session and routed, with every other wire
+# again, once after the last.
+$(ECO_STAMPS)/eco.hash: $(ECO_DIR)/3_route.odb FORCE
+	$(call eco_hash,$< $(SDC_FILES) $(SETTINGS) eco/bit_order/routed.tcl eco/bit_order/protect.tcl eco/bit_order/route.tcl)
+$(ECO_DIR)/8_eco.odb: $(ECO_STAMPS)/eco.hash
+	@cp $(ECO_DIR)/3_route.odb $(ECO_DIR)/8_eco_0.odb
+	@for step in $(ECO_STEPS); do \
+	  IFS=: read -r n mode <<< "$$step"; \
+	  start=$$(date +%s); \
+	  BUILD_DIR=$(ECO_DIR) ECO_SDC=constraints/$$mode.sdc ECO_INPUT=$(ECO_DIR)/8_eco_$$((n - 1)).odb ECO_OUTPUT=$(ECO_DIR)/8_eco_$$n.odb \
+	    openroad -no_init -exit eco/bit_order/routed.tcl > $(ECO_LOGS)/8_eco_$$n.log 2>&1 \
+	    || { tail -n 30 $(ECO_LOGS)/8_eco_$$n.log; exit 1; }; \
+	  echo "8_eco_$$n: $$mode: $$(grep -h '^ECO ' $(ECO_LOGS)/8_eco_$$n.log | tr '\n' ' ')in $$(( $$(date +%s) - start )) s"; \
+	done
+	@if grep -h '^ECO .* cells added' $(ECO_LOGS)/8_eco_[123].log | grep -qv ': 0 cells added'; then \
+	  $(MAKE) --no-print-directory $(ECO_DIR)/8_eco_route.odb; \
+	  cp $(ECO_DIR)/8_eco_route.odb $@; \
+	else \
+	  cp $(ECO_DIR)/8_eco_3.odb $@; \
+	fi
+
+$(ECO_DIR)/8_eco_route.odb: FORCE
+	$(call eco_stage,env BUILD_DIR=$(ECO_DIR) ECO_INPUT=$(ECO_DIR)/8_eco_3.odb ECO_OUTPUT=$@ openroad -no_init -exit eco/bit_order/route.tcl,8_eco_route)
+
+# Fill, netlist, parasitics and reports by the 1.0 final stage.
+$(ECO_STAMPS)/final.hash: $(ECO_DIR)/8_eco.odb FORCE
+	$(call eco_hash,$< $(SDC_FILE) $(SDC_FILES) $(SETTINGS) flow/final.tcl flow/report.tcl)
+$(ECO_FINAL)/$(DESIGN).odb: $(ECO_STAMPS)/final.hash
+	$(call eco_stage,env BUILD_DIR=$(ECO_DIR) openroad -no_init -exit flow/final.tcl,9_final)
+
+# The 1.0 rules stream the GDS, draw the pictures and write the views from
+# the ECO's final database, which they take as built.
+ECO_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(ECO_DIR) -o $(ECO_FINAL)/$(DESIGN).odb
+.PHONY: bit_order_src bit_order_synth bit_order bit_order_views
+bit_order_src: $(ECO_SRC)/applied
+bit_order_synth: $(ECO_DIR)/synth/$(DESIGN).v
+bit_order: $(ECO_FINAL)/$(DESIGN).odb $(ECO_DIR)/synth/$(DESIGN).v $(ECO_FINAL)/$(DESIGN)_new_cells.png
+	$(ECO_MAKE) gds $(ECO_FINAL)/$(DESIGN).png
+
+# The layout with the cells that 1.0 lacks marked in red.
+$(ECO_FINAL)/$(DESIGN)_new_cells.png: $(ECO_FINAL)/$(DESIGN).odb eco/bit_order/new_cells_image.py
+	$(call eco_stage,klayout -zz -r eco/bit_order/new_cells_image.py -rd def_file=$(ECO_FINAL)/$(DESIGN).def \
+	  -rd base_def=$(FINAL_DIR)/$(DESIGN).def -rd image=$@,new_cells_image)
+bit_order_views: bit_order
+	$(ECO_MAKE) views
+
+# RELEASE 1.1 CHECKS
+# The project's own checks of signoff-checks, on the ECO database and on the
+# patched copy, each writing under the ECO's build folder. None of them
+# builds the database, so that a check on a missing one fails.
+ECO_CHECKS := bit_order_clock_report bit_order_occ bit_order_occ_netlist bit_order_scan bit_order_test_mode \
+  bit_order_four_state bit_order_proofs bit_order_scan_enable bit_order_views_trial
+.PHONY: $(ECO_CHECKS)
+bit_order_clock_report:
+	$(ECO_MAKE) clock_report_final
+
+bit_order_occ: $(ECO_SRC)/applied
+	RTL_DIR=$(ECO_SRC)/rtl OUT=$(ECO_DIR)/occ bash tests/occ/run.sh
+
+bit_order_occ_netlist:
+	python3 tests/occ/netlist.py --build $(ECO_DIR) --out $(ECO_DIR)/occ_netlist
+
+bit_order_scan:
+	python3 tests/scan/run.py --odb $(ECO_FINAL)/$(DESIGN).odb --chains $(ECO_DIR)/scan_chains.txt --out $(ECO_DIR)/scan
+
+bit_order_test_mode: $(ECO_SRC)/applied
+	python3 tests/test_mode/run.py --netlist $(ECO_FINAL)/$(DESIGN).v --tb $(ECO_SRC)/tb --out $(ECO_DIR)/test_mode
+
+bit_order_four_state: $(ECO_SRC)/applied
+	DESIGN_JSON=eco/bit_order/design.json OUT=$(ECO_DIR)/four_state bash tests/four_state/run.sh
+
+bit_order_proofs: $(ECO_SRC)/applied
+	RTL_DIR=$(ECO_SRC)/rtl OUT=$(ECO_DIR)/proofs bash tests/proofs/run.sh
+
+bit_order_scan_enable:
+	@mkdir -p $(ECO_DIR)/reports
+	python3 scripts/scan_enable_report.py --odb $(ECO_FINAL)/$(DESIGN).odb --spef $(ECO_FINAL)/$(DESIGN).spef \
+	  --run bit_order --out $(ECO_DIR)/reports/scan_enable.rst
+
+bit_order_views_trial:
+	$(ECO_MAKE) views_trial
+
+# RELEASE 1.1 SIGN-OFF
+# The ECO's own configuration on its database, then the checks above. Each
+# runs even when an earlier one fails, and the target fails if any did.
+.PHONY: signoff-bit-order-checks
+signoff-bit-order-checks: bit_order_views
+	@status=0; \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	for check in $(ECO_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
+
 # CONTINUOUS INTEGRATION
 # The sign-off command's source checks with mutants, the flow through global
-# placement with the floorplan check, and the early sign-off run on the
-# globally placed database.
+# placement with the floorplan check, the early sign-off run on the globally
+# placed database, and the source checks of the 1.1 ECO's patched copy.
 SIGNOFF_CONFIG := signoff/bantayan_dsk.toml
 SIGNOFF_JOBS ?= 8
 # --record writes the run's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
-.PHONY: ci ci-source ci-early
-ci: ci-source ci-flow ci-early
+.PHONY: ci ci-source ci-early ci-bit-order
+ci: ci-source ci-flow ci-early ci-bit-order
 
 ci-source:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_source -j $(SIGNOFF_JOBS)
@@ -270,14 +434,19 @@ ci-source:
 ci-early: global_place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/4_global_place.odb --out build/signoff/ci_early -j $(SIGNOFF_JOBS)
 
+ci-bit-order: bit_order_src
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_bit_order -j $(SIGNOFF_JOBS)
+
 # SIGN-OFF
-# The flow's build folder is emptied and the design built from nothing to
-# GDS, then the sign-off command runs whole on it, followed by the project's
-# own checks and the trial of the hand-off views. Each check runs even when
-# an earlier one fails, and the target fails if any did.
+# The flow's and the ECO's build folders are emptied and the design built
+# from nothing to GDS, then the sign-off command runs whole on it, followed
+# by the project's own checks and the trial of the hand-off views. The 1.1
+# ECO is then built on the 1.0 database and signed off with its own
+# configuration and checks. Each check runs even when an earlier one fails,
+# and the target fails if any did.
 .PHONY: signoff signoff-checks
 signoff:
-	rm -rf $(BUILD_DIR)
+	rm -rf $(BUILD_DIR) $(ECO_DIR)
 	$(MAKE) --no-print-directory signoff-checks
 
 signoff-checks: final gds $(VIEWS_DIR)/checksums.sha256 clock_report_cts
@@ -293,4 +462,5 @@ signoff-checks: final gds $(VIEWS_DIR)/checksums.sha256 clock_report_cts
 	python3 scripts/scan_enable_report.py --odb $(FINAL_DIR)/$(DESIGN).odb --spef $(FINAL_DIR)/$(DESIGN).spef \
 	  --run final --out $(BUILD_DIR)/reports/scan_enable.rst || status=1; \
 	$(MAKE) --no-print-directory views_trial || status=1; \
+	$(MAKE) --no-print-directory signoff-bit-order-checks || status=1; \
 	exit $$status

@@ -4,7 +4,10 @@ Design review
 The plan was reviewed before design work against the requirements alone:
 once for ordinary operation, once for limits, errors and mode changes, and
 once against the budgets. A second pass over the plan added DR-11 to DR-15,
-and the closure of the routed design found DR-16 to DR-19.
+and the closure of the routed design found DR-16 to DR-19. The plan of
+release 1.1, the lane bit order as a functional ECO, was reviewed the same
+way against the released design's documents and RTL and gave DR-20 to
+DR-24.
 Each row gives the failing case, its severity, the fix now in the
 specification, and the bench run or flow run that covers it. Bench runs are
 named by their plusargs, as the sign-off command names them.
@@ -187,3 +190,52 @@ named by their plusargs, as the sign-off command names them.
      - The integration notes require the test program never to hold both
        resets low together in test mode.
      - ``test=capture_frames`` on the RTL and the routed netlist
+   * - DR-20
+     - high
+     - The ECO starts from the 1.0 final database, in which every empty site
+       holds a filler. The first select beside lane 0's capture registers
+       has no legal site, and deleting fillers removes 1.0 instances that
+       the frozen check keeps.
+     - The ECO script removes the fillers first and fills again after
+       routing. The frozen check excepts the fillers with that reason, and
+       the cell goals leave them out.
+     - the ECO's placement (no 1.0 cell moved, 272 cells legalized within
+       8 um); the ``frozen`` check of the ECO sign-off
+   * - DR-21
+     - medium
+     - The new bit of ``u_cfg_to_rx.held`` joins a bank behind a clock gate
+       from synthesis. Hung on the nearest leaf buffer it would reload on
+       every cfg edge, so the set would not be stable while rx takes it,
+       and equivalence would fail on its next state.
+     - Each new register takes the clock net of a register of its own bank.
+     - the ``equiv`` and ``crossings`` checks of the ECO sign-off; the
+       bench's change of ``bit_order`` in mid-traffic
+   * - DR-22
+     - medium
+     - About 220 cells were planned. The kit has no mux cell, so the 176
+       selects need both select polarities and buffers, and clearing the 70
+       per-lane count registers and the deskew framer's 30 flat
+       synchronous-reset registers would need a gate each.
+     - A budget of 300 to 350 cells. The framer only has its lock held off,
+       and one count of 64 write slots holds it after a change, in place of
+       clearing each lane's count.
+     - the ECO sign-off's goals on cells added and moved
+   * - DR-23
+     - medium
+     - Routing only the changed nets repeats run r04, which stopped with
+       DRT-1231 beside the FIFO, and the new cells land in the densest rows,
+       beside the capture registers and the SRAM pins.
+     - Every signal and clock wire is routed again along new guides, as in
+       the 1.0 ECO stage.
+     - the ECO's detailed route; the ``routing`` and ``drc`` checks of the
+       ECO sign-off
+   * - DR-24
+     - low
+     - ``make eco`` already names the 1.0 hold ECO stage, and the plan had
+       ``make signoff`` sign off 1.0 alone, while every level and ECO must be
+       rebuilt by it.
+     - The ECO has its own target (``bit_order``), scripts
+       (``eco/bit_order/``) and build folder (``build/bit_order``).
+       ``make signoff`` signs off 1.0, then builds the ECO and signs it off
+       with its own configuration.
+     - ``make signoff`` giving ``SIGNOFF PASS`` for both configurations

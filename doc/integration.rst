@@ -135,11 +135,18 @@ pitches before ``rx_clk``. The 138 output pins follow ``rx_clk`` at
 Line side
 ---------
 
-* The lane ports expect bit 0 of each 16-bit word to be the earliest bit in
-  time, on all ten data lanes and the deskew lane. This must be confirmed
-  against the SerDes parallel interface before tape-out. A SerDes that puts
-  the earliest bit on bit 15 needs the words reversed at the chip level,
-  otherwise the deskew framer never finds ``0xF628`` and no lane locks.
+* Release 1.0 expects bit 0 of each 16-bit word to be the earliest bit in
+  time, on all ten data lanes and the deskew lane. With a SerDes that puts
+  the earliest bit on bit 15 the deskew framer never finds ``0xF628`` and no
+  lane locks, unless the words are reversed at the chip level.
+* Release 1.1 takes either order. ``CONTROL.bit_order`` (bit 8) selects it
+  for all eleven lanes: 0, the reset value, for bit 0 earliest, and 1 for
+  bit 15 earliest. Software sets it with ``search_enable`` in the same write
+  after every cfg reset, since a cfg reset returns it to 0. A change restarts
+  the search of all lanes, keeps the deskew framer out of lock for 256
+  ``rx_clk`` cycles, and the lanes lock again within 2,000 ``rx_clk``
+  cycles. Manual lane delays must be programmed for the order in use. ``ID``
+  reads 0x4253_4B02 in release 1.1, so software can tell the releases apart.
 * The lane inputs are timed against the ``rx_clk`` pin with 60 ps to 570 ps
   of input delay. The SerDes must sit beside the south edge, in the pin
   order of the strip: lanes 0 to 9, the deskew lane, ``rx_clk``.

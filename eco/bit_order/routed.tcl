@@ -41,8 +41,13 @@ set before [masters]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
 global_route -start_incremental
+# Half a picosecond above the 1.0 margin: the reroute after the last
+# session took up to 0.4 ps of hold (run r21, at the 1.0 margin), and the 1.0
+# endpoints must keep the +9.1 ps at FF that release 1.0 signed off. Two
+# picoseconds above it put 525 buffers into the functional mode alone.
+set eco_hold_margin [expr {$hold_margin + 0.5}]
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $eco_hold_margin
 set_dont_use $hold_cells
 puts "After: FF $mode, new wires not extracted"
 report_worst_slack -min

@@ -1,8 +1,9 @@
+import os
 import re
 from pathlib import Path
 
 # The SS model's clock-to-output arc of out_valid, its delays 20% early.
-path = Path("build/flow/views/bantayan_dsk_SS.lib")
+path = Path(os.environ.get("BUILD_DIR", "build/flow")) / "views/bantayan_dsk_SS.lib"
 text = path.read_text()
 start = text.index('pin("out_valid") {')
 end = text.index("pin(", start + 1)

@@ -1,4 +1,5 @@
-read_db build/flow/final/bantayan_dsk.odb
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/flow"}]
+read_db $build_dir/final/bantayan_dsk.odb
 set block [ord::get_db_block]
 
 # ONE FLOP FROM EACH CHAIN
@@ -8,7 +9,7 @@ set picks [dict create 2 301 12 101]
 set chain -1
 set position 0
 set names {}
-set handle [open build/flow/scan_chains.txt]
+set handle [open $build_dir/scan_chains.txt]
 foreach line [split [read $handle] "\n"] {
   if {[regexp {^chain (\d+) } $line -> chain]} {
     set position 0
@@ -42,4 +43,4 @@ $first connect $second_net
 $second connect $first_net
 puts "scan inputs swapped: [lindex $names 0] now on [$second_net getName], [lindex $names 1] on [$first_net getName]"
 
-write_db build/flow/final/bantayan_dsk.odb
+write_db $build_dir/final/bantayan_dsk.odb

@@ -1,4 +1,5 @@
-read_db build/flow/final/bantayan_dsk.odb
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/flow"}]
+read_db $build_dir/final/bantayan_dsk.odb
 set block [ord::get_db_block]
 set weak [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL]
 
@@ -35,4 +36,4 @@ foreach name {clkbuf_2_0_0_rx_domain_clk clkbuf_3_0__f_rx_domain_clk clkbuf_leaf
   puts "$name: $old_master replaced by [$weak getName]"
 }
 
-write_db build/flow/final/bantayan_dsk.odb
+write_db $build_dir/final/bantayan_dsk.odb

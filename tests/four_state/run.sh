@@ -10,7 +10,9 @@ command -v vvp >/dev/null
 
 # BUILD
 cd "$root"
-mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+design=${DESIGN_JSON:-design.json}
+[[ -f $design ]] || { echo "FAIL  four-state: $design not found"; exit 1; }
+mapfile -t rtl < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design")
 iverilog -g2012 -o "$out/four_state_tb.vvp" -s four_state_tb \
   tests/four_state/four_state_tb.sv \
   "${rtl[@]}" \

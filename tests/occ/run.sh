@@ -10,13 +10,14 @@ command -v vvp >/dev/null
 
 # BUILD
 # The testbench goes first so that its timescale also covers the RTL.
+rtl=${RTL_DIR:-$root/rtl}
 iverilog -g2012 -Wall -o "$out/occ_tb.vvp" \
   "$root/tests/occ/occ_tb.sv" \
-  "$root/rtl/sync_2ff.sv" \
-  "$root/rtl/clock_gate.sv" \
-  "$root/rtl/clock_mux.sv" \
-  "$root/rtl/occ.sv" \
-  "$root/rtl/cfg_clock_divider.sv" \
+  "$rtl/sync_2ff.sv" \
+  "$rtl/clock_gate.sv" \
+  "$rtl/clock_mux.sv" \
+  "$rtl/occ.sv" \
+  "$rtl/cfg_clock_divider.sv" \
   "$root/tests/cells/ICGx2_ASAP7_75t_L.v" \
   "$root/tests/cells/OR2x2_ASAP7_75t_L.v" \
   2>"$out/build.log" || { cat "$out/build.log"; exit 1; }

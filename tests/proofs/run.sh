@@ -11,9 +11,10 @@ command -v yices-smt2 >/dev/null
 
 # INPUTS
 # The framer is read with the mutated registers beside the original ones.
-cp "$root"/rtl/{fas_search,frame_aligner,otu4_descrambler,reset_sync}.sv "$out/"
+rtl=${RTL_DIR:-$root/rtl}
+cp "$rtl"/{fas_search,frame_aligner,otu4_descrambler,reset_sync}.sv "$out/"
 cp "$root"/tests/proofs/*.sby "$root"/tests/proofs/*_check.sv "$out/"
-python3 "$root/tests/proofs/found_held_mutant.py" "$root/rtl/otu4_framer.sv" "$out/otu4_framer_pair.sv"
+python3 "$root/tests/proofs/found_held_mutant.py" "$rtl/otu4_framer.sv" "$out/otu4_framer_pair.sv"
 
 # PROOFS
 # Each proof has a task that drops one assumption and must fail.

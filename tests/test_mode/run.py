@@ -11,7 +11,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[2]
 CELL_GROUPS = ["AO", "INVBUF", "OA", "SIMPLE", "SEQ"]
 FLAVOURS = ["LVT", "RVT", "SLVT"]
-BENCH = ["tb/bench_pkg.sv", "tb/lane_source.sv", "tb/test_mode_tb.sv"]
+BENCH = ["bench_pkg.sv", "lane_source.sv", "test_mode_tb.sv"]
 
 # Each run takes one skew case of tests/cases/skew_cases.hex. Verilator fills every register and
 # SRAM word with ones, or at random, before the resets.
@@ -55,6 +55,7 @@ def main():
     build_dir = Path(os.environ.get("BUILD_DIR", "build/flow"))
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", default=str(build_dir / "final/bantayan_dsk.v"))
+    parser.add_argument("--tb", default="tb", help="folder of the test-mode bench")
     parser.add_argument("--out", default="build/test_mode")
     parser.add_argument("--wrong-expected", action="store_true",
                         help="flip one bit of an expected output word, which the bench must report")
@@ -68,6 +69,10 @@ def main():
     netlist = (ROOT / args.netlist).resolve()
     if not netlist.is_file():
         fail(f"{args.netlist} not found")
+    bench = [str(Path(args.tb) / name) for name in BENCH]
+    for path in bench:
+        if not (ROOT / path).is_file():
+            fail(f"{path} not found")
     out = ROOT / args.out
     out.mkdir(parents=True, exist_ok=True)
     started = time.time()
@@ -89,7 +94,7 @@ def main():
         + "".join(gate_model.replace("module ICGx2_ASAP7_75t_L", f"module {name}") for name in gates))
 
     # BENCH
-    sources = BENCH + [str(netlist), str(out / "cells.v"), str(out / "clock_gates.v"),
+    sources = bench + [str(netlist), str(out / "cells.v"), str(out / "clock_gates.v"),
                        "models/fakeregfile_64x64.sv"] + [str(path) for path in own_models]
     run(["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style",
          "-Wno-UNOPTFLAT", "-Wno-MODDUP", "-Wno-TIMESCALEMOD", "-Wno-ZERODLY", "--x-initial", "unique",

@@ -350,7 +350,10 @@ $(ECO_DIR)/8_eco_route.odb: FORCE
 # Fill, netlist, parasitics and reports by the 1.0 final stage.
 $(ECO_STAMPS)/final.hash: $(ECO_DIR)/8_eco.odb FORCE
 	$(call eco_hash,$< $(SDC_FILE) $(SDC_FILES) $(SETTINGS) flow/final.tcl flow/report.tcl)
+# The 1.0 rules below take the database as built and so would keep the GDS,
+# pictures and views of an earlier ECO database: they are removed here.
 $(ECO_FINAL)/$(DESIGN).odb: $(ECO_STAMPS)/final.hash
+	rm -f $(ECO_FINAL)/$(DESIGN).gds $(ECO_FINAL)/*.png $(ECO_DIR)/views/checksums.sha256
 	$(call eco_stage,env BUILD_DIR=$(ECO_DIR) openroad -no_init -exit flow/final.tcl,9_final)
 
 # The 1.0 rules stream the GDS, draw the pictures and write the views from

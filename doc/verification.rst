@@ -717,3 +717,117 @@ Known gaps
   because the framer searches words read from unwritten addresses. In
   silicon these words are arbitrary but known, and a false frame needs two
   48-bit matches 1,020 words apart.
+
+
+Release 1.1: bit order
+----------------------
+
+The bench of release 1.1 is ``eco/bit_order/bench.patch`` on the 1.0 bench,
+with the reference model given the bit order by ``eco/bit_order/model.patch``.
+``make bit_order_src`` applies both, with the RTL patch, to a copy in
+``build/bit_order/src``, and ``signoff/bantayan_dsk_bit_order.toml`` runs
+that copy. The twelve runs keep their names: each does its 1.0 part at
+``bit_order`` 0 and then its 1.1 part, so every 1.0 check still runs and
+the figures that the limits read come from the 1.0 part. The lane source
+can send each word with bit 15 first from a chosen rx cycle on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - release 1.1 part
+   * - ``test=workload``
+     - ``bit_order`` written during an rx reset, lock from the first clean
+       deskew frame, then eight frames with the duty measured
+   * - ``test=skew_early``, ``test=skew_late``
+     - at ``D`` = 4,095 and ``D`` = 0: a change from 0 to 1 in mid-traffic,
+       a write of the same value (no restart), every other skew case locked
+       at 1 (lanes at delays 0 and 4,095 and every value of the delay mod
+       64), then a change from 1 to 0; prints ``FIGURE order_lock_cycles``
+   * - ``test=reset_lock``
+     - lock from an rx reset release at 1, with a lane at delay 4,095 held
+       locked, then the skew case with every lane near the top of its range
+   * - ``test=dsk_burst``
+     - at 1, framing words every other frame never lock
+   * - ``test=resets``
+     - reset value, ``ID`` 0x4253_4B02 and the byte 1 strobe of ``CONTROL``
+       during an rx reset; each of the rx, core and cfg resets before a
+       change (the change is the access in the first cycle after the reset),
+       during one and just after one, each ending with ``CONTROL`` read back
+       and the lanes locked in that order with correct data
+   * - ``test=framer``
+     - ``P`` at both orders; ten changes with every lane manual and the
+       output checked exactly throughout, so the word taken on edge C is the
+       first in the new order and manual lanes keep their delays
+   * - ``test=registers``
+     - a ``CONTROL`` write with bit 8 set and byte 1 not strobed changes
+       nothing
+
+Each change in mid-traffic is checked by polling: lanes and ``dsk_locked``
+read 0 from edge C + 38 to C + 253, the deskew framer locks again between
+C + 253 and C + 380, all lanes lock within 2,000 rx cycles, ``RX_EVENTS``
+shows ``global_search`` alone, ``out_valid`` keeps 87% or more over the
+window, and the delays, the output frames and the OTU4 frame are right with
+no ``frame_lost``. The test-mode bench changes only in its ``ID`` value.
+
+The source checks on the patched copy (``signoff run
+signoff/bantayan_dsk_bit_order.toml --only lock,design,bench,coverage,mutants``
+at commit bbe0a27) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``bit_order`` 0
+     - ``bit_order`` 1
+   * - duty at full rate
+     - 87.35%
+     - 87.36%
+   * - lock from the first clean deskew frame, 32 offsets
+     - 1,543 rx cycles
+     - 1,537 rx cycles
+   * - ``P``
+     - 12
+     - 12
+   * - lock after a change (``order_lock_cycles``), worst
+     - 1,885 at ``D`` = 4,095, 1,640 at ``D`` = 0
+     -
+   * - deskew framer locked again after a change
+     - rx cycle 277 to 313 after edge C
+     -
+
+The twelve runs take 7.2 s on the RTL (5.3 s in 1.0). All 24 gate-level
+runs pass on the patched copy's synthesis and on the ECO's routed netlist.
+Coverage by the design's bench alone is 98.8% of lines and 98.2% of
+branches; with the test-mode bench, 601 of 603 lines and 270 of 271
+branches, the branch left being a search with more than one match, which
+1.0 never reached either. Mutants: 28 of 30 by the design's bench alone
+(survivor 27, the framer's ``found_held`` reset, which the proof covers,
+and 22, which only the test-mode bench catches, as in 1.0), 29 of 30 with
+both benches, and 20 of 20 in control logic.
+
+Twenty-one faults were planted by hand in scratch copies of the new logic
+and of weakly covered parts (a shorter order wait, no restart, a select
+one cycle late, the deskew lane not reversed, no return of the setting on
+a cfg reset, ``dsk_lock_lost`` on the forced drop, among others), and the
+bench caught every one. A sweep of 600 changes at other phases, outside
+the committed bench, gave a worst lock after a change of 1,927 rx cycles at
+``D`` = 4,095 and 1,661 at ``D`` = 0.
+
+What the 1.1 bench leaves out:
+
+* Monitor drops, global searches, deskew error bursts, FAS loss and FIFO
+  overflow run at ``bit_order`` 0 only.
+* A mix of manual and searched lanes across a change, a change while the
+  deskew lane is dead, a search result on the restart cycle, two changes
+  within the 256-cycle hold (apart from a cfg reset during a change), and
+  ``bit_order`` in scan or capture mode are not run.
+* Only four phases of a change in mid-traffic are in the committed bench.
+  The exact switch on edge C holds with ideal sampling, as for the other
+  configuration takes.
+* The duty across a change is not checked in windows under 2,000 core
+  cycles, which covers the changes with manual lanes.
+* Extra mutant draws, made for review only (seeds 2 and 3), left survivors
+  in test-mode logic and two (``fill_count[4]`` and the FIFO write during
+  the reset hold) that only the four-state check sees.
+

@@ -20,3 +20,25 @@ bantayan_dsk,setup_slack_ns,0.094477
 bantayan_dsk,synth_cells,33065
 bantayan_dsk,timed_endpoints,55428
 bantayan_dsk,wire_length_um,262980
+bantayan_dsk_bit_order,bench_duty_pct,87.35
+bantayan_dsk_bit_order,bench_lock_cycles,1543
+bantayan_dsk_bit_order,bench_offsets,32
+bantayan_dsk_bit_order,bench_order_lock_cycles,1885
+bantayan_dsk_bit_order,bench_pin_to_fifo_cycles,12
+bantayan_dsk_bit_order,bench_power_from_ns,6638
+bantayan_dsk_bit_order,bench_power_to_ns,17068
+bantayan_dsk_bit_order,bench_reset_lock_cycles,2435
+bantayan_dsk_bit_order,cell_area_um2,5963.93
+bantayan_dsk_bit_order,core_area_um2,13559.9
+bantayan_dsk_bit_order,die_area_um2,14663.6
+bantayan_dsk_bit_order,excepted_endpoints,27053
+bantayan_dsk_bit_order,exceptions,29
+bantayan_dsk_bit_order,hold_slack_ns,0.009104
+bantayan_dsk_bit_order,lock_cycles_at_16_offsets,3086
+bantayan_dsk_bit_order,max_delays_ns,31.823
+bantayan_dsk_bit_order,period_ns,1
+bantayan_dsk_bit_order,power_mw,50.4261
+bantayan_dsk_bit_order,setup_slack_ns,0.102456
+bantayan_dsk_bit_order,synth_cells,33439
+bantayan_dsk_bit_order,timed_endpoints,55505
+bantayan_dsk_bit_order,wire_length_um,267064

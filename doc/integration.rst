@@ -382,7 +382,11 @@ database, in one OpenROAD session for the netlists and parasitics, one per
 corner for the timing models and one per mode for the constraints. The
 abstract, the timing models and the constraints are committed in
 ``views/``. The netlists, the SPEF and the GDS are not, and
-``views/checksums.sha256`` holds their SHA-256 instead.
+``views/checksums.sha256`` holds their SHA-256 instead. The views of
+release 1.1 are written the same way by ``make bit_order_views`` into
+``build/bit_order/views`` and committed in ``views/bit_order/``. Their
+abstract is that of release 1.0 byte for byte, and the timing models differ
+by the ECO's cells and wires.
 
 .. list-table::
    :header-rows: 1
@@ -490,4 +494,5 @@ Known limits
   antennas.
 * The abstract's obstructions start at x = 2.16 um, so the empty margin
   along the west edge is left open to the chip's router.
-* The lane bit order of the SerDes is still to be confirmed (see Line side).
+* Release 1.0 needs the SerDes lane bit order confirmed; release 1.1 takes
+  either order by ``CONTROL.bit_order`` (see Line side).

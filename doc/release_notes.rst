@@ -1,17 +1,118 @@
 Release notes
 =============
 
+Releases are named by their commits. The repository carries no tag: the
+tags ``v1.0`` that were made on commits 6eccef2 and 6d70680 were local and
+never reached it.
+
+Release 1.1
+-----------
+
+Release 1.1 makes the lane bit order a register setting, so that the block
+works with a SerDes of either order. ``CONTROL.bit_order`` (bit 8, reset 0)
+takes bit 15 of each lane word as the earliest when set, on all eleven
+lanes, and ``ID`` reads 0x4253_4B02. At 0 the block behaves as release 1.0.
+A change restarts the search of all lanes and holds the deskew framer out
+of lock for 64 write slots, so that no freeze uses a word of the old order;
+the lanes lock again within 2,000 rx cycles (1,885 measured, worst of both
+directions at ``D`` = 0 and 4,095).
+
+It is a functional ECO on the 1.0 final database, as the statement of work
+prescribes for a change after freeze. ``rtl/``, the 1.0 flow and the 1.0
+sign-off configuration are unchanged, and ``make`` still builds release
+1.0. The change to the RTL, the bench and the model is a set of patches in
+``eco/bit_order/``, applied to a copy; the ECO scripts in the same folder
+add 434 cells to the 1.0 database (272 by the script, 162 hold buffers)
+with no 1.0 cell moved, removed or resized, route every wire again, and the
+1.0 final stage and view rules finish it in ``build/bit_order``. Its
+sign-off configuration is ``signoff/bantayan_dsk_bit_order.toml``, with the
+same locked limits, a ``[frozen]`` table against the 1.0 database and its
+own goals. The views are in ``views/bit_order/``.
+
+The design, flow and bench of release 1.1 are those of commit e1c8935, and
+the commits after it change only documents and run records.
+
+Sign-off of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 is signed off by run r23, ``make signoff-checks
+SIGNOFF_ARGS=--release`` in a clean checkout of commit e1c8935, with the
+sign-off command at version 1.6d. It signed off release 1.0 again
+(``SIGNOFF PASS``, 30 passed) and the ECO's configuration (``SIGNOFF
+PASS``, 31 passed: frozen with no 1.0 cell moved, equiv against the
+patched copy's synthesis, every timing mode at SS, TT and FF, drc, lvs,
+goals and the eight planted faults), and every check of the project passed
+on both databases. Its databases were those of runs r19 and r22, which
+``make`` took as built since no stage's inputs had changed:
+``runs/r21_bit_order.rst`` is the record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (r19)
+     - release 1.1 (r22)
+   * - setup at SS, core / rx / cfg
+     - +204.0 / +424.4 / +624.9 ps
+     - +198.1 / +422.9 / +627.7 ps
+   * - worst setup in shift, SS
+     - +94.5 ps
+     - +102.5 ps
+   * - worst hold at FF, every mode
+     - +9.1 ps
+     - +9.1 ps
+   * - cells routed, added, moved
+     - 39,053
+     - 39,487, 434 added, 0 moved
+   * - utilization routed
+     - 63.1%
+     - 63.5%
+   * - insertion rx / core / cfg at SS
+     - 254 / 187 / 222 ps
+     - 255 / 186 / 226 ps
+   * - skew rx / core / cfg at SS
+     - 32 / 19 / 10 ps
+     - 31 / 17 / 9 ps
+   * - power on the workload, IR drop
+     - 50.4 mW, 1.36%
+     - 50.4 mW, 1.36%
+   * - duty, lock at 16 offsets, ``P``
+     - 87.35%, 3,086, 12
+     - 87.35%, 3,086, 12
+   * - lock after a change of bit order
+     -
+     - 1,885 rx cycles
+   * - coverage, the design's bench alone
+     - 98.46% and 97.33%
+     - 98.8% and 98.2%
+   * - mutants, the design's bench alone
+     - 28 of 30, 20 of 20
+     - 28 of 30, 20 of 20
+
+Open in release 1.1
+~~~~~~~~~~~~~~~~~~~
+
+* ``make signoff`` from an empty build folder, which builds 1.0 and then the
+  ECO, has not been run; run r23 took both databases from earlier runs by
+  content (see the run record).
+* The new rx registers all joined one scan chain, which is 9 flops longer
+  than the others of its domain.
+* No spare cells were added, so a later metal-only ECO has none.
+* The bench leaves out bit order 1 in the monitor, burst, FAS-loss and
+  overflow runs, and a change with mixed manual and searched lanes, with a
+  dead deskew lane, or twice within the hold (see :doc:`verification`).
+* The rest of the open items of release 1.0 stand, apart from the SerDes
+  bit order, which the setting now covers.
+
 Release 1.0
 -----------
 
-Release 1.0 is the first hand-off of Bantayan-DSK to the chip team. It is
-tagged ``v1.0``. The design, its flow and its bench are those of commit
-cbb94f9, and the commits after it up to the tag change only documents and
-run records.
+Release 1.0 is the first hand-off of Bantayan-DSK to the chip team. The
+design, its flow and its bench are those of commit cbb94f9, and the commits
+after it up to 6d70680 change only documents and run records.
 
 An earlier candidate, commit 6eccef2 with the design and flow of commit
-4dfae1b, signed off in runs r16 and r17 but left mutant 91 surviving. Its
-tag did not reach the repository. Commit cbb94f9 changes only the bench,
+4dfae1b, signed off in runs r16 and r17 but left mutant 91 surviving. Commit cbb94f9 changes only the bench,
 which now holds the configuration takes to the specification's counts with
 ideal sampling and catches mutant 91. Every stage of the flow has the same
 inputs as at 4dfae1b, so the layout is the same.

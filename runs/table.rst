@@ -232,3 +232,39 @@ judged. Area is the standard-cell area without the SRAMs.
      - 0 (router and deck)
      - 39,053
      - 5,912
+   * - :doc:`r21_bit_order`, r21
+     - d6f0888, 7854fef
+     - release 1.1 ECO on r19's database to GDS (344 cells added, 0
+       moved), sign-off of the ECO configuration; SIGNOFF FAIL: FF hold
+       goal, one fault entry, no record rows, no committed views
+     - +197.6 / +426.2 / +629.8
+     - 0
+     - +8.7 at FF
+     - 0
+     - 0 (router and deck)
+     - 39,397
+     - 5,955
+   * - :doc:`r21_bit_order`, r22
+     - 7854fef, a81a119
+     - ECO's routed hold sessions at 10.5 ps on r21's routed database
+       (434 cells added, 0 moved), sign-off with ``--record`` and the own
+       checks; 30 passed, ``rebuilt`` failed on r21's views
+     - +198.1 / +422.9 / +627.7
+     - 0
+     - +9.1 at FF
+     - 0
+     - 0 (router and deck)
+     - 39,487
+     - 5,964
+   * - :doc:`r21_bit_order`, r23
+     - e1c8935
+     - ``make signoff-checks`` with ``--release`` in a clean checkout on
+       copies of r19's and r22's builds, no stage rebuilt; SIGNOFF PASS for
+       1.0 and 1.1, own checks pass on both
+     - +198.1 / +422.9 / +627.7
+     - 0
+     - +9.1 at FF
+     - 0
+     - 0 (router and deck)
+     - 39,487
+     - 5,964

@@ -35,16 +35,20 @@ the commits after it change only documents and run records.
 Sign-off of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.1 is signed off by run r23, ``make signoff-checks
-SIGNOFF_ARGS=--release`` in a clean checkout of commit e1c8935, with the
-sign-off command at version 1.6d. It signed off release 1.0 again
-(``SIGNOFF PASS``, 30 passed) and the ECO's configuration (``SIGNOFF
-PASS``, 31 passed: frozen with no 1.0 cell moved, equiv against the
-patched copy's synthesis, every timing mode at SS, TT and FF, drc, lvs,
-goals and the eight planted faults), and every check of the project passed
-on both databases. Its databases were those of runs r19 and r22, which
-``make`` took as built since no stage's inputs had changed:
-``runs/r21_bit_order.rst`` is the record.
+Release 1.1 is signed off by run r24, ``make signoff
+SIGNOFF_ARGS=--release`` in a clean checkout of commit 1b90aa1 from an
+empty build folder, with the sign-off command at version 1.6d. Commit
+1b90aa1 has the design, flow and bench of e1c8935 and only documents
+after it. The run built release 1.0 from synthesis to GDS and signed it
+off (``SIGNOFF PASS``, 31 passed, ``lock`` included), then built the ECO on
+that database and signed off its configuration (``SIGNOFF PASS``, 32
+passed: lock, frozen with no 1.0 cell moved, equiv against the patched
+copy's synthesis, every timing mode at SS, TT and FF, drc, lvs, goals and
+the eight planted faults), and every check of the project passed on both
+databases; exit status 0 after 216 minutes. Its netlists, SPEF, GDS and
+views are byte for byte those of runs r19 and r22, which the figures below
+name, and the earlier run r23 had signed off those databases with
+``make signoff-checks``. ``runs/r21_bit_order.rst`` is the record.
 
 .. list-table::
    :header-rows: 1
@@ -92,9 +96,6 @@ on both databases. Its databases were those of runs r19 and r22, which
 Open in release 1.1
 ~~~~~~~~~~~~~~~~~~~
 
-* ``make signoff`` from an empty build folder, which builds 1.0 and then the
-  ECO, has not been run; run r23 took both databases from earlier runs by
-  content (see the run record).
 * The new rx registers all joined one scan chain, which is 9 flops longer
   than the others of its domain.
 * No spare cells were added, so a later metal-only ECO has none.

@@ -1,4 +1,4 @@
-Runs r21 to r23: release 1.1, the bit order ECO
+Runs r21 to r24: release 1.1, the bit order ECO
 ===============================================
 
 Release 1.1 adds ``CONTROL.bit_order`` as a functional ECO on the final
@@ -128,11 +128,76 @@ Every project check of 1.0 passed as in run r20, and on the ECO's database
 the controllers' pulse simulations on the RTL and on the routed netlist with
 SDF at SS and FF passed too.
 
+Run r24
+-------
+
+``make signoff SIGNOFF_ARGS=--release`` in a clean clone of commit 1b90aa1
+under ``/work`` (so that ``lock`` had the lock folder to compare), with
+``build`` linked to an empty folder, 8 threads: release 1.0 built from
+synthesis to GDS and signed off, then the ECO built on that database from
+``make bit_order_src`` to the views and signed off, then every project
+check on both databases. It took 216 minutes, by the files' times: 104
+for 1.0 to its GDS and views, 28 for its sign-off and checks, 58 for the
+ECO to its GDS and views (its two full reroutes 25 and 23), and 26 for the
+ECO's sign-off and checks. It ended with exit status 0.
+
+The stages gave the same counts as runs r19 and r22: 133, 45 and 26 hold
+cells in the 1.0 ECO sessions; 1 cell in the ECO's first repair sessions;
+152 (func), 9 (shift) and 0 (capture) in its routed sessions. Both
+configurations' ``rebuilt`` checks found the views equal to the committed
+ones, and ``checksums.sha256`` of both builds equals ``views/`` and
+``views/bit_order/``: the netlists, SPEF and GDS of r24 are byte for byte
+those of r19 (1.0) and r22 (1.1). The new-cells picture that r24 drew is
+byte for byte ``images/r22_new_cells.png``. Every figure that the sign-off
+command printed equals r19's and r22's rows of ``signoff.csv`` to the
+digits recorded.
+
+::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      9 of 9 items passed, 0 s
+   PASS  faults       8 of 8 items passed, 391 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS bantayan_dsk: 31 passed; not applicable: frozen, antenna, levels
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  rebuilt      9 of 9 items passed, 1 s
+   PASS  frozen       4 of 4 items passed, 92 s
+   PASS  equiv        6 of 6 items passed, 103 s
+   PASS  slack        66 of 66 items passed, 221 s
+   PASS  goals        11 of 11 items passed, 0 s
+   PASS  faults       8 of 8 items passed, 356 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS bantayan_dsk_bit_order: 32 passed; not applicable: antenna, levels
+
+On the ECO's database (the 1.0 database's lines were the same, with 39,813
+scan bits and chain 3 at 560)::
+
+   clock_report SS: all targets met
+   clock_report TT: all targets met
+   clock_report FF: all targets met
+   PASS  SS rx: 12 captures of one pulse and 12 of two, delay 68.3 ps (OpenSTA 68.3)
+   PASS  FF cfg: 12 captures of one pulse and 12 of two, delay 52.7 ps (OpenSTA 52.7)
+   pass  SS_seed1_wrong: caught in cfg, core, rx
+   SCAN PASS: 16 chains, 40102 bits compared
+   TEST MODE PASS: capture on build/bit_order/final/bantayan_dsk.v: workload pass, early_0 pass, late_0 pass, top_word pass
+   pass  resets: FOUR-STATE PASS: control outputs known for 2000 core cycles after reset, and every register reads known
+   pass  framer: successful proof by k-induction.
+   pass  reset: successful proof by k-induction.
+   views trial SS: pass
+   views trial FF: pass
+
+The ``mutants`` note of the ECO configuration names the patched copy's
+files by a path through the build folder's link
+(``../../var/cache/...``); the survivors are mutants 22 and 27, as in
+release 1.0. The log of the run is not committed.
+
 1.0 against 1.1
 ---------------
 
 Release 1.0 is run r19; release 1.1 is run r22 (sign-off figures, and the
-project's clock report for insertion, skew and SLVT).
+project's clock report for insertion, skew and SLVT). Run r24 rebuilt both
+from an empty build folder byte for byte, so every figure below is r24's
+too.
 
 .. list-table::
    :header-rows: 1
@@ -202,9 +267,6 @@ logic.
 Not done
 --------
 
-* The ECO stages of run r23 were taken from run r22's build, unchanged by
-  content, and not rebuilt from the 1.0 database; ``make signoff`` from an
-  empty build folder, 1.0 and 1.1 together, has not been run.
 * The nine new rx registers all joined scan chain 3, now 569 long against
   559 to 560 for the other rx chains, and the cfg chain is 563 long. No
   check holds the ECO's chains to the 1.0 balance.

@@ -268,3 +268,16 @@ judged. Area is the standard-cell area without the SRAMs.
      - 0 (router and deck)
      - 39,487
      - 5,964
+   * - :doc:`r21_bit_order`, r24
+     - 1b90aa1
+     - ``make signoff`` with ``--release`` in a clean checkout from an
+       empty build folder: 1.0 to GDS and the ECO on it to GDS; SIGNOFF
+       PASS for 1.0 and 1.1, own checks pass on both; netlists, SPEF, GDS
+       and views byte for byte r19's and r22's
+     - +198.1 / +422.9 / +627.7
+     - 0
+     - +9.1 at FF
+     - 0
+     - 0 (router and deck)
+     - 39,487
+     - 5,964

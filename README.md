@@ -26,9 +26,11 @@ an empty build folder in a clean checkout of commit cbb94f9, unless the row
 says otherwise. Its netlists, SPEF, GDS and timing views are byte for byte
 those of runs r15 and r16 (commits db10662 and 4dfae1b), and
 `runs/r19_release.rst` gives the run. The 1.1 figures are from run r22, the
-bit order ECO at commit 7854fef and its sign-off at a81a119, whose database
-and figures run r23 signed off with the release bars at commit e1c8935
-(`runs/r21_bit_order.rst`).
+bit order ECO at commit 7854fef and its sign-off at a81a119. Run r24,
+`make signoff SIGNOFF_ARGS=--release` from an empty build folder in a clean
+checkout of commit 1b90aa1, built 1.0 and then the ECO on it, and its
+netlists, SPEF, GDS, views and sign-off figures are byte for byte and digit
+for digit those of r19 and r22 (`runs/r21_bit_order.rst`).
 
 | target | limit | release 1.0 (r19) | release 1.1 (r22) |
 |---|---|---|---|
@@ -73,9 +75,13 @@ RTL, bench and model changes are patches in `eco/bit_order/`, the ECO
 scripts there edit a copy of the 1.0 database in `build/bit_order`, and
 `signoff/bantayan_dsk_bit_order.toml` signs it off with the same limits, a
 `[frozen]` table against the 1.0 database and its own goals.
-`make signoff-checks SIGNOFF_ARGS=--release` in a clean checkout of e1c8935
-(run r23), on the databases of runs r19 and r22, gave SIGNOFF PASS for both
-configurations, and every check of the project passed on both.
+`make signoff SIGNOFF_ARGS=--release` in a clean checkout of 1b90aa1,
+whose design, flow and bench are those of e1c8935, built 1.0 and the ECO
+from an empty build folder (run r24, 216 minutes) and gave SIGNOFF PASS
+for both configurations (31 and 32 checks passed, `frozen` with no 1.0
+cell moved), and every check of the project passed on both databases.
+The earlier run r23 had signed off the same databases taken from runs r19
+and r22.
 `doc/release_notes.rst` lists what each release closes and what stays open.
 `signoff/pending` is empty.
 
@@ -101,8 +107,6 @@ Open, with the reason in `doc/release_notes.rst`:
 * no run with delays measures the configuration latency, so its silicon
   range is not exercised;
 * no chip-level run has used the hand-off views of either release;
-* `make signoff` from an empty build folder, which builds 1.0 and then the
-  1.1 ECO, has not been run since the ECO was added;
 * the 1.1 ECO put its nine new rx registers into one scan chain, 9 flops
   longer than the others of its domain, and added no spare cells.
 

@@ -11,7 +11,7 @@ diff -ruN a/tb/bantayan_dsk_tb.sv b/tb/bantayan_dsk_tb.sv
    localparam logic [31:0] RESET_FLAG = 32'h8000_0000;
    localparam logic [31:0] ALL_LOCKED = 32'h0001_03ff;   // dsk_locked and every lane
    localparam logic [31:0] SEARCH_FAILED = 32'h0000_03ff;
-@@ -556,6 +557,55 @@
+@@ -556,12 +557,63 @@
      expect_events(32'h0, RX_EVENT_BITS, "workload end");
      expect_core_events(32'h0, "workload end");
      expect_register(CORE_STATUS, 32'hffff_ffff, IN_FRAME | MF_LOCKED, "workload end");
@@ -67,19 +67,31 @@ diff -ruN a/tb/bantayan_dsk_tb.sv b/tb/bantayan_dsk_tb.sv
    endtask
  
    // SKEW AT THE ENDS OF THE WINDOW
-@@ -580,6 +630,44 @@
+   // Each case starts from an rx reset, with D written to the registers before
+   // it, so the applied D is also the read-back one.
+-  task automatic run_skew(int first_case, int last_case);
++  task automatic run_skew(int first_case, int last_case, bit sweep);
++    int worst;
++
+     for (int index = first_case; index <= last_case; index++) begin
+       if (index == first_case) begin
+         bring_up(index, 1'b0);
+@@ -580,6 +632,48 @@
        wait_good_frames(1, 8 * FRAME_NS, $sformatf("case %0d data", index));
        hold_locked(10'h3ff, 1, $sformatf("case %0d data", index));
      end
-+    run_skew_msb_first(first_case, last_case);
++    run_skew_msb_first(first_case, last_case, worst);
++    if (sweep) begin
++      order_sweep(worst);
++      $display("FIGURE order_lock_cycles %0d", worst);
++    end
 +  endtask
 +
 +  // The last case changes to bit 15 earliest in mid-traffic, the others then
 +  // lock from an rx reset in that order, and the one before the last changes
 +  // back.
-+  task automatic run_skew_msb_first(int first_case, int last_case);
++  task automatic run_skew_msb_first(int first_case, int last_case, output int worst);
 +    int cycles;
-+    int worst;
 +    int limit;
 +
 +    lock_limit(limit);
@@ -108,11 +120,12 @@ diff -ruN a/tb/bantayan_dsk_tb.sv b/tb/bantayan_dsk_tb.sv
 +
 +    order_change_case(1'b0, last_case - 1, limit, cycles);
 +    worst = cycles > worst ? cycles : worst;
-+    $display("FIGURE order_lock_cycles %0d", worst);
++    $display("note %0.1f ns: worst lock after a change of order in cases %0d to %0d: %0d rx cycles", $realtime,
++             first_case, last_case, worst);
    endtask
  
    // LOCK FROM RESET RELEASE, LANE AT THE LARGEST DELAY
-@@ -633,6 +721,39 @@
+@@ -633,6 +727,39 @@
        wait_good_frames(1, 10 * FRAME_NS, what);
      end
      expect_events(32'h0, RX_EVENT_BITS, "after the cfg resets");
@@ -152,7 +165,7 @@ diff -ruN a/tb/bantayan_dsk_tb.sv b/tb/bantayan_dsk_tb.sv
    endtask
  
    // ERROR BURSTS ON THE DESKEW LANE
-@@ -717,6 +838,49 @@
+@@ -717,6 +844,49 @@
      wait_good_frames(1, 10 * FRAME_NS, "framing after the framing positions");
      hold_locked(10'h3ff, 1, "after the framing positions");
      expect_events(32'h0, RX_EVENT_BITS, "after the framing positions");
@@ -202,7 +215,7 @@ diff -ruN a/tb/bantayan_dsk_tb.sv b/tb/bantayan_dsk_tb.sv
    endtask
  
    // REGISTER ACCESS RULES
-@@ -757,8 +921,17 @@
+@@ -757,8 +927,17 @@
      axi_write(DSK_DELAY, 32'h0000_0fff);
      expect_register(DSK_DELAY, 32'hffff_ffff, 32'h0000_0fff, "DSK_DELAY all ones");
      axi_write(CONTROL, 32'hffff_fffe);
@@ -221,7 +234,7 @@ diff -ruN a/tb/bantayan_dsk_tb.sv b/tb/bantayan_dsk_tb.sv
  
      // A read and a write on one address, presented together
      fork
-@@ -924,6 +1097,7 @@
+@@ -924,6 +1103,7 @@
      check_delays(0, "after cfg reset");
      expect_events(32'h0, LANE_DROPPED | DSK_LOCK_LOST | FIFO_OVERFLOW, "after cfg reset");
      wait_good_frames(1, 10 * FRAME_NS, "framing after cfg reset");
@@ -229,7 +242,7 @@ diff -ruN a/tb/bantayan_dsk_tb.sv b/tb/bantayan_dsk_tb.sv
    endtask
  
    // FRAMER LOSS AND REGAIN, MULTIFRAME, FIFO OVERFLOW
-@@ -982,7 +1156,7 @@
+@@ -982,7 +1162,7 @@
      hold_locked(10'h3ff, 1, "after overflow");
      expect_events(32'h0, RX_EVENT_BITS, "after overflow");
      fas_positions();
@@ -238,7 +251,7 @@ diff -ruN a/tb/bantayan_dsk_tb.sv b/tb/bantayan_dsk_tb.sv
    endtask
  
    // FAS AT MANY POSITIONS
-@@ -1155,19 +1329,22 @@
+@@ -1155,19 +1335,22 @@
  
    // Every lane at the same delay, 0 and then 4,095 bits, and then each at
    // its own fine offset. Each is stopped at all four phases of the word.
@@ -265,7 +278,7 @@ diff -ruN a/tb/bantayan_dsk_tb.sv b/tb/bantayan_dsk_tb.sv
        wait_register(LANE_DELAY + 12'h024, 32'hffff_ffff, {15'd0, 1'b1, 4'd0, 12'(delays[9])}, 200.0, what);
        repeat (400) @(posedge rx_clk);
        for (int phase = 0; phase < 4; phase++) begin
-@@ -1175,10 +1352,44 @@
+@@ -1175,10 +1358,44 @@
        end
        $display("note %0.1f ns: %s: pin to FIFO checked at four phases on every lane", $realtime, what);
      end
@@ -311,7 +324,7 @@ diff -ruN a/tb/bantayan_dsk_tb.sv b/tb/bantayan_dsk_tb.sv
    // FAS AT THE ODD POSITIONS
    // The source skips 77 stream bits, so frames start on lane 3 and the FAS
    // reaches the framer only at odd positions.
-@@ -1730,6 +1941,8 @@
+@@ -1730,6 +1947,8 @@
      expect_register(CORE_EVENTS, 32'hffff_ffff, 32'h0, "CORE_EVENTS byte 0");
      axi_write_strobe(CONTROL, 32'h0000_0002, 4'b1110);
      expect_register(CONTROL, 32'hffff_ffff, 32'h1, "CONTROL without byte 0");
@@ -320,7 +333,7 @@ diff -ruN a/tb/bantayan_dsk_tb.sv b/tb/bantayan_dsk_tb.sv
      axi_write_strobe(DSK_DELAY, 32'hffff_08ff, 4'b0010);
      expect_register(DSK_DELAY, 32'hffff_ffff, 32'h800, "DSK_DELAY byte 1");
      axi_write_strobe(LANE_CFG + 12'h00c, 32'h0001_0a5c, 4'b0010);
-@@ -2176,6 +2389,370 @@
+@@ -2176,6 +2395,476 @@
      expect_events(32'h0, RX_EVENT_BITS, "after the latency checks");
    endtask
  
@@ -414,8 +427,10 @@ diff -ruN a/tb/bantayan_dsk_tb.sv b/tb/bantayan_dsk_tb.sv
 +
 +  // Changes the order in mid-traffic and polls RX_STATUS until every lane
 +  // and the deskew framer are locked again. Gives the rx cycles from edge C
-+  // to the read that shows the lock.
-+  task automatic change_order(bit order, logic [9:0] manual_lanes, string what, output int cycles);
++  // to the read that shows the lock. The duty is judged only while the OTU4
++  // framer is in frame.
++  task automatic change_order(bit order, logic [9:0] manual_lanes, string what, output int cycles,
++                              input logic [31:0] care = RX_EVENT_BITS, input bit in_frame = 1'b1);
 +    logic [31:0] value;
 +    longint      at;
 +    bit          saw_unlocked = 1'b0;
@@ -463,10 +478,10 @@ diff -ruN a/tb/bantayan_dsk_tb.sv b/tb/bantayan_dsk_tb.sv
 +    // out_valid keeps its duty through the search, judged over a window long
 +    // enough to smooth the gearbox pattern
 +    duty = 100.0 * real'(window_valid) / real'(window_cycles);
-+    if (window_cycles >= 2000 && duty < 87.0) begin
++    if (in_frame && window_cycles >= 2000 && duty < 87.0) begin
 +      error($sformatf("%s: out_valid in %0.2f%% of core cycles from the write to the lock", what, duty));
 +    end
-+    expect_events(GLOBAL_SEARCH, RX_EVENT_BITS, what);
++    expect_events(GLOBAL_SEARCH, care, what);
 +  endtask
 +
 +  // Locked lanes of a case, and the worst lock time after it
@@ -488,6 +503,110 @@ diff -ruN a/tb/bantayan_dsk_tb.sv b/tb/bantayan_dsk_tb.sv
 +    expect_core_events(32'h0, what);
 +    expect_register(CORE_STATUS, 32'hffff_ffff, IN_FRAME | MF_LOCKED, what);
 +    expect_events(32'h0, RX_EVENT_BITS, what);
++  endtask
++
++  // CHANGE OF ORDER AT MANY INSTANTS
++  // The lock waits 64 write slots after edge C and then for the next framing
++  // word, so C steps one write slot at a time across a deskew frame, which
++  // puts one step within three cycles of the worst instant, and also meets
++  // each of the ten searches of a search under way.
++  localparam int SWEEP_CASES [3] = '{5, 8, 1};   // D = 0, 2,048 and 4,095, each with lanes at delays 0 and 4,095
++  localparam int ORDER_LEAD = 13;                // rx cycles from the call of change_order to edge C
++
++  int    sweep_worst;
++  string sweep_worst_case;
++
++  // Rx cycle of a deskew frame at the pins, 0 for the word with the first bit of the framing word
++  function automatic int frame_cycle(longint at);
++    longint frame_bits = 16 * DSK_FRAME_WORDS;
++    return int'((((16 * at - u_source.dsk_arrival) % frame_bits) + frame_bits) % frame_bits / 16);
++  endfunction
++
++  task automatic sweep_change(bit order, string instant, logic [31:0] care, int limit);
++    int    cycles;
++    string what;
++
++    what = $sformatf("D %0d, order %0d to %0d%s", case_dsk_delay(case_index), !order, order, instant);
++    change_order(order, 10'h000, what, cycles, care, 1'b0);
++    what = $sformatf("%s, C at frame cycle %0d", what, frame_cycle(order_edge));
++    if (cycles > limit) begin
++      error($sformatf("%s: locked again %0d rx cycles after the change, limit %0d", what, cycles, limit));
++    end
++    $display("note %0.1f ns: order sweep, %s: locked again %0d rx cycles after the change", $realtime, what, cycles);
++    check_delays(case_index, what);
++    if (cycles > sweep_worst) begin
++      sweep_worst = cycles;
++      sweep_worst_case = what;
++    end
++  endtask
++
++  task automatic sweep_in_frame(bit order, int target, int limit);
++    while (frame_cycle(u_source.cycle + ORDER_LEAD) != target) begin
++      @(posedge rx_clk);
++    end
++    sweep_change(order, "", RX_EVENT_BITS, limit);
++  endtask
++
++  // A change away and, while its search is under way, the change back. A
++  // restart on the cycle of a search result may raise search_failed.
++  task automatic sweep_in_search(bit order, int locked_lanes, int limit);
++    logic [31:0] value;
++    bit          saw_unlocked = 1'b0;
++    real         timeout = $realtime + LOCK_TIMEOUT_NS;
++
++    write_order(!order);
++    do begin
++      axi_read(RX_STATUS, value);
++      saw_unlocked |= !value[16];
++      if ($realtime > timeout) begin
++        fail_now($sformatf("order sweep: RX_STATUS %08x, no %0d lanes locked", value, locked_lanes));
++      end
++    end while (!(saw_unlocked && value[16] && $countones(value[9:0]) >= locked_lanes));
++
++    // With no lane locked yet, past the freeze and into the first search
++    if (locked_lanes == 0) begin
++      repeat (int'(case_dsk_delay(case_index)) / 16 + 20) @(posedge rx_clk);
++    end
++    sweep_change(order, $sformatf(", in search %0d of 10", locked_lanes + 1), RX_EVENT_BITS & ~SEARCH_FAILED, limit);
++  endtask
++
++  task automatic order_sweep(inout int worst);
++    int limit;
++
++    lock_limit(limit);
++    sweep_worst = 0;
++    u_checker.tolerate(MAX_FRAMES);
++    foreach (SWEEP_CASES[d]) begin
++      string what = $sformatf("order sweep, case %0d", SWEEP_CASES[d]);
++
++      @(negedge rx_clk);
++      rx_rst_n = 1'b0;
++      load_case(SWEEP_CASES[d]);
++      axi_write(DSK_DELAY, {20'd0, case_dsk_delay(case_index)});
++      release_rx();
++      wait_locked(10'h3ff, LOCK_TIMEOUT_NS, what);
++      check_delays(case_index, what);
++      expect_events(32'h0, SEARCH_FAILED | LANE_DROPPED | DSK_LOCK_LOST | FIFO_OVERFLOW, what);
++
++      // The OTU4 framer loses the frame in this run, so the duty goes unchecked.
++      for (int slot = 0; slot < 11; slot++) begin
++        sweep_in_frame(1'b1, 4 * slot, limit);
++        if (slot < 10 && slot % 2 == 0) begin
++          sweep_in_search(1'b1, slot, limit);
++        end
++        sweep_in_frame(1'b0, 4 * slot, limit);
++        if (slot < 10 && slot % 2 == 1) begin
++          sweep_in_search(1'b0, slot, limit);
++        end
++      end
++    end
++    $display("note %0.1f ns: order sweep, worst %s: %0d rx cycles", $realtime, sweep_worst_case, sweep_worst);
++    worst = sweep_worst > worst ? sweep_worst : worst;
++
++    reframe("framing after the order sweep");
++    hold_locked(10'h3ff, 1, "after the order sweep");
++    axi_write(CORE_EVENTS, FRAME_LOST | FRAME_FOUND);
++    expect_events(32'h0, RX_EVENT_BITS, "after the order sweep");
 +  endtask
 +
 +  // BIT ORDER AROUND EACH RESET
@@ -691,12 +810,23 @@ diff -ruN a/tb/bantayan_dsk_tb.sv b/tb/bantayan_dsk_tb.sv
    // SEQUENCE
    string test;
  
-@@ -2217,7 +2794,7 @@
+@@ -2199,8 +2888,8 @@
+ 
+     case (test)
+       "workload":       run_workload();
+-      "skew_early":     run_skew(1, 4);
+-      "skew_late":      run_skew(5, 7);
++      "skew_early":     run_skew(1, 4, 1'b0);
++      "skew_late":      run_skew(5, 7, 1'b1);
+       "reset_lock":     run_reset_lock();
+       "dsk_burst":      run_dsk_burst();
+       "resets":         run_resets();
+@@ -2217,7 +2906,7 @@
  
    // WATCHDOG
    initial begin
 -    #300us;
-+    #400us;
++    #1000us;
      fail_now("watchdog: run did not finish");
    end
  

@@ -253,16 +253,62 @@ one in use.
 
 All lanes must lock again within the lock time from reset, 4,000 cycles at
 16 offsets, which is 2,000 at the 32 offsets of this build. Counted from edge
-C, the lock of all ten lanes takes the wait of 256 cycles, up to one frame
-until the framer's next confirmed find, up to one frame until the first
-sample, ``D / 16`` cycles of freeze and ten searches in turn. At 32 offsets
-this sums to about 256 + 42 + 42 + 128 + 10 x 144 = 1,908 cycles at the reset
-``D`` and 2,036 at ``D = 4095``, above the limit. The sum is an upper
-estimate, as it is for the lock from reset, since the first sample often
-comes sooner and the searches overlap the freezes. The bench measures the
-time after a change in both directions at ``D = 0`` and ``D = 4095`` and
-prints the worst as the figure ``order_lock_cycles``, which must be at most
-2,000.
+C, the lock of all ten lanes goes through these steps:
+
+* The wait ends on the 64th write slot after edge C + 1, at most 257 cycles
+  after edge C.
+* The framer locks on the next confirmed find, at most one frame (42
+  cycles) later.
+* The lock starts the frame count at aligned word 1, so lane 2 arms 4 cycles
+  later, at word 4, and is the first lane frozen and searched.
+* Lane 2 is held for its search at most 12, 140 and 268 cycles after it
+  arms, at ``D`` = 0, 2,048 and 4,095 (about ``D / 16 + 12``), because its
+  line writes on until the word with receive bit ``E + D`` is packed.
+* Each search takes 133 to 135 cycles at 32 offsets, 129 to 131 of them
+  scanning and four for the load, the fill, the result and the return to
+  idle. The other lanes arm within 38 cycles of lane 2 and are held before
+  its search ends, so the ten searches follow one another without a gap, in
+  the order 2, 0, 1 and 3 to 9.
+
+The instant of edge C acts through the two waits. The lock comes one cycle
+sooner for each cycle that C comes later, until the end of the 64-slot wait
+passes a framing word and the lock moves one frame later.
+
+The sum is at most 257 + 42 + 4 + 268 + 10 x 135 = 1,921 cycles at
+``D = 4095``, 1,793 at the reset ``D`` and 1,665 at ``D = 0``. A false
+framing word at the framer's bit position in the frame before the lock adds
+one frame (see "Deskew-lane framer"), which gives 1,963 at ``D = 4095``.
+The lock after a change is thus within the limit at every ``D``.
+
+The bench sees the lock at the first read of ``RX_STATUS`` that shows it.
+The status snapshot is up to 16 ``cfg_clk`` cycles old and the bench reads
+about every 7 rx cycles, so its figure ``order_lock_cycles`` lies up to 30
+cycles above the lock. The bench changes the order at instants one write
+slot apart across a deskew frame, in both directions, and once in each of
+the ten searches of a search under way, at ``D`` = 0, 2,048 and 4,095. The
+worst of its 96 cases in the bench sweep of run r25 was 1,920 cycles, at
+``D = 4095`` for a change from 1 to 0 with edge C in the first cycle of a
+deskew frame.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``D``
+     - lock, at most
+     - bench figure, at most
+     - worst in the bench sweep of run r25
+   * - 0
+     - 1,665
+     - 1,695
+     - 1,661
+   * - 2,048
+     - 1,793
+     - 1,823
+     - 1,794
+   * - 4,095
+     - 1,921
+     - 1,951
+     - 1,920
 
 Between the change and the new lock, ``out_valid`` keeps its duty, but the
 words are not aligned, as during any search. The OTU4 framer drops the frame

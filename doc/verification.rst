@@ -743,7 +743,9 @@ can send each word with bit 15 first from a chosen rx cycle on.
      - at ``D`` = 4,095 and ``D`` = 0: a change from 0 to 1 in mid-traffic,
        a write of the same value (no restart), every other skew case locked
        at 1 (lanes at delays 0 and 4,095 and every value of the delay mod
-       64), then a change from 1 to 0; prints ``FIGURE order_lock_cycles``
+       64), then a change from 1 to 0; ``test=skew_late`` then runs the
+       sweep of changes below and prints ``FIGURE order_lock_cycles``, the
+       worst of its cases
    * - ``test=reset_lock``
      - lock from an rx reset release at 1, with a lane at delay 4,095 held
        locked, then the skew case with every lane near the top of its range
@@ -770,6 +772,25 @@ shows ``global_search`` alone, ``out_valid`` keeps 87% or more over the
 window, and the delays, the output frames and the OTU4 frame are right with
 no ``frame_lost``. The test-mode bench changes only in its ``ID`` value.
 
+The sweep in ``test=skew_late`` locks skew cases 5, 8 and 1 (``D`` = 0,
+2,048 and 4,095, each with lanes at delays 0 and 4,095) from an rx reset. At
+each ``D`` it changes the order with edge C at eleven instants one write
+slot apart across a deskew frame, each in both directions, and ten times
+during a search under way after a change the other way, once in each of the
+ten searches, 96 cases in all. The lock time falls by one cycle for each
+cycle that edge C comes later and rises by one frame where the end of the
+wait passes the framing word (:doc:`specification`, "Change of bit order"),
+so instants one write slot apart come within three cycles of the worst. An
+instant is named by its frame cycle, the rx cycle of the deskew frame at the
+pins in which edge C falls, 0 for the word with the first bit of the framing
+word. Each case is held to the polling checks above and to the limit, and
+the delays are read back after each lock. The changes follow one another too
+closely for the OTU4 framer to keep the frame, so the duty, the output
+frames and ``frame_lost`` are not judged, and in the cases during a search
+``search_failed`` is not judged either, since a restart on the cycle of a
+search result raises it. The run ends with a core reset, one correct frame
+and no event.
+
 The source checks on the patched copy (``signoff run
 signoff/bantayan_dsk_bit_order.toml --only lock,design,bench,coverage,mutants``
 at commit bbe0a27) gave:
@@ -789,7 +810,8 @@ at commit bbe0a27) gave:
    * - ``P``
      - 12
      - 12
-   * - lock after a change (``order_lock_cycles``), worst
+   * - lock after a change (``order_lock_cycles``), worst of the four
+       cases then in the bench
      - 1,885 at ``D`` = 4,095, 1,640 at ``D`` = 0
      -
    * - deskew framer locked again after a change
@@ -810,9 +832,49 @@ Twenty-one faults were planted by hand in scratch copies of the new logic
 and of weakly covered parts (a shorter order wait, no restart, a select
 one cycle late, the deskew lane not reversed, no return of the setting on
 a cfg reset, ``dsk_lock_lost`` on the forced drop, among others), and the
-bench caught every one. A sweep of 600 changes at other phases, outside
-the committed bench, gave a worst lock after a change of 1,927 rx cycles at
-``D`` = 4,095 and 1,661 at ``D`` = 0.
+bench caught every one. Before the sweep joined the bench, a sweep of 600
+changes at other phases outside it gave a worst lock after a change of 1,927
+rx cycles at ``D`` = 4,095 and 1,661 at ``D`` = 0.
+
+The bench sweep of run r25 (``signoff run
+signoff/bantayan_dsk_bit_order.toml --only lock,design,bench``, then
+``--only coverage,mutants``, at commit 21a0ef9) passed every case. The
+figure ``order_lock_cycles`` is 1,920, and every case lies under the
+specification's bound for the bench's figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``D``
+     - cases
+     - lock after a change, rx cycles
+     - worst case
+     - bound for the bench's figure
+   * - 0
+     - 32
+     - 1,619 to 1,661
+     - 0 to 1, edge C in frame cycle 0, and 1 to 0 in the sixth search
+     - 1,695
+   * - 2,048
+     - 32
+     - 1,752 to 1,794
+     - 1 to 0 in frame cycle 0, and 0 to 1 in frame cycle 39
+     - 1,823
+   * - 4,095
+     - 32
+     - 1,877 to 1,920
+     - 1 to 0 in frame cycle 0
+     - 1,951
+
+The worst cases lie around the first cycle of a deskew frame. A change
+during a search gave no more than a change in a frame at the same instant
+(1,912 at most at ``D`` = 4,095). The deskew framer locked again 270 to 313
+rx cycles after edge C. The twelve runs take 12.4 s on the RTL, 3.6 s of it
+in ``test=skew_late``, and the bench step took 35 s and coverage with
+mutants 167 s with six jobs. Coverage and mutants did not move from commit
+bbe0a27: 98.8% of lines and 98.2% of branches by the design's bench alone,
+28 of 30 mutants by it alone and 29 of 30 with both benches (survivor 27),
+and 20 of 20 in control logic.
 
 What the 1.1 bench leaves out:
 
@@ -822,11 +884,14 @@ What the 1.1 bench leaves out:
   deskew lane is dead, a search result on the restart cycle, two changes
   within the 256-cycle hold (apart from a cfg reset during a change), and
   ``bit_order`` in scan or capture mode are not run.
-* Only four phases of a change in mid-traffic are in the committed bench.
+* The sweep takes each ``D`` with one deskew arrival, so the bit position of
+  the framing word, which moves the freeze by up to one write slot and a
+  search by up to two cycles, is not swept. Nor is the sweep built to meet
+  a false framing word, which the specification counts as one more frame.
   The exact switch on edge C holds with ideal sampling, as for the other
   configuration takes.
 * The duty across a change is not checked in windows under 2,000 core
-  cycles, which covers the changes with manual lanes.
+  cycles, which covers the changes with manual lanes, nor in the sweep.
 * Extra mutant draws, made for review only (seeds 2 and 3), left survivors
   in test-mode logic and two (``fill_count[4]`` and the FIFO write during
   the reset hold) that only the four-state check sees.

@@ -420,6 +420,130 @@ signoff-bit-order-checks: bit_order_views
 	done; \
 	exit $$status
 
+# RELEASE 1.2: SPARE CELLS
+# Clusters of spare cells are added to the 1.1 final database, which keeps
+# every cell where it is. The design, bench and model are those of 1.1. The
+# ECO routes every wire again, repairs hold in a session for each mode on the
+# extracted wires, and routes once more.
+SPARE_DIR := build/spares
+SPARE_STAMPS := $(SPARE_DIR)/stamps
+SPARE_LOGS := $(SPARE_DIR)/logs
+SPARE_FINAL := $(SPARE_DIR)/final
+SPARE_CONFIG := signoff/bantayan_dsk_spares.toml
+
+define spare_hash
+	@mkdir -p $(SPARE_STAMPS) $(SPARE_LOGS)
+	@{ echo '$(TOOL_VERSIONS)'; sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+define spare_stage
+	@echo "$(2): $(1)"
+	@start=$$(date +%s); \
+	$(1) > $(SPARE_LOGS)/$(2).log 2>&1 || { tail -n 30 $(SPARE_LOGS)/$(2).log; exit 1; }; \
+	echo "$(2): done in $$(( $$(date +%s) - start )) s"
+endef
+
+$(SPARE_STAMPS)/insert.hash: $(ECO_FINAL)/$(DESIGN).odb FORCE
+	$(call spare_hash,$(ECO_FINAL)/$(DESIGN).odb $(ECO_DIR)/scan_chains.txt $(SETTINGS) eco/spares/insert.tcl)
+$(SPARE_DIR)/1_insert.odb: $(SPARE_STAMPS)/insert.hash
+	$(call spare_stage,env BUILD_DIR=$(SPARE_DIR) ECO_BASE=$(ECO_DIR) openroad -no_init -exit eco/spares/insert.tcl,1_insert)
+	@grep -h '^Clusters \|^Spares\|^Distance cfg' $(SPARE_LOGS)/1_insert.log
+
+$(SPARE_STAMPS)/route.hash: $(SPARE_DIR)/1_insert.odb FORCE
+	$(call spare_hash,$< $(SETTINGS) eco/bit_order/route.tcl)
+$(SPARE_DIR)/3_route.odb: $(SPARE_STAMPS)/route.hash
+	$(call spare_stage,env BUILD_DIR=$(SPARE_DIR) ECO_INPUT=$(SPARE_DIR)/1_insert.odb ECO_OUTPUT=$@ openroad -no_init -exit eco/bit_order/route.tcl,3_route)
+
+# Hold at FF on the extracted wires, a session for each mode, on every net,
+# and every wire routed again after the last.
+$(SPARE_STAMPS)/eco.hash: $(SPARE_DIR)/3_route.odb FORCE
+	$(call spare_hash,$< $(SDC_FILES) $(SETTINGS) eco/spares/routed.tcl eco/bit_order/route.tcl)
+$(SPARE_DIR)/8_eco.odb: $(SPARE_STAMPS)/eco.hash
+	@cp $(SPARE_DIR)/3_route.odb $(SPARE_DIR)/8_eco_0.odb
+	@for step in $(ECO_STEPS); do \
+	  IFS=: read -r n mode <<< "$$step"; \
+	  start=$$(date +%s); \
+	  BUILD_DIR=$(SPARE_DIR) ECO_SDC=constraints/$$mode.sdc ECO_INPUT=$(SPARE_DIR)/8_eco_$$((n - 1)).odb ECO_OUTPUT=$(SPARE_DIR)/8_eco_$$n.odb \
+	    openroad -no_init -exit eco/spares/routed.tcl > $(SPARE_LOGS)/8_eco_$$n.log 2>&1 \
+	    || { tail -n 30 $(SPARE_LOGS)/8_eco_$$n.log; exit 1; }; \
+	  echo "8_eco_$$n: $$mode: $$(grep -h '^ECO ' $(SPARE_LOGS)/8_eco_$$n.log | tr '\n' ' ')in $$(( $$(date +%s) - start )) s"; \
+	done
+	$(call spare_stage,env BUILD_DIR=$(SPARE_DIR) ECO_INPUT=$(SPARE_DIR)/8_eco_3.odb ECO_OUTPUT=$@ openroad -no_init -exit eco/bit_order/route.tcl,8_eco_route)
+
+$(SPARE_STAMPS)/final.hash: $(SPARE_DIR)/8_eco.odb FORCE
+	$(call spare_hash,$< $(SDC_FILE) $(SDC_FILES) $(SETTINGS) flow/final.tcl flow/report.tcl)
+$(SPARE_FINAL)/$(DESIGN).odb: $(SPARE_STAMPS)/final.hash
+	rm -f $(SPARE_FINAL)/$(DESIGN).gds $(SPARE_FINAL)/*.png $(SPARE_DIR)/views/checksums.sha256
+	$(call spare_stage,env BUILD_DIR=$(SPARE_DIR) openroad -no_init -exit flow/final.tcl,9_final)
+
+# The layout with each cluster marked and the 25 um round it.
+$(SPARE_FINAL)/$(DESIGN)_spares.png: $(SPARE_FINAL)/$(DESIGN).odb eco/spares/spares_image.py scripts/spares.py
+	$(call spare_stage,klayout -zz -r eco/spares/spares_image.py -rd def_file=$(SPARE_FINAL)/$(DESIGN).def \
+	  -rd base_def=$(ECO_FINAL)/$(DESIGN).def -rd image=$@,spares_image)
+
+# The synthesized netlist of 1.1 is the reference of the sign-off's
+# equivalence check, since the function is unchanged.
+SPARE_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(SPARE_DIR) -o $(SPARE_FINAL)/$(DESIGN).odb
+SPARE_LIST := $(SPARE_DIR)/views/$(DESIGN)_spares.csv
+.PHONY: spares spares_views
+spares: $(SPARE_FINAL)/$(DESIGN).odb $(SPARE_FINAL)/$(DESIGN)_spares.png
+	$(SPARE_MAKE) gds $(SPARE_FINAL)/$(DESIGN).png
+spares_views: spares
+	$(SPARE_MAKE) views
+	$(MAKE) --no-print-directory $(SPARE_LIST)
+$(SPARE_LIST): $(SPARE_DIR)/views/checksums.sha256 scripts/spare_list.py scripts/spares.py
+	python3 scripts/spare_list.py --def $(SPARE_FINAL)/$(DESIGN).def --out $@
+
+# RELEASE 1.2 CHECKS
+# Those of 1.1 on the 1.2 database, and the distance from every register on
+# a chain to the nearest cluster of its domain.
+SPARE_CHECKS := spares_clock_report spares_occ spares_occ_netlist spares_scan spares_test_mode \
+  spares_four_state spares_proofs spares_scan_enable spares_views_trial spares_distance
+.PHONY: $(SPARE_CHECKS)
+spares_clock_report:
+	$(SPARE_MAKE) clock_report_final
+
+spares_occ: $(ECO_SRC)/applied
+	RTL_DIR=$(ECO_SRC)/rtl OUT=$(SPARE_DIR)/occ bash tests/occ/run.sh
+
+spares_occ_netlist:
+	python3 tests/occ/netlist.py --build $(SPARE_DIR) --out $(SPARE_DIR)/occ_netlist
+
+spares_scan:
+	python3 tests/scan/run.py --odb $(SPARE_FINAL)/$(DESIGN).odb --chains $(SPARE_DIR)/scan_chains.txt --out $(SPARE_DIR)/scan
+
+spares_test_mode: $(ECO_SRC)/applied
+	python3 tests/test_mode/run.py --netlist $(SPARE_FINAL)/$(DESIGN).v --tb $(ECO_SRC)/tb --out $(SPARE_DIR)/test_mode
+
+spares_four_state: $(ECO_SRC)/applied
+	DESIGN_JSON=eco/bit_order/design.json OUT=$(SPARE_DIR)/four_state bash tests/four_state/run.sh
+
+spares_proofs: $(ECO_SRC)/applied
+	RTL_DIR=$(ECO_SRC)/rtl OUT=$(SPARE_DIR)/proofs bash tests/proofs/run.sh
+
+spares_scan_enable:
+	@mkdir -p $(SPARE_DIR)/reports
+	python3 scripts/scan_enable_report.py --odb $(SPARE_FINAL)/$(DESIGN).odb --spef $(SPARE_FINAL)/$(DESIGN).spef \
+	  --run spares --out $(SPARE_DIR)/reports/scan_enable.rst
+
+spares_views_trial:
+	$(SPARE_MAKE) views_trial
+
+spares_distance:
+	python3 scripts/spare_distance.py --def $(SPARE_FINAL)/$(DESIGN).def --chains $(SPARE_DIR)/scan_chains.txt \
+	  --out $(SPARE_DIR)/reports/spare_distance.txt
+
+# RELEASE 1.2 SIGN-OFF
+.PHONY: signoff-spares-checks
+signoff-spares-checks: spares_views $(ECO_SRC)/applied
+	@status=0; \
+	signoff run $(SPARE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	for check in $(SPARE_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
+
 # CONTINUOUS INTEGRATION
 # The sign-off command's source checks with mutants, the flow through global
 # placement with the floorplan check, the early sign-off run on the globally
@@ -441,18 +565,36 @@ ci-bit-order: bit_order_src
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_bit_order -j $(SIGNOFF_JOBS)
 
 # SIGN-OFF
-# The flow's and the ECO's build folders are emptied and the design built
-# from nothing to GDS, then the sign-off command runs whole on it, followed
-# by the project's own checks and the trial of the hand-off views. The 1.1
-# ECO is then built on the 1.0 database and signed off with its own
-# configuration and checks. Each check runs even when an earlier one fails,
-# and the target fails if any did.
-.PHONY: signoff signoff-checks
+# The build folders are emptied and 1.0 is built from nothing to GDS. Its
+# sign-off and own checks then run beside the 1.1 build, and those of 1.1
+# beside the 1.2 build, at the threads that the build leaves free, each
+# written to a log that is shown when both are done. The 1.2 sign-off and
+# checks come last. Each check runs even when an earlier one fails, and the
+# target fails if any did.
+SIGNOFF_SIDE_JOBS ?= 6
+SIDE_LOGS := build/signoff_logs
+.PHONY: signoff signoff-checks release-checks
 signoff:
-	rm -rf $(BUILD_DIR) $(ECO_DIR)
+	rm -rf $(BUILD_DIR) $(ECO_DIR) $(SPARE_DIR) $(SIDE_LOGS)
 	$(MAKE) --no-print-directory signoff-checks
 
 signoff-checks: final gds $(VIEWS_DIR)/checksums.sha256 clock_report_cts
+	@mkdir -p $(SIDE_LOGS); status=0; \
+	echo "signoff-checks: release 1.0 sign-off beside the 1.1 build, in $(SIDE_LOGS)/release_1.0.log"; \
+	$(MAKE) --no-print-directory SIGNOFF_JOBS=$(SIGNOFF_SIDE_JOBS) release-checks > $(SIDE_LOGS)/release_1.0.log 2>&1 & side=$$!; \
+	$(MAKE) --no-print-directory -o $(FINAL_DIR)/$(DESIGN).odb bit_order_views || status=1; \
+	wait $$side || status=1; \
+	cat $(SIDE_LOGS)/release_1.0.log; \
+	echo "signoff-checks: release 1.1 sign-off beside the 1.2 build, in $(SIDE_LOGS)/release_1.1.log"; \
+	$(MAKE) --no-print-directory SIGNOFF_JOBS=$(SIGNOFF_SIDE_JOBS) signoff-bit-order-checks > $(SIDE_LOGS)/release_1.1.log 2>&1 & side=$$!; \
+	$(MAKE) --no-print-directory -o $(ECO_FINAL)/$(DESIGN).odb spares_views || status=1; \
+	wait $$side || status=1; \
+	cat $(SIDE_LOGS)/release_1.1.log; \
+	echo "signoff-checks: release 1.2 sign-off"; \
+	$(MAKE) --no-print-directory signoff-spares-checks || status=1; \
+	exit $$status
+
+release-checks: final gds $(VIEWS_DIR)/checksums.sha256
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory clock_report_final || status=1; \
@@ -465,5 +607,4 @@ signoff-checks: final gds $(VIEWS_DIR)/checksums.sha256 clock_report_cts
 	python3 scripts/scan_enable_report.py --odb $(FINAL_DIR)/$(DESIGN).odb --spef $(FINAL_DIR)/$(DESIGN).spef \
 	  --run final --out $(BUILD_DIR)/reports/scan_enable.rst || status=1; \
 	$(MAKE) --no-print-directory views_trial || status=1; \
-	$(MAKE) --no-print-directory signoff-bit-order-checks || status=1; \
 	exit $$status

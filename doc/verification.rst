@@ -838,7 +838,7 @@ rx cycles at ``D`` = 4,095 and 1,661 at ``D`` = 0.
 
 The bench sweep of run r25 (``signoff run
 signoff/bantayan_dsk_bit_order.toml --only lock,design,bench``, then
-``--only coverage,mutants``, at commit 21a0ef9) passed every case. The
+``--only coverage,mutants``, at commit 3ca7a70) passed every case. The
 figure ``order_lock_cycles`` is 1,920, and every case lies under the
 specification's bound for the bench's figure.
 

@@ -23,7 +23,7 @@ bantayan_dsk,wire_length_um,262980
 bantayan_dsk_bit_order,bench_duty_pct,87.35
 bantayan_dsk_bit_order,bench_lock_cycles,1543
 bantayan_dsk_bit_order,bench_offsets,32
-bantayan_dsk_bit_order,bench_order_lock_cycles,1885
+bantayan_dsk_bit_order,bench_order_lock_cycles,1920
 bantayan_dsk_bit_order,bench_pin_to_fifo_cycles,12
 bantayan_dsk_bit_order,bench_power_from_ns,6638
 bantayan_dsk_bit_order,bench_power_to_ns,17068

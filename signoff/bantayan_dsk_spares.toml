@@ -211,7 +211,7 @@ says = "capture: 2 fast pulses, 1 expected"
 name = "swap_scan_inputs"
 build = "env BUILD_DIR=build/spares openroad -no_init -exit tests/faults/swap_scan_inputs.tcl"
 command = "make spares_scan"
-says = "mismatches in 40102 bits compared"
+says = "mismatches in 40386 bits compared"
 needs = ["$flow/final/bantayan_dsk.odb", "$flow/scan_chains.txt"]
 
 [[fault]]

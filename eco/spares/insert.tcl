@@ -279,8 +279,15 @@ proc new_net {name} {
 
 # SCAN STITCHING
 # Both spare flops of a cluster follow the nearest register of their domain
-# whose chain has room.
+# whose chain has room and whose successor on the chain also lies within
+# reach, so that the second flop's QN, a weak x1 output, drives a short hop.
+# Where no such pair exists (the cfg controller's corner), the flops follow
+# the nearest register and a buffer beside them drives the hop, which at
+# 150 um broke the 320 ps slew limit at SS from the bare QN.
 set chain_limit [dict create rx 569 core 0 cfg 0]
+set hop_limit 25.0
+set hop_buffer_cell BUFx4_ASAP7_75t_L
+set hop_buffers {}
 
 proc traces_to {net register} {
   while {1} {
@@ -309,9 +316,12 @@ proc chain_of {name} {
   error "$name is on no chain"
 }
 
-proc stitch {domain point added} {
+# The first register near the point whose successor is near too, else the
+# nearest; each with its chain, position and successor.
+proc scan_slot {domain point added} {
+  set fallback {}
   foreach entry [nearest_registers $domain $point] {
-    set predecessor [lindex $entry 0]
+    lassign $entry predecessor reach
     lassign [chain_of $predecessor] chain position
     set names [dict get $::chains $chain names]
     set limit [dict get $::chain_limit $domain]
@@ -320,33 +330,61 @@ proc stitch {domain point added} {
       continue
     }
     set successor [lindex $names [expr {$position + 1}]]
-    set scan_net [pin_net $successor SI]
-    if {![traces_to $scan_net $predecessor]} {
-      error "the scan input of $successor does not come from $predecessor"
+    set slot [list $predecessor $chain $position $successor]
+    if {$fallback eq ""} {
+      set fallback $slot
     }
-    set scan_enable [pin_net $predecessor SE]
-    foreach inst $added {
-      [$inst findITerm SI] connect $scan_net
-      [$inst findITerm SE] connect $scan_enable
-      set scan_net [new_net [$inst getName]_qn]
-      [$inst findITerm QN] connect $scan_net
+    if {$reach > $::hop_limit} {
+      return [concat $fallback 1]
     }
-    set iterm [[find_inst $successor] findITerm SI]
-    $iterm disconnect
-    $iterm connect $scan_net
-    set names_added {}
-    foreach inst $added {
-      lappend names_added [$inst getName]
+    if {[distance [centre [find_inst $successor]] $point] <= $::hop_limit} {
+      return [concat $slot 0]
     }
-    dict set ::chains $chain names [linsert $names [expr {$position + 1}] {*}$names_added]
-    return [list $chain $predecessor]
   }
-  error "no chain of $domain has room"
+  if {$fallback eq ""} {
+    error "no chain of $domain has room"
+  }
+  return [concat $fallback 1]
+}
+
+proc stitch {domain point added prefix} {
+  lassign [scan_slot $domain $point $added] predecessor chain position successor far
+  set names [dict get $::chains $chain names]
+  set scan_net [pin_net $successor SI]
+  if {![traces_to $scan_net $predecessor]} {
+    error "the scan input of $successor does not come from $predecessor"
+  }
+  set scan_enable [pin_net $predecessor SE]
+  foreach inst $added {
+    [$inst findITerm SI] connect $scan_net
+    [$inst findITerm SE] connect $scan_enable
+    set scan_net [new_net [$inst getName]_qn]
+    [$inst findITerm QN] connect $scan_net
+  }
+  if {$far} {
+    set name scan_hop_[string range $prefix 6 end]
+    set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $::hop_buffer_cell] $name]
+    $buffer setLocation [expr {round([lindex $point 0] * $::dbu)}] [expr {round([lindex $point 1] * $::dbu)}]
+    $buffer setPlacementStatus PLACED
+    lappend ::hop_buffers $buffer
+    [$buffer findITerm A] connect $scan_net
+    set scan_net [new_net ${name}_out]
+    [$buffer findITerm Y] connect $scan_net
+  }
+  set iterm [[find_inst $successor] findITerm SI]
+  $iterm disconnect
+  $iterm connect $scan_net
+  set names_added {}
+  foreach inst $added {
+    lappend names_added [$inst getName]
+  }
+  dict set ::chains $chain names [linsert $names [expr {$position + 1}] {*}$names_added]
+  return [list $chain $predecessor $successor $far]
 }
 
 # CLUSTERS
 set report [open $build_dir/reports/spare_clusters.txt w]
-puts $report [format "%-14s %7s %7s %-8s %5s %5s  %-28s %s" cluster x_um y_um kind reach chain "clock net" "after"]
+puts $report [format "%-14s %7s %7s %-8s %5s %5s  %-28s %s %s" cluster x_um y_um kind reach chain "clock net" "after" "before"]
 foreach cluster $clusters {
   lassign $cluster domain number x y register kind reach
   set prefix spare_${domain}_$number
@@ -375,11 +413,12 @@ foreach cluster $clusters {
       }
     }
   }
-  lassign [stitch $domain [list $x $y] $flops] chain predecessor
-  puts $report [format "%-14s %7.2f %7.2f %-8s %5d %5s  %-28s %s" $prefix $x $y $kind $reach $chain [$clock getName] $predecessor]
+  lassign [stitch $domain [list $x $y] $flops $prefix] chain predecessor successor far
+  puts $report [format "%-14s %7.2f %7.2f %-8s %5d %5s  %-28s %s %s%s" $prefix $x $y $kind $reach $chain [$clock getName] \
+    $predecessor $successor [expr {$far ? " (buffered)" : ""}]]
 }
 close $report
-puts "Spares: [llength $spares] cells in [llength $clusters] clusters"
+puts "Spares: [llength $spares] cells in [llength $clusters] clusters, [llength $hop_buffers] scan hop buffers"
 
 # CHAINS WITH THE SPARE FLOPS
 set channel [open $build_dir/scan_chains.txt w]
@@ -398,7 +437,7 @@ close $channel
 # spares into the sites that the fillers left.
 set locked {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [string match spare_* [$inst getName]] == 0} {
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact [concat $spares $hop_buffers] $inst] < 0} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }

@@ -316,6 +316,14 @@ proc chain_of {name} {
   error "$name is on no chain"
 }
 
+# The clock controllers' pulse registers head the chains with scan enable
+# tied low, so they never shift: a spare after one, which takes its scan
+# enable, broke the cfg chain in run r25.
+proc tied {net} {
+  set driver [$net getFirstOutput]
+  return [expr {$driver ne "NULL" && [string match TIE* [[[$driver getInst] getMaster] getName]]}]
+}
+
 # The first register near the point whose successor is near too, else the
 # nearest; each with its chain, position and successor.
 proc scan_slot {domain point added} {
@@ -327,6 +335,9 @@ proc scan_slot {domain point added} {
     set limit [dict get $::chain_limit $domain]
     if {[dict get $::chains $chain domain] ne $domain || $position == [llength $names] - 1
         || ($limit > 0 && [llength $names] + [llength $added] > $limit)} {
+      continue
+    }
+    if {[tied [pin_net $predecessor SE]]} {
       continue
     }
     set successor [lindex $names [expr {$position + 1}]]

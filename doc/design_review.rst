@@ -7,7 +7,9 @@ once against the budgets. A second pass over the plan added DR-11 to DR-15,
 and the closure of the routed design found DR-16 to DR-19. The plan of
 release 1.1, the lane bit order as a functional ECO, was reviewed the same
 way against the released design's documents and RTL and gave DR-20 to
-DR-24.
+DR-24. The plan of release 1.2, spare cells for metal-only fixes, was
+reviewed against the requirements and the 1.1 documents, scripts and run
+records and gave DR-S1 to DR-S5.
 Each row gives the failing case, its severity, the fix now in the
 specification, and the bench run or flow run that covers it. Bench runs are
 named by their plusargs, as the sign-off command names them.
@@ -239,3 +241,52 @@ named by their plusargs, as the sign-off command names them.
        ``make signoff`` signs off 1.0, then builds the ECO and signs it off
        with its own configuration.
      - ``make signoff`` giving ``SIGNOFF PASS`` for both configurations
+   * - DR-S1
+     - high
+     - 1.1 signed off at +9.1 ps of FF hold against a +9 ps goal. The spare
+       clock pins and scan hops need a full reroute, which took up to
+       1.3 ps back in run r21, and hold buffers placed after the last route
+       stay unrouted. About 450 spares and 160 to 200 hold buffers also
+       exceed a goal of 500 cells.
+     - Every wire is routed again, the sessions on the extracted wires
+       repair hold on every net to 10.5 ps in each mode, and everything is
+       routed once more. The goal on cells added is 750.
+     - the hold goals and the ``routing`` check of the 1.2 sign-off; run
+       r25 routed clean but ended at +8.5 ps, and a last hold session on
+       the routed database is planned
+   * - DR-S2
+     - medium
+     - With one cluster per SRAM channel, a lane 0 band register at
+       (13.5, 60) um lies 46 um from its cluster. One 25 um disk covers
+       about 42 um of the 78.6 um column beside an SRAM pair.
+     - Clusters on a lattice of at most 35 um pitch over each domain's
+       registers, moved onto a register where the lattice point lies on a
+       macro, with a cluster added for any register left out of reach.
+     - ``scripts/spare_distance.py`` on the 1.2 database (run r25: worst
+       20.37 um) and its planted fault ``spare_cluster_removed``
+   * - DR-S3
+     - medium
+     - A spare flop behind a spare clock gate with its enable tied low has
+       no clock in the functional mode, and a later fix that ties the
+       enable high would be timed first at sign-off.
+     - Spare flops sit on an ungated leaf net of their domain with D tied
+       low. The spare clock gate takes the same net, with both enables low
+       and its output open.
+     - the timing checks of the 1.2 sign-off in func, shift and capture,
+       which time every spare flop in run r25
+   * - DR-S4
+     - medium
+     - ``make signoff`` for 1.0 and 1.1 took 216 minutes (run r24), and a
+       third build of the same kind brings it to about 300. Sign-offs beside
+       builds at 8 threads each oversubscribe the machine.
+     - A budget of 5 hours. Each sign-off runs beside the next build at
+       6 threads, the build at 8.
+     - the wall time of the clean-checkout release run
+   * - DR-S5
+     - low
+     - The spare flops lengthen the chains, and the cfg chain sets the
+       block's shift length.
+     - The integration notes give the new chain lengths and the shift
+       length.
+     - the scan shift check on the 1.2 database, which failed in run r25
+       on chain 15, where a spare took a tied-low scan enable

@@ -333,6 +333,111 @@ Test
   registers keep their old values. The test program resets rx and cfg
   first and core on its own.
 
+Spare cells
+-----------
+
+Release 1.2 adds 26 clusters of spare cells to the 1.1 layout, so that a
+later fix can be made in the metal layers alone. Every 1.1 cell keeps its
+place. The function, the registers and ``ID`` (0x4253_4B02) are those of
+release 1.1, so software cannot tell 1.1 and 1.2 apart.
+
+Release 1.2 is not signed off yet. The placement, counts and chain lengths
+below are those of run r25, whose database is to be rebuilt with fixes to
+the scan stitching of one cfg cluster and to hold.
+
+Each cluster holds 16 cells, all LVT and, except the buffer, at the
+smallest drive that the flow uses, since a metal fix cannot resize them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - master
+     - connections
+   * - ``flop_1``, ``flop_2``
+     - ``SDFHx1_ASAP7_75t_L``
+     - ``CLK`` on an ungated leaf clock net of the domain, ``D`` tied low,
+       ``SI``, ``SE`` and ``QN`` on a scan chain of the domain
+   * - ``clock_gate``
+     - ``ICGx2_ASAP7_75t_L``, the type of the design's clock gates
+     - ``CLK`` on the same leaf net, ``ENA`` and ``SE`` tied low, ``GCLK``
+       open
+   * - ``nand2_1``, ``nand2_2``
+     - ``NAND2x1_ASAP7_75t_L``
+     - inputs tied high, output open
+   * - ``nor2_1``, ``nor2_2``
+     - ``NOR2x1_ASAP7_75t_L``
+     - inputs tied low, output open
+   * - ``inv_1``, ``inv_2``
+     - ``INVx1_ASAP7_75t_L``
+     - input tied low, output open
+   * - ``ao22``, ``aoi21``, ``xor2``
+     - ``AO22x1``, ``AOI21x1``, ``XOR2x1`` (``_ASAP7_75t_L``)
+     - inputs tied low, output open
+   * - ``oai21``
+     - ``OAI21x1_ASAP7_75t_L``
+     - inputs tied high, output open
+   * - ``buf4``
+     - ``BUFx4_ASAP7_75t_L``
+     - input tied low, output open
+   * - ``tie_high``, ``tie_low``
+     - ``TIEHIx1_ASAP7_75t_L``, ``TIELOx1_ASAP7_75t_L``
+     - drive the cluster's nets ``spare_<domain>_<cluster>_high`` and
+       ``_low``
+
+Cells are named ``spare_<domain>_<cluster>_<cell>`` (``spare_rx_03_nand2_1``,
+say). ``views/spares/bantayan_dsk_spares.csv``, written by
+``scripts/spare_list.py`` from the routed database, lists every spare with
+its master, domain, cluster, origin and the net on each of its pins.
+
+The clusters lie on a lattice of at most 35 um pitch over the registers of
+each domain: 16 in rx, 5 in core and 5 in cfg. Where a lattice point falls
+on an SRAM the cluster sits on the nearest register of its domain instead,
+so the SRAM row has a cluster in each channel. Every register on a scan
+chain lies within 25 um of the centre of a cluster of its own domain, which
+``scripts/spare_distance.py`` measures on the routed database.
+
+A metal-only fix uses a spare as follows:
+
+* A gate's input is taken off the tie net and wired to its new driver, and
+  its output, which is open, wired to the new loads. The tie cell stays, so
+  the other inputs keep their level.
+* A spare flop keeps its clock and its place on the scan chain. The fix
+  takes ``D`` off the tie net and uses ``QN``, which also drives the next
+  flop's ``SI``. The chain order, and so the scan patterns' chain
+  description, is unchanged.
+* The spare clock gate already has its clock. The fix wires ``ENA`` (and
+  ``SE`` to the domain's scan enable, like the design's gates) and the
+  ``GCLK`` net to the flops that it is to gate.
+
+The fix may change the routing layers M2 to M7 and the vias V1 to V7. The
+cells, fillers, taps, their M1 and below, and the supply grid on M1, M2 and
+M5 to M8 stay as release 1.2 placed them.
+
+With the spare flops the chains hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - domain
+     - flops in 1.1
+     - flops in 1.2
+   * - 0 to 9
+     - rx
+     - 559 to 569
+     - 560 to 569
+   * - 10 to 14
+     - core
+     - 225 and 226
+     - 226 to 230
+   * - 15
+     - cfg
+     - 563
+     - 573
+
+The block's shift length is that of the cfg chain, 573 bits in release 1.2.
+
 Power
 -----
 
@@ -386,7 +491,10 @@ abstract, the timing models and the constraints are committed in
 release 1.1 are written the same way by ``make bit_order_views`` into
 ``build/bit_order/views`` and committed in ``views/bit_order/``. Their
 abstract is that of release 1.0 byte for byte, and the timing models differ
-by the ECO's cells and wires.
+by the ECO's cells and wires. Those of release 1.2 come from ``make
+spares_views`` in ``build/spares/views`` and are committed in
+``views/spares/`` with the list of spare cells. Their abstract is again
+that of release 1.0 byte for byte.
 
 .. list-table::
    :header-rows: 1

@@ -5,6 +5,60 @@ Releases are named by their commits. The repository carries no tag: the
 tags ``v1.0`` that were made on commits 6eccef2 and 6d70680 were local and
 never reached it.
 
+Release 1.2 (in progress)
+-------------------------
+
+Release 1.2 is to add 26 clusters of spare cells to the 1.1 layout, so that a
+fix after tape-out can be made in the metal layers alone. Each cluster
+holds two scan flops, a clock gate, two NAND2, two NOR2, two inverters, an
+AO22, an AOI21, an OAI21, an XOR2, a buffer of drive 4 and a tie-high and
+tie-low pair, 416 cells in all: 16 clusters in rx, 5 in core and 5 in cfg.
+Every register on a scan chain lies within 25 um of a cluster of its own
+domain. The spare flops are clocked on an ungated leaf net of their
+domain and sit on its scan chains, so they are timed in every mode. The
+function, the registers and ``ID`` (0x4253_4B02) are those of release 1.1.
+
+It is an ECO on the 1.1 final database. ``rtl/``, the 1.0 flow and the 1.1
+ECO scripts are unchanged, so ``make`` still builds releases 1.0 and 1.1.
+The scripts in ``eco/spares/`` place the clusters with every 1.1 cell
+locked, route every wire again, repair hold on the extracted wires in a
+session for each mode and route once more, and the 1.0 final stage and
+view rules finish it in ``build/spares``. Its sign-off configuration is
+``signoff/bantayan_dsk_spares.toml``, with the same locked limits, a
+``[frozen]`` table against the 1.1 database and its own goals. The views
+and the list of spares will be in ``views/spares/``, and the integration notes
+(section "Spare cells") say how a metal-only fix uses them.
+
+Release 1.2 is not signed off yet. The first full build, run r25, placed
+the clusters with no 1.1 cell moved and every register within 20.4 um of
+a cluster of its domain, but its sign-off failed on FF hold (+8.5 ps
+against +9.0), on the slew of one scan hop, and on five undecided
+equivalence points, and its scan shift failed on the cfg chain. The scan
+and slew causes are fixed in the insert script, the hold fix is planned,
+and the equivalence points are not yet explained. ``runs/r25_spares.rst``
+gives the run, and ``signoff/pending`` lists the open items.
+
+The review of release 1.1 also made the bench sweep the instant of a
+change of bit order over a deskew frame and over the search rotation, in
+both directions, at ``D`` = 0, 2,048 and 4,095 (96 cases). The worst lock
+after a change is 1,920 rx cycles, at ``D`` = 4,095, against the limit of
+2,000, and the specification derives a bound of 1,921 (1,963 with a false
+framing word in the frame before the lock). The 1.1 sign-off with the new
+bench passed in run r25 and recorded 1,920 in place of 1,885.
+
+Open in release 1.2
+~~~~~~~~~~~~~~~~~~~
+
+* The 1.2 sign-off and own checks do not pass yet (see above).
+* No clean-checkout ``make signoff`` of all three releases has been run, so
+  the 5 hour budget is not yet measured.
+* The lock after a change of bit order can reach about 1,993 rx cycles in
+  the bench's reading at ``D`` = 4,095 when a false framing word delays the
+  deskew framer by a frame, and two such words in a row would exceed 2,000,
+  as they would for the lock from reset. The sweep does not provoke them.
+* The rest of the open items of release 1.1 stand, apart from the spare
+  cells.
+
 Release 1.1
 -----------
 
@@ -14,8 +68,8 @@ takes bit 15 of each lane word as the earliest when set, on all eleven
 lanes, and ``ID`` reads 0x4253_4B02. At 0 the block behaves as release 1.0.
 A change restarts the search of all lanes and holds the deskew framer out
 of lock for 64 write slots, so that no freeze uses a word of the old order;
-the lanes lock again within 2,000 rx cycles (1,885 measured, worst of both
-directions at ``D`` = 0 and 4,095).
+the lanes lock again within 2,000 rx cycles (1,920 at worst in the sweep of
+96 changes of run r25; 1,885 in the four cases that run r22 measured).
 
 It is a functional ECO on the 1.0 final database, as the statement of work
 prescribes for a change after freeze. ``rtl/``, the 1.0 flow and the 1.0
@@ -85,7 +139,7 @@ name, and the earlier run r23 had signed off those databases with
      - 87.35%, 3,086, 12
    * - lock after a change of bit order
      -
-     - 1,885 rx cycles
+     - 1,920 rx cycles (sweep of run r25; 1,885 in r22's four cases)
    * - coverage, the design's bench alone
      - 98.46% and 97.33%
      - 98.8% and 98.2%

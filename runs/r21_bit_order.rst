@@ -186,10 +186,10 @@ scan bits and chain 3 at 560)::
    views trial SS: pass
    views trial FF: pass
 
-The ``mutants`` note of the ECO configuration names the patched copy's
-files by a path through the build folder's link
-(``../../var/cache/...``); the survivors are mutants 22 and 27, as in
-release 1.0. The log of the run is not committed.
+The mutants were drawn in the patched copy of the RTL,
+``build/bit_order/src/rtl/``, which ``make bit_order_src`` makes from
+``rtl/`` and ``eco/bit_order/rtl.patch``. The survivors are mutants 22 and
+27, as in release 1.0. The log of the run is not committed.
 
 1.0 against 1.1
 ---------------

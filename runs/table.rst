@@ -281,3 +281,16 @@ judged. Area is the standard-cell area without the SRAMs.
      - 0 (router and deck)
      - 39,487
      - 5,964
+   * - :doc:`r25_spares`
+     - 360252a, bench of 3ca7a70
+     - 1.0 and 1.1 from an empty build folder, byte for byte r19's and
+       r22's, 1.1 signed off again with the sweep bench (SIGNOFF PASS);
+       1.2 spare ECO to GDS, SIGNOFF FAIL (equiv, slew, FF hold, scan
+       fault) and scan shift failing on chain 15
+     - +196.6 / +427.9 / +635.6
+     - 0
+     - +8.5 at FF
+     - 0
+     - 0 (router and deck)
+     - 39,989
+     - 6,029

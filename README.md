@@ -9,7 +9,8 @@ frame-aligned words. AXI4-Lite registers run on `cfg_clk`, the core clock
 divided by two, and each clock domain has its own on-chip clock controller
 for at-speed capture. The block is one flat ASAP7 design of about 33,000
 cells. Release 1.1 adds a register setting for the lane bit order, as a
-functional ECO on the routed database of release 1.0.
+functional ECO on the routed database of release 1.0, and release 1.2,
+in progress, adds spare cells on the 1.1 database.
 
 <img src="runs/images/r15_routed.png" alt="routed layout" width="480">
 
@@ -37,7 +38,7 @@ for digit those of r19 and r22 (`runs/r21_bit_order.rst`).
 | output duty at full OTU4 rate | at least 87.0% | 87.35% (bench `test=workload`) | 87.35%; 87.36% at `bit_order` 1 |
 | lock of all lanes, scaled to 16 offsets | at most 4,000 rx cycles | 1,543 at 32 offsets (3,086 scaled) | the same; 1,537 at `bit_order` 1 |
 | latency from a lane pin to the FIFO, beyond the lane's delay | at most 14 rx cycles | 12 on every lane, at delays 0, 4,095 and every packer phase (bench `test=framer`) | 12 at both bit orders |
-| lock after a change of bit order | within the lock time from reset, 2,000 rx cycles at 32 offsets | | 1,885, worst of both directions at `D` = 0 and 4,095 |
+| lock after a change of bit order | within the lock time from reset, 2,000 rx cycles at 32 offsets | | 1,920, worst of 96 changes swept over a deskew frame and the search rotation in both directions at `D` = 0, 2,048 and 4,095 (run r25's 1.1 sign-off at c05bc3e; 1,885 in r22's four cases) |
 | bench runs | all pass | 12 of 12 on the RTL and on both netlists; 4 of 4 in test mode, on the RTL and the routed netlist | the same, on the patched copy and the ECO's netlist |
 | mutants caught, by the design's bench alone | 26 of 30, and 14 of 20 in control | 28 of 30, and 20 of 20; 29 of 30 with the test-mode bench as well (`signoff run --only lock,design,bench,coverage,mutants` at cbb94f9) | 28 of 30, and 20 of 20 (at bbe0a27) |
 | coverage of lines and branches, by the design's bench alone | 90% each | 98.46% and 97.33%; 99.32% and 98.85% with the test-mode bench as well (run r15, and the same source checks at cbb94f9) | 98.8% and 98.2% (at bbe0a27) |
@@ -82,8 +83,18 @@ for both configurations (31 and 32 checks passed, `frozen` with no 1.0
 cell moved), and every check of the project passed on both databases.
 The earlier run r23 had signed off the same databases taken from runs r19
 and r22.
+Release 1.2, spare cell clusters for metal-only fixes added to the 1.1
+database by `eco/spares/` and signed off by
+`signoff/bantayan_dsk_spares.toml`, is in progress. Its first full build,
+run r25 (`runs/r25_spares.rst`), placed 416 spares in 26 clusters with no
+1.1 cell moved and every chained register within 20.4 um of a cluster of
+its domain, but failed its sign-off on FF hold (+8.5 ps against +9.0), one
+scan hop's slew and five undecided equivalence points, and its scan shift
+on the cfg chain. `signoff/pending` lists these items. The same run
+rebuilt 1.0 and 1.1 byte for byte and signed off 1.1 again with the bench
+that sweeps the change of bit order.
+
 `doc/release_notes.rst` lists what each release closes and what stays open.
-`signoff/pending` is empty.
 
 The `signoff` command is the sign-off. The project's own scripts, run by
 `make signoff` after it, measure what it does not: insertion delay, skew,
@@ -108,7 +119,9 @@ Open, with the reason in `doc/release_notes.rst`:
   range is not exercised;
 * no chip-level run has used the hand-off views of either release;
 * the 1.1 ECO put its nine new rx registers into one scan chain, 9 flops
-  longer than the others of its domain, and added no spare cells.
+  longer than the others of its domain;
+* release 1.2 is not signed off, and no clean-checkout run of all three
+  releases has measured the 5 hour budget of `make signoff`.
 
 RTL freeze is declared at commit bf9a472. Two RTL changes have been made
 since, each with its reason from a report or a failing test:
@@ -137,10 +150,14 @@ the OpenROAD flow scripts install it (`$FLOW_HOME/platforms/asap7`).
 | `make gds` | the flow through routing, the hold ECO on the routed design, and the GDS |
 | `make views` | the hand-off views in `build/flow/views`: abstract LEF, timing models at SS, TT and FF, the constraints of each mode and of a top around a model, netlist, SPEF and GDS |
 | `make views_trial` | the SS and FF timing models in a one-instance top, with each port interface's slack compared with the flat design |
-| `make signoff` | a clean build of the current commit to GDS, the sign-off command and the project's own checks, then the same for the 1.1 ECO on that database |
+| `make signoff` | a clean build of the current commit to GDS, the sign-off command and the project's own checks, then the same for the 1.1 ECO on that database and for the 1.2 spare cell ECO on the 1.1 database, each sign-off beside the next build |
 | `make bit_order` | release 1.1: the patched copy, its synthesis, the ECO on the 1.0 final database, its GDS and pictures in `build/bit_order` |
 | `make bit_order_views` | the 1.1 hand-off views in `build/bit_order/views` |
 | `make signoff-bit-order-checks` | the 1.1 sign-off run and the project's own checks on the ECO database |
+| `make spares` | release 1.2: the spare cell ECO on the 1.1 final database, its GDS and pictures in `build/spares` |
+| `make spares_views` | the 1.2 hand-off views and the list of spare cells in `build/spares/views` |
+| `make signoff-spares-checks` | the 1.2 sign-off run and the project's own checks on the spare cell database |
+| `python3 scripts/spare_distance.py` | the distance from every register on a scan chain to the nearest cluster of spares of its domain |
 | `tests/occ/run.sh` | the clock controller pulse simulation |
 | `tests/scan/run.py` | the scan shift simulation through all sixteen chains of the placed netlist |
 | `tests/four_state/run.sh` | the four-state reset simulation of the RTL in Icarus, with runs that must be caught |
@@ -160,7 +177,8 @@ the OpenROAD flow scripts install it (`$FLOW_HOME/platforms/asap7`).
 - `doc/design_review.rst`: the faults found in the plan and what covers each.
 - `doc/integration.rst`: what the chip team needs to place the block.
 - `doc/verification.rst`: the bench, its runs, and what it does not reach.
-- `doc/release_notes.rst`: what releases 1.0 and 1.1 contain and what stays open.
-- `views/`: the hand-off views that are committed, and the checksums of the rest; `views/bit_order/` those of release 1.1.
+- `doc/release_notes.rst`: what releases 1.0, 1.1 and 1.2 contain and what stays open.
+- `views/`: the hand-off views that are committed, and the checksums of the rest; `views/bit_order/` those of release 1.1 and `views/spares/` those of release 1.2 with the list of spare cells.
 - `eco/bit_order/`: the release 1.1 patches and ECO scripts.
+- `eco/spares/`: the release 1.2 spare cell ECO scripts.
 - `runs/`: the run table and a record of each run that decided something.

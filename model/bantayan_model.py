@@ -1,11 +1,13 @@
 import numpy as np
 
 from transmitter import (CHUNK_BITS, DSK_FRAME_BITS, FAS, FAS_BITS, FRAME_BITS,
-                         FRAMING_WORD, LANES, MFAS_FIRST_BIT, SAMPLE_BITS,
+                         FRAMING_WORD, LANE_WORD_BITS, LANES, MFAS_FIRST_BIT, SAMPLE_BITS,
                          SCRAMBLER, WORD_BITS, bits_value, value_bits)
 
 DELAY_RANGE = 4096
 RING_WORDS = 64
+PACKED_WORDS = 4
+ORDER_HOLD_SLOTS = 64
 DSK_LOCK_MISSES = 4
 FAS_LOSS_CHECKS = 5
 MFAS_LOSS_FRAMES = 5
@@ -22,22 +24,53 @@ def find_pattern(bits, pattern):
     return np.nonzero((windows == pattern).all(axis=1))[0]
 
 
+# LANE FRONT END
+
+def front_end(words, bit_order=0):
+    """Lane bits in time order from the captured words.
+
+    bit_order is the CONTROL setting, for all words or one per word. At 1 each
+    word is reversed, so that its bit 15 is taken as the earliest.
+    """
+    words = np.asarray(words, dtype=np.int64)
+    orders = np.broadcast_to(np.asarray(bit_order, dtype=np.int64), words.shape)
+    positions = np.arange(LANE_WORD_BITS)
+    shifts = np.where(orders[:, None] == 1, LANE_WORD_BITS - 1 - positions, positions)
+    return ((words[:, None] >> shifts) & 1).astype(np.uint8).reshape(-1)
+
+
+def order_hold(change_word):
+    """Receive times over which a change of bit order holds the deskew framer.
+
+    The rx domain takes the new setting with the lane word change_word (edge
+    C). The lock is dropped on edge C + 2, and no lock is declared until 64
+    write slots have passed after edge C + 1, which is at most 256 cycles.
+    """
+    first = LANE_WORD_BITS * (change_word + 2)
+    last = LANE_WORD_BITS * (change_word + 1 + PACKED_WORDS * ORDER_HOLD_SLOTS)
+    return first, last
+
+
 # DESKEW FRAMER
 
-def deskew_frames(dsk):
+def deskew_frames(dsk, hold=None):
     """Receive times of the framing words of the frames handed on in lock.
 
     Lock needs a find repeated exactly 672 bits later at the same position.
-    In lock, four misses in a row drop it and the search starts again.
+    In lock, four misses in a row drop it and the search starts again. hold
+    is a (first, last) span of receive times from order_hold, in which the
+    lock is dropped and no find confirms a new one.
     """
     finds = set(find_pattern(dsk, FRAMING_PATTERN).tolist())
     frames = []
     time = 0
     while time + DSK_FRAME_BITS + 16 <= len(dsk):
-        if time in finds and time + DSK_FRAME_BITS in finds:
+        if time in finds and time + DSK_FRAME_BITS in finds and not held(hold, time + DSK_FRAME_BITS):
             start = time + DSK_FRAME_BITS
             misses = 0
             while start + DSK_FRAME_BITS <= len(dsk):
+                if held(hold, start):
+                    break
                 if start in finds:
                     misses = 0
                     frames.append(start)
@@ -51,6 +84,10 @@ def deskew_frames(dsk):
         else:
             time += 1
     return frames
+
+
+def held(hold, time):
+    return hold is not None and hold[0] <= time < hold[1]
 
 
 def samples(dsk, frame_start, lane):
@@ -75,14 +112,14 @@ def search(lane, sample_start, sample, dsk_delay):
     return sorted(DELAY_RANGE - 1 - int(hit) for hit in hits)
 
 
-def acquire(lanes, dsk, dsk_delay, ring_start=0, max_tries=3):
+def acquire(lanes, dsk, dsk_delay, ring_start=0, max_tries=3, hold=None):
     """Lane delays found by the first searches with full rings.
 
     A lane is searched on a sample only once its ring holds 64 words written
     after ring_start, and a failed search is retried on a later frame.
     Returns per lane the delay, or None when no try gave exactly one match.
     """
-    frames = deskew_frames(dsk)
+    frames = deskew_frames(dsk, hold)
     ring_full = ring_start + RING_WORDS * SAMPLE_BITS
     delays = []
     for lane in range(LANES):

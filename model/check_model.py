@@ -7,13 +7,16 @@ import numpy as np
 
 from cases import NARROW_JUMP, change_spread, skew_cases
 from make_cases import generate
-from bantayan_model import (acquire, deskew_frames, fifo_words, frame_output, gearbox, monitor,
-                      realign)
-from transmitter import (DSK_FRAME_BITS, KEY_BITS, KEY_FIRST_BIT, LANES, Otu4Source,
-                         bits_value, deskew_bits, frame_key, lane_bits, mfas_value, receive)
+from bantayan_model import (acquire, deskew_frames, fifo_words, frame_output, front_end, gearbox,
+                      monitor, order_hold, realign)
+from transmitter import (DSK_FRAME_BITS, KEY_BITS, KEY_FIRST_BIT, LANE_WORD_BITS, LANES,
+                         Otu4Source, bits_value, deskew_bits, frame_key, lane_bits, lane_words,
+                         mfas_value, receive)
 
 FRAMES = 5
 MFAS_BASE = 254
+ORDER_SPAN = 20000
+CHANGE_WORD = 300
 failures = []
 
 
@@ -40,14 +43,20 @@ def expected_delays(directory, case_index):
     return [None if value == 0xFFFF else value for value in row[12:22]]
 
 
-def link(source, case, start_offset):
+def serdes(received, bit_order, setting=None):
+    """Lane bits as the block takes them from a SerDes of the given order."""
+    return front_end(lane_words(received, bit_order), bit_order if setting is None else setting)
+
+
+def link(source, case, start_offset, bit_order=0):
     """Lane words at the pins through deskew, realignment, gearbox and framer."""
     stream = source.stream(0, FRAMES)
     lanes = [lane_bits(stream, lane) for lane in range(LANES)]
     dsk = deskew_bits(lanes)
     span = len(lanes[0]) + 8192
-    received = [receive(lanes[lane], case.arrivals[lane], span) for lane in range(LANES)]
-    dsk_received = receive(dsk, case.dsk_arrival, span)
+    received = [serdes(receive(lanes[lane], case.arrivals[lane], span), bit_order)
+                for lane in range(LANES)]
+    dsk_received = serdes(receive(dsk, case.dsk_arrival, span), bit_order)
     delays = acquire(received, dsk_received, case.dsk_delay)
     if None in delays:
         return delays, None
@@ -57,15 +66,15 @@ def link(source, case, start_offset):
     return delays, outputs
 
 
-def check_case(directory, source, index, case, start_offset):
-    delays, outputs = link(source, case, start_offset)
+def check_case(directory, source, index, case, start_offset, bit_order):
+    delays, outputs = link(source, case, start_offset, bit_order)
+    name = "%s, bit_order %d" % (case.name, bit_order)
     if delays != expected_delays(directory, index):
-        fail("case %s: delays %s, case file %s" % (case.name, delays,
-                                                  expected_delays(directory, index)))
+        fail("case %s: delays %s, case file %s" % (name, delays, expected_delays(directory, index)))
     if outputs is None:
         return
     if len(outputs) != FRAMES - 3:
-        fail("case %s: %d frames out, expected %d" % (case.name, len(outputs), FRAMES - 3))
+        fail("case %s: %d frames out, expected %d" % (name, len(outputs), FRAMES - 3))
     previous = None
     for start, plain, out_mfas in outputs:
         key = bits_value(plain[KEY_FIRST_BIT:KEY_FIRST_BIT + KEY_BITS]
@@ -159,15 +168,62 @@ def check_common_jump(source):
         fail("workload jump gave %s, expected lanes dropped first" % events)
 
 
+# BIT ORDER
+
+def order_pins(bits, arrival):
+    """Pin words from a SerDes of each order, one row per order."""
+    received = receive(bits, arrival, ORDER_SPAN)
+    return np.array([lane_words(received, order) for order in (0, 1)])
+
+
+def check_order(source):
+    """A SerDes of the other order never locks; after a change of order the same delays are found."""
+    stream = source.stream(0, 2)
+    lanes = [lane_bits(stream, lane) for lane in range(LANES)]
+    dsk = deskew_bits(lanes)
+    cases = skew_cases()
+
+    for bit_order in (0, 1):
+        wrong = serdes(receive(dsk, cases[0].dsk_arrival, ORDER_SPAN), bit_order,
+                       setting=1 - bit_order)
+        if deskew_frames(wrong):
+            fail("bit_order %d with the other SerDes: the deskew framer locks" % bit_order)
+
+    # The SerDes and the setting change together on one lane word.
+    words = ORDER_SPAN // LANE_WORD_BITS
+    hold = order_hold(CHANGE_WORD)
+    for case in (case for case in cases if case.name in ("early_0", "late_0")):
+        pins = [order_pins(lanes[lane], case.arrivals[lane]) for lane in range(LANES)]
+        dsk_pins = order_pins(dsk, case.dsk_arrival)
+        for before in (0, 1):
+            orders = [before] * CHANGE_WORD + [1 - before] * (words - CHANGE_WORD)
+            received = [front_end(np.choose(orders, pin), orders) for pin in pins]
+            dsk_received = front_end(np.choose(orders, dsk_pins), orders)
+            name = "%s, order %d to %d" % (case.name, before, 1 - before)
+
+            frames = deskew_frames(dsk_received, hold)
+            inside = [start for start in frames if hold[0] <= start < hold[1]]
+            if inside or not any(start >= hold[1] for start in frames):
+                fail("%s: deskew frames %s around the hold %s" % (name, frames, hold))
+            delays = acquire(received, dsk_received, case.dsk_delay, ring_start=hold[0], hold=hold)
+            if delays != case.window_delays():
+                fail("%s: delays %s, window gives %s" % (name, delays, case.window_delays()))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("cases", nargs="?", default="tests/cases")
+    parser.add_argument("--bit-order", choices=["0", "1", "both"], default="both",
+                        help="CONTROL.bit_order of the block and the SerDes in the link checks")
     arguments = parser.parse_args()
+    orders = [0, 1] if arguments.bit_order == "both" else [int(arguments.bit_order)]
     check_files(arguments.cases)
     source = Otu4Source(mfas_base=MFAS_BASE)
-    for index, case in enumerate(skew_cases()):
-        check_case(arguments.cases, source, index, case, 1 + 7 * index % 15)
+    for bit_order in orders:
+        for index, case in enumerate(skew_cases()):
+            check_case(arguments.cases, source, index, case, 1 + 7 * index % 15, bit_order)
     check_monitor(source)
+    check_order(source)
     if failures:
         print("MODEL FAIL: %d" % len(failures))
         sys.exit(1)

@@ -151,12 +151,16 @@ def receive(bits, arrival_delay, length, filler_seed=7):
     return received
 
 
-def lane_words(received):
-    """16-bit lane words, bit 0 earliest."""
-    words = []
-    for first in range(0, len(received) - LANE_WORD_BITS + 1, LANE_WORD_BITS):
-        value = 0
-        for index in range(LANE_WORD_BITS):
-            value |= int(received[first + index]) << index
-        words.append(value)
-    return words
+def lane_words(received, bit_order=0):
+    """16-bit lane words as the SerDes presents them.
+
+    The earliest bit of each word is on bit 0, or on bit 15 when bit_order is 1.
+    """
+    count = len(received) // LANE_WORD_BITS
+    positions = np.arange(LANE_WORD_BITS)
+    if bit_order:
+        positions = positions[::-1]
+    weights = np.left_shift(1, positions).astype(np.int64)
+    bits = np.asarray(received[:count * LANE_WORD_BITS], dtype=np.int64)
+    bits = bits.reshape(count, LANE_WORD_BITS)
+    return [int(value) for value in bits @ weights]

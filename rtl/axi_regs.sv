@@ -28,6 +28,7 @@ module axi_regs #(
   // configuration set for the rx domain
   output logic         restart_toggle,
   output logic         search_enable,
+  output logic         bit_order,
   output logic [11:0]  dsk_delay,
   output logic [9:0]   manual,
   output logic [119:0] manual_delay,
@@ -64,7 +65,7 @@ module axi_regs #(
   localparam logic [9:0] WORD_LANE_CFG    = 10'h010;
   localparam logic [9:0] WORD_LANE_DELAY  = 10'h020;
 
-  localparam logic [31:0] ID_VALUE = 32'h4253_4B01;
+  localparam logic [31:0] ID_VALUE = 32'h4253_4B02;
   localparam int          LANES    = 10;
 
   logic [9:0]  write_word;
@@ -156,6 +157,7 @@ module axi_regs #(
     if (rst) begin
       restart_toggle <= 1'b0;
       search_enable <= 1'b1;
+      bit_order <= 1'b0;
       dsk_delay <= 12'h800;
       manual <= '0;
       manual_delay <= '0;
@@ -165,6 +167,7 @@ module axi_regs #(
       if (write_ready && write_word == WORD_CONTROL) begin
         search_enable <= (search_enable & ~byte_mask[0]) | set_bits[0];
         restart_toggle <= restart_toggle ^ set_bits[1];
+        bit_order <= (bit_order & ~byte_mask[8]) | set_bits[8];
       end
       if (write_ready && write_word == WORD_DSK_DELAY) begin
         dsk_delay <= (dsk_delay & ~byte_mask[11:0]) | set_bits[11:0];
@@ -195,7 +198,10 @@ module axi_regs #(
     read_value = '0;
     case (read_word)
       WORD_ID:          read_value = ID_VALUE;
-      WORD_CONTROL:     read_value[0] = search_enable;
+      WORD_CONTROL: begin
+        read_value[0] = search_enable;
+        read_value[8] = bit_order;
+      end
       WORD_DSK_DELAY:   read_value[11:0] = dsk_delay;
       WORD_RX_STATUS: begin
         read_value[9:0] = lane_locked & ~{LANES{rx_in_reset}};

@@ -47,12 +47,12 @@ module bantayan_dsk #(
   input  logic         core_rst_n
 );
 
-  localparam int CONFIG_WIDTH = 1 + 1 + 12 + 10 + 120;
+  localparam int CONFIG_WIDTH = 1 + 1 + 1 + 12 + 10 + 120;
   localparam int STATUS_WIDTH = 120 + 1 + 10;
   localparam int EVENT_WIDTH = 1 + 1 + 1 + 10 + 10;
 
-  // Reset values of the rx configuration: no restart, search enabled, D = 2,048, no manual lane.
-  localparam logic [CONFIG_WIDTH-1:0] CONFIG_RESET = {1'b0, 1'b1, 12'h800, 10'd0, 120'd0};
+  // Reset values of the rx configuration: bit 0 earliest, no restart, search enabled, D = 2,048, no manual lane.
+  localparam logic [CONFIG_WIDTH-1:0] CONFIG_RESET = {1'b0, 1'b0, 1'b1, 12'h800, 10'd0, 120'd0};
 
   logic rx_domain_clk;
   logic core_domain_clk;
@@ -88,11 +88,13 @@ module bantayan_dsk #(
   logic         dsk_lock_lost;
   logic         global_search;
 
+  logic                    bit_order;
   logic                    restart_toggle;
   logic                    search_enable;
   logic [11:0]             dsk_delay;
   logic [9:0]              manual;
   logic [119:0]            manual_delay;
+  logic                    cfg_bit_order;
   logic                    cfg_restart_toggle;
   logic                    cfg_search_enable;
   logic [11:0]             cfg_dsk_delay;
@@ -181,7 +183,7 @@ module bantayan_dsk #(
   );
 
   // RX DOMAIN
-  assign {restart_toggle, search_enable, dsk_delay, manual, manual_delay} = rx_config;
+  assign {bit_order, restart_toggle, search_enable, dsk_delay, manual, manual_delay} = rx_config;
 
   rx_datapath #(
     .CORR_OFFSETS(CORR_OFFSETS)
@@ -195,6 +197,7 @@ module bantayan_dsk #(
     .dsk_delay     (dsk_delay),
     .search_enable (search_enable),
     .restart_toggle(restart_toggle),
+    .bit_order     (bit_order),
     .manual        (manual),
     .manual_delay  (manual_delay),
     .fifo_data     (fifo_write_data),
@@ -284,6 +287,7 @@ module bantayan_dsk #(
     .s_axi_rready  (s_axi_rready),
     .restart_toggle(cfg_restart_toggle),
     .search_enable (cfg_search_enable),
+    .bit_order     (cfg_bit_order),
     .dsk_delay     (cfg_dsk_delay),
     .manual        (cfg_manual),
     .manual_delay  (cfg_manual_delay),
@@ -310,7 +314,7 @@ module bantayan_dsk #(
   ) u_cfg_to_rx (
     .cfg_clk       (cfg_domain_clk),
     .cfg_rst       (cfg_rst),
-    .cfg_data      ({cfg_restart_toggle, cfg_search_enable, cfg_dsk_delay, cfg_manual, cfg_manual_delay}),
+    .cfg_data      ({cfg_bit_order, cfg_restart_toggle, cfg_search_enable, cfg_dsk_delay, cfg_manual, cfg_manual_delay}),
     .cfg_send      (config_write),
     .rx_clk        (rx_domain_clk),
     .rx_rst        (rx_rst),

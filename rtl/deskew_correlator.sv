@@ -12,6 +12,7 @@ module deskew_correlator #(
   input  logic [11:0]  dsk_delay,
   input  logic         search_enable,
   input  logic         restart_toggle,
+  input  logic         bit_order,
   input  logic [9:0]   manual,
   input  logic [119:0] manual_delay,
   input  logic [639:0] read_words,
@@ -27,7 +28,8 @@ module deskew_correlator #(
   output logic [9:0]   lane_locked,
   output logic [119:0] lane_delay,
   output logic [9:0]   search_failed,
-  output logic         global_search
+  output logic         global_search,
+  output logic         order_settled
 );
 
   localparam int SHIFT = (CORR_OFFSETS == 8) ? 3 : ((CORR_OFFSETS == 32) ? 5 : 4);
@@ -55,6 +57,31 @@ module deskew_correlator #(
 
   assign write_slot = phase == 2'd1;
 
+  // BIT ORDER
+  // A change of bit order starts a new search of all lanes one cycle after the
+  // lane words change, by way of last_toggle, and keeps the deskew framer out
+  // of lock for 64 write slots, until every ring holds the new order.
+  logic       last_order;
+  logic       order_changed;
+  logic [6:0] order_wait;      // write slots since the last change, up to 64
+
+  assign order_changed = bit_order != last_order;
+  assign order_settled = order_wait[6];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      last_order <= 1'b0;
+      order_wait <= 7'd64;
+    end else begin
+      last_order <= bit_order;
+      if (order_changed) begin
+        order_wait <= '0;
+      end else if (write_slot && !order_wait[6]) begin
+        order_wait <= order_wait + 7'd1;
+      end
+    end
+  end
+
   // RESTART
   logic [11:0] last_delay;
   logic        last_toggle;
@@ -69,7 +96,7 @@ module deskew_correlator #(
       global_search <= 1'b0;
     end else begin
       last_delay <= dsk_delay;
-      last_toggle <= restart_toggle;
+      last_toggle <= restart_toggle ^ order_changed;
       global_search <= restart;
     end
   end

@@ -3,6 +3,7 @@ module dsk_framer (
   input  logic        clk,
   input  logic        rst,
   input  logic [15:0] captured,
+  input  logic        order_settled,  // low while the rings refill after a change of bit order
   output logic        locked,
   output logic        lock_lost,
   output logic [5:0]  frame_word,
@@ -98,6 +99,10 @@ module dsk_framer (
           locked <= 1'b0;
           lock_lost <= 1'b1;
         end
+      end
+      // No lane may arm before its ring holds the new bit order, so the lock waits for it
+      if (!order_settled) begin
+        locked <= 1'b0;
       end
     end
   end

@@ -10,6 +10,7 @@ module rx_datapath #(
   input  logic [11:0]  dsk_delay,
   input  logic         search_enable,
   input  logic         restart_toggle,
+  input  logic         bit_order,
   input  logic [9:0]   manual,
   input  logic [119:0] manual_delay,
   output logic [159:0] fifo_data,
@@ -56,6 +57,7 @@ module rx_datapath #(
   logic [5:0]   frame_word;
   logic [3:0]   frame_position;
   logic [15:0]  aligned_word;
+  logic         order_settled;
 
   // DATA LANES
   for (genvar k = 0; k < 10; k++) begin : g_lane
@@ -64,8 +66,9 @@ module rx_datapath #(
     lane_frontend u_frontend (
       .clk        (clk),
       .lane_pins  (lane_data[16*k+:16]),
+      .bit_order  (bit_order),
       .packer_hold(packer_hold[k]),
-      .captured   (),
+      .lane_word  (),
       .packed_word(packed_word)
     );
 
@@ -88,14 +91,15 @@ module rx_datapath #(
   end
 
   // DESKEW LANE
-  logic [15:0] dsk_captured;
+  logic [15:0] dsk_lane_word;
   logic [63:0] dsk_packed_word;
 
   lane_frontend u_dsk_frontend (
     .clk        (clk),
     .lane_pins  (dsk_data),
+    .bit_order  (bit_order),
     .packer_hold(1'b0),
-    .captured   (dsk_captured),
+    .lane_word  (dsk_lane_word),
     .packed_word(dsk_packed_word)
   );
 
@@ -119,7 +123,8 @@ module rx_datapath #(
   dsk_framer u_dsk_framer (
     .clk         (clk),
     .rst         (rst),
-    .captured    (dsk_captured),
+    .captured    (dsk_lane_word),
+    .order_settled(order_settled),
     .locked      (dsk_locked),
     .lock_lost   (dsk_lock_lost),
     .frame_word  (frame_word),
@@ -141,6 +146,7 @@ module rx_datapath #(
     .dsk_delay     (dsk_delay),
     .search_enable (search_enable),
     .restart_toggle(restart_toggle),
+    .bit_order     (bit_order),
     .manual        (manual),
     .manual_delay  (manual_delay),
     .read_words    (read_words[639:0]),
@@ -156,7 +162,8 @@ module rx_datapath #(
     .lane_locked   (lane_locked),
     .lane_delay    (lane_delay),
     .search_failed (search_failed),
-    .global_search (global_search)
+    .global_search (global_search),
+    .order_settled (order_settled)
   );
 
   // REALIGNMENT AND MONITOR

@@ -1,7 +1,7 @@
 // Transmitter and skewed lanes, giving the lane words that the SerDes presents on each rx cycle.
 module lane_source (
   input  logic         clk,
-  output logic [159:0] lanes,      // lane k on [16k+15:16k], bit 0 earliest
+  output logic [159:0] lanes,      // lane k on [16k+15:16k], bit 0 earliest unless msb_first
   output logic [15:0]  dsk
 );
 
@@ -26,6 +26,9 @@ module lane_source (
   int          flip_base = 0;        // sample bit of lane 0 in frame flip_first
   longint      outage_first;         // pin cycles in which every lane carries noise
   longint      outage_last;
+  bit          msb_first = 1'b0;     // bit 15 of each pin word earliest, from pin cycle order_cycle on
+  bit          earlier_msb_first = 1'b0;
+  longint      order_cycle = 0;
 
   logic [15:0] lane_ring [10][RING];
   logic [15:0] dsk_ring [RING];
@@ -143,6 +146,26 @@ module lane_source (
     end
   endtask
 
+  // PIN ORDER
+  // The SerDes of the other order puts the earliest bit of each word on bit 15.
+  function automatic bit msb_first_at(longint at);
+    return at >= order_cycle ? msb_first : earlier_msb_first;
+  endfunction
+
+  function automatic void set_order(bit order, longint from_cycle);
+    earlier_msb_first = msb_first_at(cycle + 1);
+    msb_first = order;
+    order_cycle = from_cycle;
+  endfunction
+
+  function automatic logic [15:0] pin_word(logic [15:0] word, longint at);
+    logic [15:0] reversed;
+    for (int bit_index = 0; bit_index < 16; bit_index++) begin
+      reversed[bit_index] = word[15 - bit_index];
+    end
+    return msb_first_at(at) ? reversed : word;
+  endfunction
+
   // Words change on the falling edge, half a cycle clear of the capture edge.
   always @(negedge clk) begin
     cycle <= cycle + 1;
@@ -154,9 +177,9 @@ module lane_source (
       dsk <= noise(10, cycle + 1);
     end else begin
       for (int lane = 0; lane < 10; lane++) begin
-        lanes[16 * lane +: 16] <= arriving(lane, 16 * (cycle + 1) - arrival[lane]);
+        lanes[16 * lane +: 16] <= pin_word(arriving(lane, 16 * (cycle + 1) - arrival[lane]), cycle + 1);
       end
-      dsk <= arriving(10, 16 * (cycle + 1) - dsk_arrival);
+      dsk <= pin_word(arriving(10, 16 * (cycle + 1) - dsk_arrival), cycle + 1);
     end
   end
 

@@ -15,7 +15,7 @@ module bantayan_dsk_test_tb;
   localparam logic [11:0] LANE_CFG = 12'h040;
   localparam logic [11:0] LANE_DELAY = 12'h080;
 
-  localparam logic [31:0] ID_VALUE = 32'h4253_4b01;
+  localparam logic [31:0] ID_VALUE = 32'h4253_4b02;
   localparam logic [31:0] ALL_LOCKED = 32'h0001_03ff;
   localparam logic [31:0] RESET_FLAG = 32'h8000_0000;
   localparam logic [31:0] SEARCH_FAILED = 32'h0000_03ff;

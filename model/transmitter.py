@@ -45,11 +45,15 @@ def bits_value(bits):
 
 
 def scrambler_sequence(length):
-    """z(n): z(0..15) = 1, z(n+16) = z(n+12) ^ z(n+3) ^ z(n+1) ^ z(n)."""
+    """z(n): z(0..15) = 1, z(n) = z(n-1) ^ z(n-3) ^ z(n-12) ^ z(n-16).
+
+    The frame synchronous scrambler of ITU-T G.709, clause 11.2, generating
+    polynomial 1 + x + x^3 + x^12 + x^16: bytes FF FF 4E 91 05 D2 13 1F ...
+    """
     z = np.zeros(length, dtype=np.uint8)
     z[:16] = 1
-    for n in range(length - 16):
-        z[n + 16] = z[n + 12] ^ z[n + 3] ^ z[n + 1] ^ z[n]
+    for n in range(16, length):
+        z[n] = z[n - 1] ^ z[n - 3] ^ z[n - 12] ^ z[n - 16]
     return z
 
 

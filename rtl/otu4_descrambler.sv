@@ -9,7 +9,8 @@ module otu4_descrambler (
 
   // SEQUENCE ALGEBRA
   // Row i (bits 16i + 15 to 16i) gives z(b + i) as an XOR of z(b) to z(b + 15),
-  // for any b, from z(n + 16) = z(n + 12) ^ z(n + 3) ^ z(n + 1) ^ z(n). The rows
+  // for any b, from z(n) = z(n - 1) ^ z(n - 3) ^ z(n - 12) ^ z(n - 16), the
+  // sequence of the generating polynomial 1 + x + x^3 + x^12 + x^16. The rows
   // are kept in one flat vector because Icarus has no packed array parameters.
   function automatic logic [2303:0] sequence_rows();
     logic [2303:0] rows;
@@ -18,20 +19,21 @@ module otu4_descrambler (
       rows[16 * i + i] = 1'b1;
     end
     for (int i = 16; i < 144; i++) begin
-      rows[16 * i +: 16] = rows[16 * (i - 4) +: 16] ^ rows[16 * (i - 13) +: 16]
-                         ^ rows[16 * (i - 15) +: 16] ^ rows[16 * (i - 16) +: 16];
+      rows[16 * i +: 16] = rows[16 * (i - 1) +: 16] ^ rows[16 * (i - 3) +: 16]
+                         ^ rows[16 * (i - 12) +: 16] ^ rows[16 * (i - 16) +: 16];
     end
     return rows;
   endfunction
 
-  // z(0) to z(255) from the all-ones start at the MFAS byte
+  // z(0) to z(255) from the all-ones start at the MFAS byte: FF FF 4E 91 05 D2
+  // 13 1F ... in bytes, first bit most significant
   function automatic logic [255:0] sequence_start();
     logic [255:0] z;
     for (int n = 0; n < 16; n++) begin
       z[n] = 1'b1;
     end
     for (int n = 16; n < 256; n++) begin
-      z[n] = z[n - 4] ^ z[n - 13] ^ z[n - 15] ^ z[n - 16];
+      z[n] = z[n - 1] ^ z[n - 3] ^ z[n - 12] ^ z[n - 16];
     end
     return z;
   endfunction

@@ -158,7 +158,7 @@ module deskew_correlator #(
     assign searched = !locked[k] && !manual[k] && search_enable && dsk_locked;
     assign arm = (state == LANE_IDLE) && searched && count[6] && (frame_word == ARM_WORD) && !restart;
     assign abort[k] = restart || manual[k];
-    assign done = served[k] && (search_state == SEARCH_RESULT);
+    assign done = served[k] && (search_state == SEARCH_RESULT) && (state == LANE_SEARCH);
     assign sample_word = sample_index[5:2] == 4'(k);
 
     assign held[k] = state == LANE_HELD;
@@ -271,12 +271,20 @@ module deskew_correlator #(
   end
 
   // SERVING ORDER
-  logic [9:0]  lowest_held;
+  // The waiting lanes are served in turn: the first held lane above the one
+  // served last, else the lowest held lane. A lane that the same edge aborts
+  // is not served.
+  logic [9:0]  waiting;
+  logic [9:0]  waiting_above;
+  logic [9:0]  next_served;
   logic [63:0] selected_word;
   logic [63:0] selected_sample;
   logic [5:0]  selected_end;
 
-  assign lowest_held = held & (~held + 10'd1);
+  assign waiting = held & ~abort;
+  assign waiting_above = waiting & ~((served << 1) - 10'd1);
+  assign next_served = (waiting_above != '0) ? (waiting_above & (~waiting_above + 10'd1))
+                                             : (waiting & (~waiting + 10'd1));
 
   always_comb begin
     selected_word = '0;
@@ -300,8 +308,8 @@ module deskew_correlator #(
     end else begin
       case (search_state)
         SEARCH_IDLE: begin
-          if (held != '0) begin
-            served <= lowest_held;
+          if (waiting != '0) begin
+            served <= next_served;
             search_state <= SEARCH_LOAD;
           end
         end

@@ -63,6 +63,7 @@ module bantayan_dsk #(
   logic core_rst;
   logic cfg_rst;
   logic cfg_rst_n_sync;
+  logic cfg_ready;
 
   logic [159:0] fifo_write_data;
   logic [4:0]   fill_count;
@@ -163,7 +164,8 @@ module bantayan_dsk #(
     .rst_n_in  (rx_rst_n),
     .test_mode (test_mode),
     .rst_n_sync(),
-    .rst       (rx_rst)
+    .rst       (rx_rst),
+    .ready     ()
   );
 
   reset_sync u_rst_core (
@@ -171,7 +173,8 @@ module bantayan_dsk #(
     .rst_n_in  (core_rst_n),
     .test_mode (test_mode),
     .rst_n_sync(),
-    .rst       (core_rst)
+    .rst       (core_rst),
+    .ready     ()
   );
 
   reset_sync u_rst_cfg (
@@ -179,7 +182,8 @@ module bantayan_dsk #(
     .rst_n_in  (cfg_rst_n),
     .test_mode (test_mode),
     .rst_n_sync(cfg_rst_n_sync),
-    .rst       (cfg_rst)
+    .rst       (cfg_rst),
+    .ready     (cfg_ready)
   );
 
   // RX DOMAIN
@@ -314,6 +318,7 @@ module bantayan_dsk #(
   ) u_cfg_to_rx (
     .cfg_clk       (cfg_domain_clk),
     .cfg_rst       (cfg_rst),
+    .cfg_ready     (cfg_ready),
     .cfg_data      ({cfg_bit_order, cfg_restart_toggle, cfg_search_enable, cfg_dsk_delay, cfg_manual, cfg_manual_delay}),
     .cfg_send      (config_write),
     .rx_clk        (rx_domain_clk),
@@ -328,10 +333,10 @@ module bantayan_dsk #(
   ) u_rx_to_cfg (
     .rx_clk     (rx_domain_clk),
     .rx_rst     (rx_rst),
+    .rx_rst_n_async(rx_rst_n),
     .rx_status  ({lane_delay, dsk_locked, lane_locked}),
     .rx_events  ({fifo_overflow, global_search, dsk_lock_lost, lane_dropped, search_failed}),
     .cfg_clk    (cfg_domain_clk),
-    .cfg_rst    (cfg_rst),
     .cfg_status ({cfg_lane_delay, cfg_dsk_locked, cfg_lane_locked}),
     .cfg_events ({cfg_fifo_overflow, cfg_global_search, cfg_dsk_lock_lost, cfg_lane_dropped, cfg_search_failed}),
     .rx_in_reset(rx_in_reset)

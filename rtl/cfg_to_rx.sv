@@ -4,6 +4,7 @@ module cfg_to_rx #(
 ) (
   input  logic             cfg_clk,
   input  logic             cfg_rst,
+  input  logic             cfg_ready,      // the cfg reset synchronizer's ready
   input  logic [WIDTH-1:0] cfg_data,
   input  logic             cfg_send,        // cfg_data changed
 
@@ -60,10 +61,15 @@ module cfg_to_rx #(
 
   // RX SIDE
 
+  // The rx side takes the cfg reset from cfg_ready, which is cleared from the
+  // pin on, so that it never takes a request made by registers that hold their
+  // power-up content while the cfg clock is stopped by a joint core and cfg
+  // reset, and restarts the handshake once the cfg side has been reset.
+
   sync_2ff u_cfg_reset_sync (
     .clk     (rx_clk),
     .rst     (1'b0),
-    .async_in(cfg_rst),
+    .async_in(!cfg_ready),
     .sync_out(cfg_in_reset)
   );
 

@@ -4,7 +4,8 @@ module reset_sync (
   input  logic rst_n_in,
   input  logic test_mode,
   output logic rst_n_sync,
-  output logic rst
+  output logic rst,
+  output logic ready        // high from the edge on which rst falls
 );
 
   logic       meta;
@@ -31,5 +32,18 @@ module reset_sync (
   end
 
   assign rst = stage[1];
+
+  // READY
+  // Cleared from the pin on, also while the clock is stopped, when the plain
+  // registers above hold whatever they held, and set on the edge on which rst
+  // falls, after every register that rst resets has taken it. Another domain
+  // can take it through a synchronizer to know that this one is out of reset.
+  always_ff @(posedge clk or negedge rst_n_sync) begin
+    if (!rst_n_sync) begin
+      ready <= 1'b0;
+    end else begin
+      ready <= !stage[0];
+    end
+  end
 
 endmodule

@@ -5,11 +5,11 @@ module rx_to_cfg #(
 ) (
   input  logic                    rx_clk,
   input  logic                    rx_rst,
+  input  logic                    rx_rst_n_async, // the rx reset pin
   input  logic [STATUS_WIDTH-1:0] rx_status,
   input  logic [EVENT_WIDTH-1:0]  rx_events,     // one-cycle pulses
 
   input  logic                    cfg_clk,
-  input  logic                    cfg_rst,
   output logic [STATUS_WIDTH-1:0] cfg_status,
   output logic [EVENT_WIDTH-1:0]  cfg_events,    // one-cycle pulses
   output logic                    rx_in_reset
@@ -25,7 +25,8 @@ module rx_to_cfg #(
   logic                    request;
   logic                    answer;
   logic                    capture;
-  logic                    rx_reset_seen;
+  logic [2:0]              rx_released;
+  logic                    forced;
 
   // RX SIDE
 
@@ -67,33 +68,38 @@ module rx_to_cfg #(
     .sync_out(answer)
   );
 
-  sync_2ff u_rx_reset_sync (
-    .clk     (cfg_clk),
-    .rst     (cfg_rst),
-    .async_in(rx_rst),
-    .sync_out(rx_reset_seen)
-  );
+  // The rx reset pin clears this chain asynchronously, so the cfg side sees an
+  // rx reset even while the cfg clock is stopped, and the chain lets it go
+  // three cfg edges after the pin rises. Nothing here is reset by a cfg reset:
+  // the snapshots go on through it.
+  always_ff @(posedge cfg_clk or negedge rx_rst_n_async) begin
+    if (!rx_rst_n_async) begin
+      rx_released <= '0;
+    end else begin
+      rx_released <= {rx_released[1:0], 1'b1};
+    end
+  end
 
   // The cfg side asks again as soon as an answer arrives, so request is the
-  // inverted previous answer and needs no reset. The loop restarts from the rx
-  // reset and keeps running through a cfg reset.
+  // inverted previous answer. It is held low while the chain is not through,
+  // which empties the loop of any toggle from before the rx reset or from
+  // power-up content; the first request after the chain restarts it.
   assign capture = answer == request;
 
   always_ff @(posedge cfg_clk) begin
-    request <= ~answer;
+    request <= ~answer & rx_released[2];
     cfg_events <= held_events & {EVENT_WIDTH{capture}};
     if (capture) begin
       cfg_status <= held_status;
     end
   end
 
-  // Status reads stay forced until the first snapshot taken after the rx reset.
+  // Status reads stay forced from the rx reset until the first snapshot taken
+  // once the chain is through, which holds the rx status from after the reset.
   always_ff @(posedge cfg_clk) begin
-    if (cfg_rst) begin
-      rx_in_reset <= 1'b0;
-    end else begin
-      rx_in_reset <= rx_reset_seen | (rx_in_reset & ~capture);
-    end
+    forced <= !rx_released[2] | (forced & ~capture);
   end
+
+  assign rx_in_reset = forced | !rx_released[2];
 
 endmodule

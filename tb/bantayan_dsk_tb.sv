@@ -438,6 +438,10 @@ module bantayan_dsk_tb;
   // RESETS
   // The resets start high so that their assertion is an edge, also for a
   // netlist that starts from random state.
+  longint rx_release_cycle;
+
+  // Every release of rx_rst_n records the source's cycle, from which the lock
+  // times count.
   task automatic power_on(bit release_rx);
     #2;
     rx_rst_n = 1'b0;
@@ -449,13 +453,12 @@ module bantayan_dsk_tb;
     if (release_rx) begin
       @(negedge rx_clk);
       rx_rst_n = 1'b1;
+      rx_release_cycle = u_source.cycle;
     end
     repeat (8) @(posedge cfg_clk_out);
     u_checker.restart_structure();
     u_checker.check_structure = 1'b1;
   endtask
-
-  longint rx_release_cycle;
 
   task automatic release_rx();
     @(negedge rx_clk);

@@ -253,178 +253,12 @@ clean:
 	rm -rf $(BUILD_DIR)/1_synth.v $(BUILD_DIR)/*.odb $(BUILD_DIR)/*.def $(BUILD_DIR)/*.png $(BUILD_DIR)/abc.constr \
 	  $(STAMPS) $(LOGS) $(BUILD_DIR)/reports $(FINAL_DIR) $(BUILD_DIR)/synth
 
-# RELEASE 1.1: BIT ORDER ECO
-# The 1.0 RTL and flow stay as they are, so make still builds the 1.0
-# database. The patches in eco/bit_order/ are applied to a copy of the RTL,
-# bench and model, the copy is synthesized with the 1.0 script as the
-# reference for equivalence, and the ECO edits the 1.0 final database in a
-# build folder of its own.
-ECO_DIR := build/bit_order
-ECO_SRC := $(ECO_DIR)/src
-ECO_STAMPS := $(ECO_DIR)/stamps
-ECO_LOGS := $(ECO_DIR)/logs
-ECO_FINAL := $(ECO_DIR)/final
-ECO_PATCHES := $(sort $(wildcard eco/bit_order/*.patch))
-ECO_CONFIG := signoff/bantayan_dsk_bit_order.toml
-ECO_COPIED := rtl tb model
-
-define eco_hash
-	@mkdir -p $(ECO_STAMPS) $(ECO_LOGS)
-	@{ echo '$(TOOL_VERSIONS)'; sha256sum $(1); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-endef
-
-define eco_stage
-	@echo "$(2): $(1)"
-	@start=$$(date +%s); \
-	$(1) > $(ECO_LOGS)/$(2).log 2>&1 || { tail -n 30 $(ECO_LOGS)/$(2).log; exit 1; }; \
-	echo "$(2): done in $$(( $$(date +%s) - start )) s"
-endef
-
-$(ECO_STAMPS)/src.hash: FORCE
-	$(call eco_hash,$(shell find $(ECO_COPIED) -type f | sort) $(ECO_PATCHES))
-$(ECO_SRC)/applied: $(ECO_STAMPS)/src.hash
-	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	cp -r $(ECO_COPIED) $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do patch -s -d $(ECO_SRC) -p1 < $$patch; done
-	touch $@
-
-ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
-$(ECO_STAMPS)/synth.hash: $(ECO_SRC)/applied FORCE
-	$(call eco_hash,$(ECO_RTL_FILES) $(SETTINGS) flow/synth.tcl)
-$(ECO_DIR)/synth/$(DESIGN).v: $(ECO_STAMPS)/synth.hash
-	$(call eco_stage,env BUILD_DIR=$(ECO_DIR) RTL_FILES="$(ECO_RTL_FILES)" yosys -c flow/synth.tcl,1_synth)
-	@mkdir -p $(dir $@)
-	cp $(ECO_DIR)/1_synth.v $@
-
-# The new cells are added to the 1.0 final database with no 1.0 cell moved,
-# and setup and hold are repaired on global routing, a corner and a mode at
-# a time, on the new cells and nets alone, before every wire is routed again.
-ECO_REPAIR_STEPS := 1:SS:func 2:FF:func 3:FF:shift 4:FF:capture
-$(ECO_STAMPS)/insert.hash: $(FINAL_DIR)/$(DESIGN).odb $(ECO_DIR)/synth/$(DESIGN).v FORCE
-	$(call eco_hash,$(FINAL_DIR)/$(DESIGN).odb $(BUILD_DIR)/scan_chains.txt $(SDC_FILES) $(SETTINGS) \
-	  eco/bit_order/insert.tcl eco/bit_order/repair.tcl eco/bit_order/protect.tcl)
-$(ECO_DIR)/2_repair.odb: $(ECO_STAMPS)/insert.hash
-	$(call eco_stage,env BUILD_DIR=$(ECO_DIR) ECO_BASE=$(BUILD_DIR) openroad -no_init -exit eco/bit_order/insert.tcl,1_insert)
-	@cp $(ECO_DIR)/1_insert.odb $(ECO_DIR)/2_repair_0.odb
-	@for step in $(ECO_REPAIR_STEPS); do \
-	  IFS=: read -r n corner mode <<< "$$step"; \
-	  start=$$(date +%s); \
-	  BUILD_DIR=$(ECO_DIR) ECO_CORNER=$$corner ECO_SDC=constraints/$$mode.sdc ECO_INPUT=$(ECO_DIR)/2_repair_$$((n - 1)).odb \
-	  ECO_OUTPUT=$(ECO_DIR)/2_repair_$$n.odb openroad -no_init -exit eco/bit_order/repair.tcl > $(ECO_LOGS)/2_repair_$$n.log 2>&1 \
-	    || { tail -n 30 $(ECO_LOGS)/2_repair_$$n.log; exit 1; }; \
-	  echo "2_repair_$$n: $$(grep -h '^REPAIR ' $(ECO_LOGS)/2_repair_$$n.log | tr '\n' ' ')in $$(( $$(date +%s) - start )) s"; \
-	done
-	cp $(ECO_DIR)/2_repair_4.odb $@
-
-$(ECO_STAMPS)/route.hash: $(ECO_DIR)/2_repair.odb FORCE
-	$(call eco_hash,$< $(SETTINGS) eco/bit_order/route.tcl)
-$(ECO_DIR)/3_route.odb: $(ECO_STAMPS)/route.hash
-	$(call eco_stage,env BUILD_DIR=$(ECO_DIR) ECO_INPUT=$(ECO_DIR)/2_repair.odb ECO_OUTPUT=$@ openroad -no_init -exit eco/bit_order/route.tcl,3_route)
-
-# Hold at FF on the extracted wires, a session for each mode, on every net.
-# The buffers are placed in each session and routed, with every other wire
-# again, once after the last.
-$(ECO_STAMPS)/eco.hash: $(ECO_DIR)/3_route.odb FORCE
-	$(call eco_hash,$< $(SDC_FILES) $(SETTINGS) eco/bit_order/routed.tcl eco/bit_order/protect.tcl eco/bit_order/route.tcl)
-$(ECO_DIR)/8_eco.odb: $(ECO_STAMPS)/eco.hash
-	@cp $(ECO_DIR)/3_route.odb $(ECO_DIR)/8_eco_0.odb
-	@for step in $(ECO_STEPS); do \
-	  IFS=: read -r n mode <<< "$$step"; \
-	  start=$$(date +%s); \
-	  BUILD_DIR=$(ECO_DIR) ECO_SDC=constraints/$$mode.sdc ECO_INPUT=$(ECO_DIR)/8_eco_$$((n - 1)).odb ECO_OUTPUT=$(ECO_DIR)/8_eco_$$n.odb \
-	    openroad -no_init -exit eco/bit_order/routed.tcl > $(ECO_LOGS)/8_eco_$$n.log 2>&1 \
-	    || { tail -n 30 $(ECO_LOGS)/8_eco_$$n.log; exit 1; }; \
-	  echo "8_eco_$$n: $$mode: $$(grep -h '^ECO ' $(ECO_LOGS)/8_eco_$$n.log | tr '\n' ' ')in $$(( $$(date +%s) - start )) s"; \
-	done
-	@if grep -h '^ECO .* cells added' $(ECO_LOGS)/8_eco_[123].log | grep -qv ': 0 cells added'; then \
-	  $(MAKE) --no-print-directory $(ECO_DIR)/8_eco_route.odb; \
-	  cp $(ECO_DIR)/8_eco_route.odb $@; \
-	else \
-	  cp $(ECO_DIR)/8_eco_3.odb $@; \
-	fi
-
-$(ECO_DIR)/8_eco_route.odb: FORCE
-	$(call eco_stage,env BUILD_DIR=$(ECO_DIR) ECO_INPUT=$(ECO_DIR)/8_eco_3.odb ECO_OUTPUT=$@ openroad -no_init -exit eco/bit_order/route.tcl,8_eco_route)
-
-# Fill, netlist, parasitics and reports by the 1.0 final stage.
-$(ECO_STAMPS)/final.hash: $(ECO_DIR)/8_eco.odb FORCE
-	$(call eco_hash,$< $(SDC_FILE) $(SDC_FILES) $(SETTINGS) flow/final.tcl flow/report.tcl)
-# The 1.0 rules below take the database as built and so would keep the GDS,
-# pictures and views of an earlier ECO database: they are removed here.
-$(ECO_FINAL)/$(DESIGN).odb: $(ECO_STAMPS)/final.hash
-	rm -f $(ECO_FINAL)/$(DESIGN).gds $(ECO_FINAL)/*.png $(ECO_DIR)/views/checksums.sha256
-	$(call eco_stage,env BUILD_DIR=$(ECO_DIR) openroad -no_init -exit flow/final.tcl,9_final)
-
-# The 1.0 rules stream the GDS, draw the pictures and write the views from
-# the ECO's final database, which they take as built.
-ECO_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(ECO_DIR) -o $(ECO_FINAL)/$(DESIGN).odb
-.PHONY: bit_order_src bit_order_synth bit_order bit_order_views
-bit_order_src: $(ECO_SRC)/applied
-bit_order_synth: $(ECO_DIR)/synth/$(DESIGN).v
-bit_order: $(ECO_FINAL)/$(DESIGN).odb $(ECO_DIR)/synth/$(DESIGN).v $(ECO_FINAL)/$(DESIGN)_new_cells.png
-	$(ECO_MAKE) gds $(ECO_FINAL)/$(DESIGN).png
-
-# The layout with the cells that 1.0 lacks marked in red.
-$(ECO_FINAL)/$(DESIGN)_new_cells.png: $(ECO_FINAL)/$(DESIGN).odb eco/bit_order/new_cells_image.py
-	$(call eco_stage,klayout -zz -r eco/bit_order/new_cells_image.py -rd def_file=$(ECO_FINAL)/$(DESIGN).def \
-	  -rd base_def=$(FINAL_DIR)/$(DESIGN).def -rd image=$@,new_cells_image)
-bit_order_views: bit_order
-	$(ECO_MAKE) views
-
-# RELEASE 1.1 CHECKS
-# The project's own checks of signoff-checks, on the ECO database and on the
-# patched copy, each writing under the ECO's build folder. None of them
-# builds the database, so that a check on a missing one fails.
-ECO_CHECKS := bit_order_clock_report bit_order_occ bit_order_occ_netlist bit_order_scan bit_order_test_mode \
-  bit_order_four_state bit_order_proofs bit_order_scan_enable bit_order_views_trial
-.PHONY: $(ECO_CHECKS)
-bit_order_clock_report:
-	$(ECO_MAKE) clock_report_final
-
-bit_order_occ: $(ECO_SRC)/applied
-	RTL_DIR=$(ECO_SRC)/rtl OUT=$(ECO_DIR)/occ bash tests/occ/run.sh
-
-bit_order_occ_netlist:
-	python3 tests/occ/netlist.py --build $(ECO_DIR) --out $(ECO_DIR)/occ_netlist
-
-bit_order_scan:
-	python3 tests/scan/run.py --odb $(ECO_FINAL)/$(DESIGN).odb --chains $(ECO_DIR)/scan_chains.txt --out $(ECO_DIR)/scan
-
-bit_order_test_mode: $(ECO_SRC)/applied
-	python3 tests/test_mode/run.py --netlist $(ECO_FINAL)/$(DESIGN).v --tb $(ECO_SRC)/tb --out $(ECO_DIR)/test_mode
-
-bit_order_four_state: $(ECO_SRC)/applied
-	DESIGN_JSON=eco/bit_order/design.json OUT=$(ECO_DIR)/four_state bash tests/four_state/run.sh
-
-bit_order_proofs: $(ECO_SRC)/applied
-	RTL_DIR=$(ECO_SRC)/rtl OUT=$(ECO_DIR)/proofs bash tests/proofs/run.sh
-
-bit_order_scan_enable:
-	@mkdir -p $(ECO_DIR)/reports
-	python3 scripts/scan_enable_report.py --odb $(ECO_FINAL)/$(DESIGN).odb --spef $(ECO_FINAL)/$(DESIGN).spef \
-	  --run bit_order --out $(ECO_DIR)/reports/scan_enable.rst
-
-bit_order_views_trial:
-	$(ECO_MAKE) views_trial
-
-# RELEASE 1.1 SIGN-OFF
-# The ECO's own configuration on its database, then the checks above. Each
-# runs even when an earlier one fails, and the target fails if any did.
-.PHONY: signoff-bit-order-checks
-signoff-bit-order-checks: bit_order_views
-	@status=0; \
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-	for check in $(ECO_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || status=1; \
-	done; \
-	exit $$status
-
 # RELEASE 1.2: SPARE CELLS
-# Clusters of spare cells are added to the 1.1 final database, which keeps
-# every cell where it is. The design, bench and model are those of 1.1. The
-# ECO routes every wire again, repairs hold in a session for each mode on the
-# extracted wires, and routes once more.
+# Clusters of spare cells are added to the final database of the flow, which
+# keeps every cell where it is. The design, bench and model are unchanged.
+# The ECO routes every wire again, repairs hold in a session for each mode on
+# the extracted wires, and routes once more. The full reroute is the script
+# of the bit order ECO, which is kept for it in eco/bit_order/.
 SPARE_DIR := build/spares
 SPARE_STAMPS := $(SPARE_DIR)/stamps
 SPARE_LOGS := $(SPARE_DIR)/logs
@@ -444,10 +278,10 @@ define spare_stage
 	echo "$(2): done in $$(( $$(date +%s) - start )) s"
 endef
 
-$(SPARE_STAMPS)/insert.hash: $(ECO_FINAL)/$(DESIGN).odb FORCE
-	$(call spare_hash,$(ECO_FINAL)/$(DESIGN).odb $(ECO_DIR)/scan_chains.txt $(SETTINGS) eco/spares/insert.tcl)
+$(SPARE_STAMPS)/insert.hash: $(FINAL_DIR)/$(DESIGN).odb FORCE
+	$(call spare_hash,$(FINAL_DIR)/$(DESIGN).odb $(BUILD_DIR)/scan_chains.txt $(SETTINGS) eco/spares/insert.tcl)
 $(SPARE_DIR)/1_insert.odb: $(SPARE_STAMPS)/insert.hash
-	$(call spare_stage,env BUILD_DIR=$(SPARE_DIR) ECO_BASE=$(ECO_DIR) openroad -no_init -exit eco/spares/insert.tcl,1_insert)
+	$(call spare_stage,env BUILD_DIR=$(SPARE_DIR) ECO_BASE=$(BUILD_DIR) openroad -no_init -exit eco/spares/insert.tcl,1_insert)
 	@grep -h '^Clusters \|^Spares\|^Distance cfg' $(SPARE_LOGS)/1_insert.log
 
 $(SPARE_STAMPS)/route.hash: $(SPARE_DIR)/1_insert.odb FORCE
@@ -480,9 +314,9 @@ $(SPARE_FINAL)/$(DESIGN).odb: $(SPARE_STAMPS)/final.hash
 # The layout with each cluster marked and the 25 um round it.
 $(SPARE_FINAL)/$(DESIGN)_spares.png: $(SPARE_FINAL)/$(DESIGN).odb eco/spares/spares_image.py scripts/spares.py
 	$(call spare_stage,klayout -zz -r eco/spares/spares_image.py -rd def_file=$(SPARE_FINAL)/$(DESIGN).def \
-	  -rd base_def=$(ECO_FINAL)/$(DESIGN).def -rd image=$@,spares_image)
+	  -rd base_def=$(FINAL_DIR)/$(DESIGN).def -rd image=$@,spares_image)
 
-# The synthesized netlist of 1.1 is the reference of the sign-off's
+# The synthesized netlist of the flow is the reference of the sign-off's
 # equivalence check, since the function is unchanged.
 SPARE_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(SPARE_DIR) -o $(SPARE_FINAL)/$(DESIGN).odb
 SPARE_LIST := $(SPARE_DIR)/views/$(DESIGN)_spares.csv
@@ -496,7 +330,7 @@ $(SPARE_LIST): $(SPARE_DIR)/views/checksums.sha256 scripts/spare_list.py scripts
 	python3 scripts/spare_list.py --def $(SPARE_FINAL)/$(DESIGN).def --out $@
 
 # RELEASE 1.2 CHECKS
-# Those of 1.1 on the 1.2 database, and the distance from every register on
+# Those of the flow's database on the 1.2 database, and the distance from every register on
 # a chain to the nearest cluster of its domain.
 SPARE_CHECKS := spares_clock_report spares_occ spares_occ_netlist spares_scan spares_test_mode \
   spares_four_state spares_proofs spares_scan_enable spares_views_trial spares_distance
@@ -504,8 +338,8 @@ SPARE_CHECKS := spares_clock_report spares_occ spares_occ_netlist spares_scan sp
 spares_clock_report:
 	$(SPARE_MAKE) clock_report_final
 
-spares_occ: $(ECO_SRC)/applied
-	RTL_DIR=$(ECO_SRC)/rtl OUT=$(SPARE_DIR)/occ bash tests/occ/run.sh
+spares_occ:
+	OUT=$(SPARE_DIR)/occ bash tests/occ/run.sh
 
 spares_occ_netlist:
 	python3 tests/occ/netlist.py --build $(SPARE_DIR) --out $(SPARE_DIR)/occ_netlist
@@ -513,14 +347,14 @@ spares_occ_netlist:
 spares_scan:
 	python3 tests/scan/run.py --odb $(SPARE_FINAL)/$(DESIGN).odb --chains $(SPARE_DIR)/scan_chains.txt --out $(SPARE_DIR)/scan
 
-spares_test_mode: $(ECO_SRC)/applied
-	python3 tests/test_mode/run.py --netlist $(SPARE_FINAL)/$(DESIGN).v --tb $(ECO_SRC)/tb --out $(SPARE_DIR)/test_mode
+spares_test_mode:
+	python3 tests/test_mode/run.py --netlist $(SPARE_FINAL)/$(DESIGN).v --out $(SPARE_DIR)/test_mode
 
-spares_four_state: $(ECO_SRC)/applied
-	DESIGN_JSON=eco/bit_order/design.json OUT=$(SPARE_DIR)/four_state bash tests/four_state/run.sh
+spares_four_state:
+	OUT=$(SPARE_DIR)/four_state bash tests/four_state/run.sh
 
-spares_proofs: $(ECO_SRC)/applied
-	RTL_DIR=$(ECO_SRC)/rtl OUT=$(SPARE_DIR)/proofs bash tests/proofs/run.sh
+spares_proofs:
+	OUT=$(SPARE_DIR)/proofs bash tests/proofs/run.sh
 
 spares_scan_enable:
 	@mkdir -p $(SPARE_DIR)/reports
@@ -536,7 +370,7 @@ spares_distance:
 
 # RELEASE 1.2 SIGN-OFF
 .PHONY: signoff-spares-checks
-signoff-spares-checks: spares_views $(ECO_SRC)/applied
+signoff-spares-checks: spares_views
 	@status=0; \
 	signoff run $(SPARE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(SPARE_CHECKS); do \
@@ -546,14 +380,14 @@ signoff-spares-checks: spares_views $(ECO_SRC)/applied
 
 # CONTINUOUS INTEGRATION
 # The sign-off command's source checks with mutants, the flow through global
-# placement with the floorplan check, the early sign-off run on the globally
-# placed database, and the source checks of the 1.1 ECO's patched copy.
+# placement with the floorplan check, and the early sign-off run on the
+# globally placed database.
 SIGNOFF_CONFIG := signoff/bantayan_dsk.toml
 SIGNOFF_JOBS ?= 8
 # --record writes the run's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
-.PHONY: ci ci-source ci-early ci-bit-order
-ci: ci-source ci-flow ci-early ci-bit-order
+.PHONY: ci ci-source ci-early
+ci: ci-source ci-flow ci-early
 
 ci-source:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_source -j $(SIGNOFF_JOBS)
@@ -561,35 +395,26 @@ ci-source:
 ci-early: global_place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/4_global_place.odb --out build/signoff/ci_early -j $(SIGNOFF_JOBS)
 
-ci-bit-order: bit_order_src
-	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_bit_order -j $(SIGNOFF_JOBS)
-
 # SIGN-OFF
-# The build folders are emptied and 1.0 is built from nothing to GDS. Its
-# sign-off and own checks then run beside the 1.1 build, and those of 1.1
-# beside the 1.2 build, at the threads that the build leaves free, each
-# written to a log that is shown when both are done. The 1.2 sign-off and
-# checks come last. Each check runs even when an earlier one fails, and the
-# target fails if any did.
+# The build folders are emptied and the design is built from nothing to GDS.
+# Its sign-off and own checks then run beside the 1.2 spare cell build, at
+# the threads that the build leaves free, written to a log that is shown when
+# both are done. The 1.2 sign-off and checks come last. Each check runs even
+# when an earlier one fails, and the target fails if any did.
 SIGNOFF_SIDE_JOBS ?= 6
 SIDE_LOGS := build/signoff_logs
 .PHONY: signoff signoff-checks release-checks
 signoff:
-	rm -rf $(BUILD_DIR) $(ECO_DIR) $(SPARE_DIR) $(SIDE_LOGS)
+	rm -rf $(BUILD_DIR) $(SPARE_DIR) $(SIDE_LOGS)
 	$(MAKE) --no-print-directory signoff-checks
 
 signoff-checks: final gds $(VIEWS_DIR)/checksums.sha256 clock_report_cts
 	@mkdir -p $(SIDE_LOGS); status=0; \
-	echo "signoff-checks: release 1.0 sign-off beside the 1.1 build, in $(SIDE_LOGS)/release_1.0.log"; \
-	$(MAKE) --no-print-directory SIGNOFF_JOBS=$(SIGNOFF_SIDE_JOBS) release-checks > $(SIDE_LOGS)/release_1.0.log 2>&1 & side=$$!; \
-	$(MAKE) --no-print-directory -o $(FINAL_DIR)/$(DESIGN).odb bit_order_views || status=1; \
+	echo "signoff-checks: release 1.1.1 sign-off beside the 1.2 build, in $(SIDE_LOGS)/release_1.1.1.log"; \
+	$(MAKE) --no-print-directory SIGNOFF_JOBS=$(SIGNOFF_SIDE_JOBS) release-checks > $(SIDE_LOGS)/release_1.1.1.log 2>&1 & side=$$!; \
+	$(MAKE) --no-print-directory -o $(FINAL_DIR)/$(DESIGN).odb spares_views || status=1; \
 	wait $$side || status=1; \
-	cat $(SIDE_LOGS)/release_1.0.log; \
-	echo "signoff-checks: release 1.1 sign-off beside the 1.2 build, in $(SIDE_LOGS)/release_1.1.log"; \
-	$(MAKE) --no-print-directory SIGNOFF_JOBS=$(SIGNOFF_SIDE_JOBS) signoff-bit-order-checks > $(SIDE_LOGS)/release_1.1.log 2>&1 & side=$$!; \
-	$(MAKE) --no-print-directory -o $(ECO_FINAL)/$(DESIGN).odb spares_views || status=1; \
-	wait $$side || status=1; \
-	cat $(SIDE_LOGS)/release_1.1.log; \
+	cat $(SIDE_LOGS)/release_1.1.1.log; \
 	echo "signoff-checks: release 1.2 sign-off"; \
 	$(MAKE) --no-print-directory signoff-spares-checks || status=1; \
 	exit $$status

@@ -1,6 +1,6 @@
 include = ["signoff/bantayan_dsk.limits.toml", "signoff/crossings.toml"]
 design = "design.json"
-# A flat block of 38,000 cells: every tool gets three times its usual time.
+# A flat block of 39,000 cells: every tool gets three times its usual time.
 patience = 3
 
 # The flow's build folder; another can be given with -D flow=build/NAME.
@@ -72,6 +72,8 @@ stage = "layout"
 reason = "the flops are swapped for scan flops and stitched into sixteen chains after global placement"
 
 # NETLIST STRUCTURE
+# CONTROL.bit_order takes bit 8, whose write data register also feeds other
+# fields, and the ID has zeros at the positions below.
 [[allow]]
 what = "unread_input"
 names = ["s_axi_awaddr[1]", "s_axi_awaddr[0]", "s_axi_araddr[1]", "s_axi_araddr[0]"]
@@ -97,6 +99,14 @@ reason = "no register has a field at these bit positions, and the ID value has z
 workload = "test=workload"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
+
+# LOCK AFTER A CHANGE OF BIT ORDER
+# The worst lock of all lanes that the bench measures after a change of
+# order ("FIGURE order_lock_cycles N") is held to the lock time from reset,
+# 4,000 rx cycles at 16 offsets, 2,000 at the 32 of this build.
+[[goal]]
+figure = "bench_max_order_lock_cycles"
+max = 2000
 
 # HAND-OFF VIEWS
 # Written by make views from the routed database. The netlists, SPEF and GDS are held by their checksums.

@@ -1,8 +1,7 @@
 include = ["signoff/bantayan_dsk.limits.toml", "signoff/crossings.toml"]
-# Release 1.2: spare cells added to the 1.1 final database. The function is
-# that of 1.1, so the design and bench are the copy with the patches of
-# eco/bit_order/ applied, and the reference netlist is the 1.1 synthesis.
-design = "eco/bit_order/design.json"
+# Release 1.2: spare cells added to the flow's final database. The function
+# is unchanged, so the design, bench and reference netlist are the flow's.
+design = "design.json"
 # A flat block of 39,000 cells: every tool gets three times its usual time.
 patience = 3
 
@@ -11,7 +10,7 @@ patience = 3
 flow = "build/spares"
 
 [files]
-synth = "build/bit_order/synth/bantayan_dsk.v"
+synth = "build/flow/synth/bantayan_dsk.v"
 odb = "$flow/final/bantayan_dsk.odb"
 gds = "$flow/final/bantayan_dsk.gds"
 
@@ -63,7 +62,7 @@ output_ns = [0.0, 1.100]
 # Shift mode runs every domain on scan_clk, which the design's bench never toggles.
 [[extra_bench]]
 top = "bantayan_dsk_test_tb"
-files = ["build/bit_order/src/tb/bench_pkg.sv", "build/bit_order/src/tb/lane_source.sv", "build/bit_order/src/tb/test_mode_tb.sv"]
+files = ["tb/bench_pkg.sv", "tb/lane_source.sv", "tb/test_mode_tb.sv"]
 plusargs = ["+test=scan_clock_top", "+test=scan_clock_spread", "+test=scan_clock_resets", "+test=capture_frames"]
 timescale = "1ns/1ps"
 
@@ -77,9 +76,8 @@ stage = "layout"
 reason = "the flops are swapped for scan flops and stitched into sixteen chains after global placement"
 
 # NETLIST STRUCTURE
-# CONTROL.bit_order takes bit 8, whose write data register already fed other
-# fields, and the new ID differs from the old one only in bits 0 and 1, which
-# other registers drive. The lists are those of 1.0.
+# CONTROL.bit_order takes bit 8, whose write data register also feeds other
+# fields, and the ID has zeros at the positions below.
 [[allow]]
 what = "unread_input"
 names = ["s_axi_awaddr[1]", "s_axi_awaddr[0]", "s_axi_araddr[1]", "s_axi_araddr[0]"]
@@ -106,9 +104,9 @@ workload = "test=workload"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
 
-# FROZEN 1.1 LAYOUT
+# FROZEN LAYOUT OF THE FLOW
 [frozen]
-start = "build/bit_order/final/bantayan_dsk.odb"
+start = "build/flow/final/bantayan_dsk.odb"
 keep = ["pins", "pin_order", "outline", "placement"]
 reason = "the ECO removes every filler to free sites for the spare clusters and fills again after routing; fillers, taps and end caps have no signal pin, so the placement comparison and the cell counts leave them out, and they need no entry under except, which must match a change"
 
@@ -122,7 +120,7 @@ figure = "cells_removed"
 max = 0
 
 # 26 clusters of 16 spares, and up to 330 hold buffers from the sessions on
-# the extracted wires. The 1.1 ECO's sessions added 162.
+# the extracted wires.
 [[goal]]
 figure = "cells_added"
 max = 750
@@ -139,7 +137,7 @@ min = 0.009
 figure = "hold_slack_capture_FF_ns"
 min = 0.009
 
-# Lock of all lanes after a change of bit order, as in 1.1.
+# Lock of all lanes after a change of bit order, as for the flow's database.
 [[goal]]
 figure = "bench_max_order_lock_cycles"
 max = 2000
@@ -190,7 +188,7 @@ built = "$flow/views/bantayan_dsk_spares.csv"
 # PLANTED FAULTS
 # Each one trips one of the project's own checks that make
 # signoff-spares-checks runs after the sign-off command, on the ECO's
-# database or on the patched copy. The builds name the ECO's folder, because
+# database or on the RTL. The builds name the ECO's folder, because
 # make exports BUILD_DIR=build/flow to the sign-off command.
 [[fault]]
 name = "weak_rx_branch"
@@ -199,8 +197,6 @@ command = "make spares_clock_report"
 says = "rx_clk skew"
 needs = ["$flow/final/bantayan_dsk.odb"]
 
-# The patch is made on rtl/, and the target copies it again with the 1.1
-# patches on top.
 [[fault]]
 name = "occ_extra_pulse"
 patch = "tests/faults/occ_extra_pulse.patch"
@@ -220,9 +216,8 @@ patch = "tests/faults/bvalid_without_reset.patch"
 command = "make spares_four_state"
 says = "bvalid=x"
 
-# The ECO places no SRAM and keeps the 1.0 floorplan, so this fault is that
-# of 1.0, in the copy's 1.0 build folder. A floorplan made again from the
-# ECO's synthesis would be missing from the clean copy.
+# The ECO places no SRAM and keeps the floorplan of the flow, so this fault
+# is that of the flow, in its build folder.
 [[fault]]
 name = "sram_pair_orientation"
 patch = "tests/faults/sram_pair_orientation.patch"
@@ -243,19 +238,15 @@ needs = ["$flow/final/bantayan_dsk.odb", "$flow/final/bantayan_dsk.spef", "$flow
 # The bench's latency measurement (test=framer). One more register on one
 # lane is found by the deskew search, which then reads a delay 16 bits short;
 # one more register on every lane keeps the lanes aligned and is seen only as
-# P = 13 by the measurement. The bit order patch rewrites the lane front-end
-# instance that the 1.0 patch of the first changes, so its register sits in
-# the top here.
+# P = 13 by the measurement.
 [[fault]]
 name = "extra_lane_stage"
-patch = "tests/faults/bit_order/extra_lane_stage.patch"
-build = "make bit_order_src"
+patch = "tests/faults/extra_lane_stage.patch"
 fails = "bench"
 
 [[fault]]
 name = "extra_east_stage"
 patch = "tests/faults/extra_east_stage.patch"
-build = "make bit_order_src"
 fails = "bench"
 
 # The cluster at the south-east corner of the core domain is taken out of

@@ -20,13 +20,20 @@ from = ["cfg_rst_n"]
 to = ["u_rst_cfg.meta_reg", "u_rst_cfg.stable_reg"]
 reason = "cfg reset pin, asserted asynchronously and released through the two-stage reset synchronizer u_rst_cfg"
 
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rx_rst_n"]
+to = ["u_rx_to_cfg.rx_released[0]_reg", "u_rx_to_cfg.rx_released[1]_reg", "u_rx_to_cfg.rx_released[2]_reg"]
+reason = "rx reset pin into the cfg domain for the status crossing, asserted asynchronously, also while the cfg clock is stopped, and released through the three-stage chain u_rx_to_cfg.rx_released"
+
 # RESET PINS IN TEST MODE
 [[crossing]]
 scheme = "other"
 modes = ["shift", "capture"]
 from = ["rx_rst_n", "core_rst_n", "cfg_rst_n"]
-to = ["u_rst_rx.meta_reg", "u_rst_rx.stable_reg", "u_rst_rx.stage[0]_reg", "u_rst_core.meta_reg", "u_rst_core.stable_reg", "u_rst_core.stage[0]_reg", "u_rst_cfg.meta_reg", "u_rst_cfg.stable_reg", "u_rst_cfg.stage[0]_reg", "u_regs.read_ready_reg", "u_regs.read_valid_reg", "u_regs.write_ready_reg", "u_regs.write_response_reg"]
-reason = "test_mode bypasses each reset synchronizer so that the tester controls the reset from its pin, which then reaches the first plain register and the AXI4-Lite ready and valid clears directly; the test program must change a reset pin only while no controller passes a clock"
+to = ["u_rst_rx.meta_reg", "u_rst_rx.stable_reg", "u_rst_rx.stage[0]_reg", "u_rst_core.meta_reg", "u_rst_core.stable_reg", "u_rst_core.stage[0]_reg", "u_rst_cfg.meta_reg", "u_rst_cfg.stable_reg", "u_rst_cfg.stage[0]_reg", "u_rst_cfg.ready_reg", "u_regs.read_ready_reg", "u_regs.read_valid_reg", "u_regs.write_ready_reg", "u_regs.write_response_reg", "u_rx_to_cfg.rx_released[0]_reg", "u_rx_to_cfg.rx_released[1]_reg", "u_rx_to_cfg.rx_released[2]_reg"]
+reason = "test_mode bypasses each reset synchronizer so that the tester controls the reset from its pin, which then reaches the first plain register and the asynchronous clears of the cfg ready register, the AXI4-Lite ready and valid and the status crossing's rx reset chain directly; the test program must change a reset pin only while no controller passes a clock"
 
 # DIVIDER TOGGLE
 # No synchronizer fits here, because this register makes the cfg clock itself.
@@ -81,9 +88,9 @@ reason = "answer toggle back into cfg through sync_2ff"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_rst_cfg.stage[1]_reg"]
+from = ["u_rst_cfg.ready_reg"]
 to = ["u_cfg_to_rx.u_cfg_reset_sync.meta_reg"]
-reason = "cfg reset carried into rx as a level through sync_2ff, to restart the handshake"
+reason = "cfg ready, cleared from the cfg reset pin and set as the synchronous cfg reset falls, carried into rx as a level through sync_2ff, to hold and restart the handshake"
 
 [[crossing]]
 scheme = "qualified"
@@ -104,12 +111,11 @@ from = ["u_rx_to_cfg.request_seen_reg"]
 to = ["u_rx_to_cfg.u_answer_sync.meta_reg"]
 reason = "snapshot answer toggle back into cfg through sync_2ff"
 
-# Synthesis merged the rx_to_cfg copy of this synchronizer into the cfg_to_rx one.
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_rst_rx.stage[1]_reg"]
 to = ["u_cfg_to_rx.u_rx_reset_sync.meta_reg"]
-reason = "rx reset carried into cfg as a level through sync_2ff, for the handshakes and RX_STATUS.rx_reset"
+reason = "rx reset carried into cfg as a level through sync_2ff, so that no configuration is sent while rx is in reset"
 
 [[crossing]]
 scheme = "qualified"

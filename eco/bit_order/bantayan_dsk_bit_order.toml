@@ -1,3 +1,6 @@
+# The sign-off configuration of the bit order ECO (release 1.1). It runs at
+# commit 08b80a7, where it lies in signoff/ and the patches of eco/bit_order/
+# still apply to rtl/.
 include = ["signoff/bantayan_dsk.limits.toml", "signoff/crossings.toml"]
 # Release 1.1: the bit order ECO on the 1.0 final database. The design and
 # bench are the copy with the patches of eco/bit_order/ applied.

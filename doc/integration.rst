@@ -218,7 +218,10 @@ block's sign-off.
    * - ``scan_in*`` input, ``scan_out*`` output
      - ``scan_clk``
      - 2,000 / 0
-     - the ``scan_clk`` pin
+     - the mean arrival of each chain's own shift clock at its registers,
+       ``scan_clk_rx`` for chains 0 to 9, ``scan_clk_core`` for 10 to 14 and
+       ``scan_clk_cfg`` for 15 (given per domain and corner in the
+       shift-mode table under "Clocks")
      - shift, capture
    * - ``rx_rst_n``, ``core_rst_n``, ``cfg_rst_n``
      - none

@@ -23,14 +23,14 @@ Ports
      - ``rx_clk``
      - south
      - data lanes; bit 0 is the earliest bit of each word (bit 15 when
-       ``CONTROL.bit_order`` is 1, release 1.1)
+       ``CONTROL.bit_order`` is 1)
    * - ``rx_dsk``
      - in
      - 16
      - ``rx_clk``
      - south
      - deskew lane; bit 0 earliest (bit 15 when ``CONTROL.bit_order`` is
-       1, release 1.1)
+       1)
    * - ``rx_clk``
      - in
      - 1
@@ -54,7 +54,8 @@ Ports
      - 1
      - ``core_clk``
      - south
-     - the word holds the FAS at bits 127 to 80
+     - the word holds the FAS at bits 127 to 80, high only with
+       ``out_valid``
    * - ``out_mfas``
      - out
      - 8
@@ -159,8 +160,9 @@ AXI4-Lite slave
   ``s_axi_wready`` then rise together for one cycle. The response follows with
   ``s_axi_bvalid`` and waits for ``s_axi_bready``. A read is accepted by
   ``s_axi_arready`` and answered with ``s_axi_rvalid``, which waits for
-  ``s_axi_rready``. A new transfer of a kind is accepted only after the
-  previous response of that kind has been taken.
+  ``s_axi_rready``. Each ready rises two cycles after its valids at the
+  earliest, and for a new transfer of a kind not before the second cycle
+  after the one in which the previous response of that kind was taken.
 * Byte strobes are honoured on every register.
 * Every response is OKAY. Reads of unmapped addresses return 0, and writes to
   them are ignored.
@@ -192,14 +194,15 @@ Addresses are byte offsets. Fields not listed read 0.
    * - 0x000
      - ``ID``
      - RO
-     - 31:0 ``id``, 0x4253_4B01 in release 1.0, 0x4253_4B02 in release 1.1
+     - 31:0 ``id``, 0x4253_4B02 (release 1.0, without ``bit_order``, reads
+       0x4253_4B01)
    * - 0x004
      - ``CONTROL``
      - RW
      - 0 ``search_enable``, 1; 1 ``restart``, reads 0 (write 1 unlocks all
-       lanes and searches them again); 8 ``bit_order``, 0 (release 1.1 only:
-       1 takes bit 15 of each lane word as the earliest; a change unlocks
-       all lanes and searches them again)
+       lanes and searches them again); 8 ``bit_order``, 0 (1 takes bit 15 of
+       each lane word as the earliest; a change unlocks all lanes and
+       searches them again)
    * - 0x008
      - ``DSK_DELAY``
      - RW
@@ -207,8 +210,8 @@ Addresses are byte offsets. Fields not listed read 0.
    * - 0x00C
      - ``RX_STATUS``
      - RO
-     - 9:0 ``lane_locked``; 16 ``dsk_locked``; 31 ``rx_reset``. During an rx
-       reset only ``rx_reset`` is set.
+     - 9:0 ``lane_locked``; 16 ``dsk_locked``; 31 ``rx_reset``. While
+       ``rx_reset`` is set the other fields read 0.
    * - 0x010
      - ``RX_EVENTS``
      - W1C
@@ -234,26 +237,30 @@ Addresses are byte offsets. Fields not listed read 0.
    * - 0x080 + 4k (k = 0 to 9)
      - ``LANE_DELAY``
      - RO
-     - 11:0 ``delay`` in use; 16 ``locked``. During an rx reset both read 0.
+     - 11:0 ``delay`` in use; 16 ``locked``. Both read 0 while
+       ``RX_STATUS.rx_reset`` is set.
 
 Rx status and events are read from the latest snapshot, at most 16
 ``cfg_clk`` cycles old. Core status is read directly.
 
-* ``RX_STATUS.rx_reset`` follows ``rx_rst_n`` after the reset synchronizer
-  and two or three ``cfg_clk`` cycles, and stays set until the first snapshot
-  after the reset. A read close to either edge of an rx reset can show either
-  value.
-* Rx events raised in the last few cycles before an rx or cfg reset can be
-  lost.
+* ``RX_STATUS.rx_reset`` is set from the fall of ``rx_rst_n``, also while
+  ``cfg_clk`` is stopped, until the first snapshot taken after the third cfg
+  edge that follows the rise of the pin. Until then ``RX_STATUS`` reads
+  0x8000_0000. That snapshot holds the rx status as it is after the reset. A
+  read close to either edge of an rx reset can show either value.
+* A cfg reset does not stop the snapshots, so a read after it shows the rx
+  status as at any time, and ``rx_reset`` alone during an rx reset.
+* Rx events raised in the last few cycles before an rx or cfg reset, or
+  during a cfg reset, can be lost.
 * ``LANE_DELAY.delay`` reads 0 for an unlocked lane that is not manual.
 
 Change of bit order
 ~~~~~~~~~~~~~~~~~~~
 
-Release 1.1 only. A write that changes ``CONTROL.bit_order`` reads back at
-once and reaches the lanes with the configuration latency of any
-``CONTROL`` write. From the rx edge that takes it until the lanes lock
-again, within 2,000 ``rx_clk`` cycles at 32 offsets:
+A write that changes ``CONTROL.bit_order`` reads back at once and reaches
+the lanes with the configuration latency of any ``CONTROL`` write. From the
+rx edge that takes it until the lanes lock again, within 2,000 ``rx_clk``
+cycles at 32 offsets:
 
 .. list-table::
    :header-rows: 1
@@ -272,8 +279,9 @@ again, within 2,000 ``rx_clk`` cycles at 32 offsets:
    * - ``out_valid``, ``out_data``
      - the same duty, words not aligned until every lane is locked
    * - ``CORE_STATUS``, ``out_sof``, ``out_mfas``
-     - ``in_frame`` falls only after five frames without the FAS, longer
-       than the lock after a change, so the frame is normally kept;
+     - ``in_frame`` stays 1 at 32 offsets. At 8 offsets the framer loses the
+       frame and finds it again (``frame_lost``, then ``frame_found``), and
+       at 16 offsets it can lose it when ``D`` and the lane delays are large.
        ``out_sof`` and ``out_mfas`` follow the frame as at any loss
 
 A write of the value already set changes nothing. A cfg reset returns the

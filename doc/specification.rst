@@ -23,13 +23,12 @@ We number bits in time order throughout.
   ``rx_lane9`` and ``rx_dsk``, bit 0 is received first and bit 15 last. This
   is the order of the SerDes parallel interface; the integration notes repeat
   it for the chip team.
-* From release 1.1 the order at the pins is a setting, ``CONTROL.bit_order``.
-  At 0, its reset value, bit 0 is the earliest as above. At 1, bit 15 of each
+* The order at the pins is a setting, ``CONTROL.bit_order``. At 0, its
+  reset value, bit 0 is the earliest as above. At 1, bit 15 of each
   word is the earliest, on all eleven lanes alike. Each lane front end reverses
   the captured word when the setting is 1, after the capture register and
   before the packer and the deskew framer, so every unit past the capture
   register sees bit 0 earliest and everything below holds for both settings.
-  Release 1.0 has the order of setting 0 only.
 * Receive bit time: bit ``i`` of the word taken on ``rx_clk`` cycle ``n`` has
   receive time ``16n + i``.
 * The OTU4 stream bit ``10t + k`` is bit ``t`` of data lane ``k`` (lane bit
@@ -56,7 +55,7 @@ The deskew lane repeats a frame of 42 words (672 bits):
    * - 0
      - framing word ``0xF628``, sent most significant bit first
    * - 1
-     - header; the receiver ignores it
+     - header, which must differ from ``0xF628``. The receiver ignores it.
    * - 2 + 4k to 5 + 4k
      - sample of data lane ``k`` (k = 0 to 9): the 64 bits that the
        transmitter sent on lane ``k`` during these same four word times, in
@@ -147,11 +146,17 @@ Several lanes can be frozen at one time.
 Search
 ~~~~~~
 
-The correlator serves frozen lanes one at a time, the lowest lane number
-first. It tests the sample against the lane's frozen bits at all 4,096 delays,
-``CORR_OFFSETS`` consecutive delays per ``rx_clk`` cycle, with the compare and
-the select done in one cycle. A search takes ``4096 / CORR_OFFSETS`` cycles plus
-at most 16 cycles of set-up.
+The correlator serves the lanes held for a search (frozen and waiting) one at
+a time. It takes the first held lane above the one it served last, or the
+lowest held lane when there is none above, and starts from the lowest after
+reset. A lane that the same edge aborts (by a restart, a change of ``D`` or of
+bit order, a global search or ``manual``) is not served, and a search result
+locks a lane only while that lane is in its search state.
+
+A search tests the sample against the lane's frozen bits at all 4,096
+delays, ``CORR_OFFSETS`` consecutive delays per ``rx_clk`` cycle, with the
+compare and the select done in one cycle. It takes ``4096 / CORR_OFFSETS``
+cycles plus at most 16 cycles of set-up.
 
 * Exactly one match: the lane's delay becomes ``d_k``, the lane is locked, and
   the line is unfrozen.
@@ -217,7 +222,9 @@ After a lane locks, its output is checked against the deskew lane.
   ``CONTROL.restart``, also unlock all lanes and search them again, and raise
   ``global_search``. The restart crosses as a toggle bit, so a cfg reset after
   an odd number of restart writes returns the bit to 0 and also restarts the
-  search.
+  search. The set sent again after an rx reset also restarts the search, and
+  raises ``global_search``, when its ``D``, restart bit or bit order differs
+  from the reset values.
 * A restart, a change of ``D`` or setting ``manual`` aborts a lane that is
   armed, frozen or being searched. Clearing ``search_enable`` only stops new
   arming. A restart in the same cycle as a search result also raises that
@@ -228,10 +235,10 @@ After a lane locks, its output is checked against the deskew lane.
 Change of bit order
 ~~~~~~~~~~~~~~~~~~~
 
-Release 1.1 only. The rx copy of ``CONTROL.bit_order`` crosses with the rest
-of the configuration set (see "Configuration latency"). Let rx edge C be the
-edge on which the rx domain takes a set whose ``bit_order`` differs from the
-one in use.
+The rx copy of ``CONTROL.bit_order`` crosses with the rest of the
+configuration set (see "Configuration latency"). Let rx edge C be the edge on
+which the rx domain takes a set whose ``bit_order`` differs from the one in
+use.
 
 * The lane word taken by the capture register on edge C is the first in the
   new order, on every lane. The words already in the packers, the rings and
@@ -268,7 +275,7 @@ C, the lock of all ten lanes goes through these steps:
   scanning and four for the load, the fill, the result and the return to
   idle. The other lanes arm within 38 cycles of lane 2 and are held before
   its search ends, so the ten searches follow one another without a gap, in
-  the order 2, 0, 1 and 3 to 9.
+  the order 2 to 9, 0 and 1.
 
 The instant of edge C acts through the two waits. The lock comes one cycle
 sooner for each cycle that C comes later, until the end of the 64-slot wait
@@ -311,11 +318,21 @@ deskew frame.
      - 1,920
 
 Between the change and the new lock, ``out_valid`` keeps its duty, but the
-words are not aligned, as during any search. The OTU4 framer drops the frame
-only after five frames without the FAS, about 4,100 ``rx_clk`` cycles, which
-is longer than the lock after a change, so it keeps the frame when the
-stream returns at the same alignment. The setting changes nothing else, and
-a write of the value already set does not restart the search.
+words are not aligned, as during any search. They stay wrong until every
+line has refilled for its delay after its search, up to 256 cycles after the
+last lock. The OTU4 framer drops the frame after five failed FAS checks in a
+row, which needs more than four frames (3,264 ``rx_clk`` cycles) of wrong
+words.
+
+* At 32 offsets the words are wrong for at most about 2,200 cycles, so the
+  framer keeps the frame when the stream returns at the same alignment.
+* At 16 offsets the framer can lose the frame when ``D`` plus the delay of
+  lane 1, the last lane searched, exceeds about 4,000 bits.
+* At 8 offsets the lock after a change takes about 5,700 cycles, and the
+  framer loses the frame and finds it again.
+
+The setting changes nothing else, and a write of the value already set does
+not restart the search.
 
 Manual lanes
 ~~~~~~~~~~~~
@@ -405,7 +422,9 @@ pointers cross in Gray code through two-stage synchronizers.
   reach the core, and a four-state simulation keeps ``out_valid`` known.
   When the FIFO is full the word is dropped and ``fifo_overflow`` is
   raised. At the nominal clocks the reader is faster than the writer, so the
-  FIFO stays below six words.
+  FIFO stays below six words. ``core_clk`` may run slow or stop. The FIFO
+  then drops words and raises ``fifo_overflow``, and the framer finds the
+  frame again once the clock is back.
 * The gearbox reads whenever the FIFO is not empty and it has room. An empty
   FIFO only pauses the output, so there is no underflow event.
 * Resets: each side's reset is carried into the other side as a request
@@ -413,9 +432,12 @@ pointers cross in Gray code through two-stage synchronizers.
   until its request has been echoed and the other side's request has ended,
   and the pointers clear only while both sides are held. Each side's copy of
   the other's pointer is cleared during its own hold. Both pointers therefore
-  restart from zero together, even after a reset of one cycle, and no word
-  written before a reset is read after it. No ``fifo_overflow`` is raised
-  during a reset.
+  restart from zero together, even after a reset of one cycle. A reset counts
+  from the edge on which it reaches the logic, two cycles after the
+  synchronizer (see "Resets"), and no word written before that edge is read
+  after the pointers restart. After an rx reset, the words already in the
+  gearbox and framer leave the block when the next words arrive. No
+  ``fifo_overflow`` is raised during a reset.
 
 
 Gearbox
@@ -461,13 +483,18 @@ Output
 Descrambler
 ~~~~~~~~~~~
 
-The OTUk scrambler uses the polynomial x^16 + x^12 + x^3 + x + 1 and is reset
-to all ones at the most significant bit of the MFAS byte. We define its
-sequence ``z(0), z(1), ...`` by ``z(0)`` to ``z(15)`` equal to 1 and
+The descrambler undoes the frame synchronous scrambler of ITU-T G.709,
+*Interfaces for the optical transport network*, clause 11.2 "Scrambling".
+Its generating polynomial is 1 + x + x^3 + x^12 + x^16. It is reset to all
+ones on the most significant bit of the MFAS byte, and every bit from there
+on is added to its x^16 output. Its sequence ``z(0), z(1), ...`` has ``z(0)``
+to ``z(15)`` equal to 1 and
 
-    ``z(n + 16) = z(n + 12) xor z(n + 3) xor z(n + 1) xor z(n)``.
+    ``z(n) = z(n-1) xor z(n-3) xor z(n-12) xor z(n-16)``.
 
-Frame bit ``48 + n`` is XORed with ``z(n)`` for ``n`` from 0 to 130,511.
+The sequence begins with the bytes ``FF FF 4E 91 05 D2 13 1F``, first bit most
+significant. Frame bit ``48 + n`` is XORed with ``z(n)`` for ``n`` from 0 to
+130,511.
 
 Multiframe
 ~~~~~~~~~~
@@ -475,8 +502,9 @@ Multiframe
 * The MFAS is frame byte 6 (frame bits 48 to 55) after descrambling.
 * Multiframe lock is declared when two frames in a row carry MFAS values that
   follow each other (modulo 256). Five frames in a row with an unexpected value
-  drop it. The first frame after the frame lock only records its MFAS. Leaving
-  frame clears the multiframe lock.
+  drop it, and the frame that drops the lock counts as the first of the next
+  pair. The frame of the confirming FAS only records its MFAS. Leaving frame
+  clears the multiframe lock.
 * ``out_mfas`` is held for all words of a frame, from the ``out_sof`` word on.
   In multiframe lock it is the expected count (the previous frame's plus one),
   so a single corrupted MFAS byte does not reach the decoder. Out of lock it is
@@ -498,9 +526,22 @@ in :doc:`interface`.
 * After a reset of the rx domain or of the cfg domain ends, the cfg side sends
   the whole set again, so the rx side always applies what the registers read
   back.
+* The rx side takes the cfg reset from a ready register in the cfg reset
+  synchronizer. The ``cfg_rst_n`` pin clears it at once, even while
+  ``cfg_clk`` is stopped, and it is set on the cfg edge on which the
+  synchronous cfg reset falls. The rx domain therefore never takes a set from
+  cfg registers that hold their power-up content.
 * Rx status returns by a snapshot handshake. The cfg side requests, the rx
   side copies its status and its events gathered since the last snapshot into
   a held register and answers. A snapshot is at most 16 ``cfg_clk`` cycles old.
+* The status crossing sees an rx reset through a chain of three cfg
+  registers, which the ``rx_rst_n`` pin clears at once, also while
+  ``cfg_clk`` is stopped, and which lets it go three cfg edges after the pin
+  rises. From the fall of the pin until the first snapshot taken after the
+  chain is through, the registers show the rx domain in reset. That snapshot
+  holds the rx status as it is after the reset.
+* A cfg reset resets nothing in the status crossing, so the snapshots go on
+  through it.
 * Core status is read directly by the cfg domain, as ``cfg_clk`` is derived
   from ``core_clk`` and timed with it. Core events are stretched to two core
   cycles so that a ``cfg_clk`` edge sees them.
@@ -513,10 +554,10 @@ cfg edge is a rising edge of ``cfg_clk_out``, an rx edge is one of
 ``rx_clk``, and the set is taken on the rx edge on which the rx domain loads
 it into its own register.
 
-* A write to ``CONTROL``, ``DSK_DELAY`` or ``LANE_CFG`` changes the register
-  on the cfg edge on which ``s_axi_bvalid`` rises (edge B). If no transfer is
-  under way, the set is sent on edge B + 1 and taken on the third rx edge
-  after edge B + 1.
+* Every write, a write-one-to-clear included, changes the register on the
+  cfg edge on which ``s_axi_bvalid`` rises (edge B). If a write to
+  ``CONTROL``, ``DSK_DELAY`` or ``LANE_CFG`` meets no transfer under way, the
+  set is sent on edge B + 1 and taken on the third rx edge after edge B + 1.
 * A transfer is under way from its send until the rx side's answer has come
   back through its synchronizer, which takes at most 7 cfg cycles (6 with
   ideal sampling). A write that meets a transfer is sent when it ends, by
@@ -703,9 +744,10 @@ Resets
   cycles after the synchronizer, and never inside a setup window.
 * ASAP7's scan flip-flops have no reset pin, so every other register has a
   synchronous reset or none. The exceptions are the synchronizers' own
-  registers, the divider's toggle register, and the AXI4-Lite ready and valid
+  registers, the divider's toggle register, the AXI4-Lite ready and valid
   output registers, which the cfg synchronizer clears asynchronously so that
-  they are low throughout a cfg reset, even one that stops ``cfg_clk``.
+  they are low throughout a cfg reset, even one that stops ``cfg_clk``, and
+  the status crossing's chain of three registers, which ``rx_rst_n`` clears.
 
 What a reset of one domain alone does:
 
@@ -727,9 +769,9 @@ What a reset of one domain alone does:
      - The AXI4-Lite slave accepts nothing and its ready and valid outputs are
        low. The registers return to their reset values and are sent to the rx
        domain when the reset ends. If ``D`` had been changed, its return to
-       2,048 starts a new search of all lanes. Events are cleared. In
-       release 1.1 ``CONTROL.bit_order`` returns to 0 as well, which is a
-       change of order when it was 1.
+       2,048 starts a new search of all lanes. Events are cleared.
+       ``CONTROL.bit_order`` returns to 0 as well, which is a change of order
+       when it was 1.
 
 
 Units
@@ -827,8 +869,8 @@ Unit ports
    * - ``bit_order``
      - in
      - 1
-     - release 1.1: lane bit order, 1 for bit 15 earliest; held stable
-       between updates, and a change restarts the search
+     - lane bit order, 1 for bit 15 earliest; held stable between updates,
+       and a change restarts the search
    * - ``fifo_data``
      - out
      - 160
@@ -857,20 +899,21 @@ registers, wired straight to the ports), ``in_frame``, ``mf_locked``,
 ``axi_regs`` (parameter ``CORR_OFFSETS``): ``clk``, ``rst``, ``rst_n_async`` (clears the ready and valid
 registers), the ``s_axi_*`` ports; out to ``cfg_to_rx`` the configuration set
 ``{restart_toggle, search_enable, dsk_delay, manual, manual_delay}``, with
-``bit_order`` above ``restart_toggle`` in release 1.1, and
+``bit_order`` above ``restart_toggle``, and
 ``config_write`` (a pulse after each write to it); in from ``rx_to_cfg`` the
 rx status and event pulses and ``rx_in_reset``; in from the core domain
 ``in_frame``, ``mf_locked``, ``frame_lost``, ``frame_found`` and
 ``core_in_reset``.
 
 ``cfg_to_rx`` (parameter ``WIDTH``): ``cfg_clk``, ``cfg_rst``,
-``cfg_data``, ``cfg_send``; ``rx_clk``, ``rx_rst``, ``rx_data``,
-``rx_reset_value``. It sends again on its own after either reset ends, and
+``cfg_ready`` (the cfg reset synchronizer's ready), ``cfg_data``,
+``cfg_send``; ``rx_clk``, ``rx_rst``, ``rx_data``, ``rx_reset_value``. It sends again on its own after either reset ends, and
 ``rx_data`` returns to ``rx_reset_value`` during an rx reset.
 
 ``rx_to_cfg`` (parameters ``STATUS_WIDTH``, ``EVENT_WIDTH``): ``rx_clk``,
-``rx_rst``, ``rx_status``, ``rx_events``; ``cfg_clk``, ``cfg_rst``,
-``cfg_status``, ``cfg_events`` (one-cycle pulses), ``rx_in_reset``.
+``rx_rst``, ``rx_rst_n_async`` (the ``rx_rst_n`` pin), ``rx_status``,
+``rx_events``; ``cfg_clk``, ``cfg_status``, ``cfg_events`` (one-cycle
+pulses), ``rx_in_reset``.
 
 ``occ``: ``fast_clk``, ``scan_clk``, ``test_mode``, ``scan_en``,
 ``scan_in``, ``clk_out``, ``scan_out``.
@@ -880,7 +923,8 @@ rx status and event pulses and ``rx_in_reset``; in from the core domain
 
 ``reset_sync``: ``clk``, ``rst_n_in``, ``test_mode``, ``rst_n_sync``
 (asserted asynchronously, released on a clock edge), ``rst`` (synchronous,
-active high, from the second plain register).
+active high, from the second plain register), ``ready`` (cleared with
+``rst_n_sync``, set on the edge on which ``rst`` falls).
 
 
 Floorplan

@@ -5,7 +5,7 @@ bantayan_dsk,bench_offsets,32
 bantayan_dsk,bench_pin_to_fifo_cycles,12
 bantayan_dsk,bench_power_from_ns,6638
 bantayan_dsk,bench_power_to_ns,17068
-bantayan_dsk,bench_reset_lock_cycles,2435
+bantayan_dsk,bench_reset_lock_cycles,1820
 bantayan_dsk,cell_area_um2,5911.62
 bantayan_dsk,core_area_um2,13559.9
 bantayan_dsk,die_area_um2,14663.6
@@ -27,7 +27,7 @@ bantayan_dsk_bit_order,bench_order_lock_cycles,1920
 bantayan_dsk_bit_order,bench_pin_to_fifo_cycles,12
 bantayan_dsk_bit_order,bench_power_from_ns,6638
 bantayan_dsk_bit_order,bench_power_to_ns,17068
-bantayan_dsk_bit_order,bench_reset_lock_cycles,2435
+bantayan_dsk_bit_order,bench_reset_lock_cycles,1820
 bantayan_dsk_bit_order,cell_area_um2,5963.93
 bantayan_dsk_bit_order,core_area_um2,13559.9
 bantayan_dsk_bit_order,die_area_um2,14663.6

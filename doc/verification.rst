@@ -92,6 +92,136 @@ Bench runs
      - every field, partial strobes, W1C against a new event, a joint core
        and cfg reset with a write on offer, and the configuration latency
        after writes and cfg resets (below)
+   * - ``test=descrambler``, at the end of ``test=framer``
+     - frames with zero payload, scrambled by the bench's own scrambler
+       from ITU-T G.709, clause 11.2, and not by the model; after the lock
+       every bit of three whole frames past the MFAS byte must read 0
+   * - ``test=search_abort``, at the end of ``test=monitor_global``
+     - a restart placed on the rx edges around the ends of the first four
+       searches after a settled restart (below); no lane may lock within
+       250 rx cycles of the restart, every lock must read its own delay in
+       ``LANE_DELAY``, and no ``search_failed`` or ``lane_dropped`` is
+       raised
+   * - ``test=reset_status``, at the end of ``test=resets``
+     - 24 cfg resets of 10 to 30 ns inside one rx reset, with ``RX_STATUS``
+       read back to back from the first edge after each and required to be
+       0x8000_0000; then 32 resets of all three domains released rx first,
+       cfg 1 to 12.25 ns later and core 0 to 3 ns after that, with no lock
+       read sooner than the rx domain can have it and no event afterwards
+   * - ``test=dead_lanes``, at the end of ``test=monitor_lane``
+     - lanes 0 to 5 carry noise at the reset ``D``; lanes 6 to 9 must lock
+       within the lock limit (2,000 rx cycles at 32 offsets) from the first
+       clean deskew frame with full rings, and the dead lanes raise
+       ``search_failed`` again after every clear; then every lane is set
+       manual at 0xFFF and at 0x000, and ``LANE_DELAY`` must read each back
+
+The sign-off command takes twelve runs at most, and the bench has twelve.
+The last four checks are therefore run inside the related runs, after
+their own part and from a fresh reset, and each can also be run alone by
+its name. ``python3 model/check_model.py`` also checks that the model's
+scrambling sequence begins FF FF 4E 91 05 D2 13 1F.
+
+Checks of the scrambler, the search control and the crossings
+-------------------------------------------------------------
+
+These four checks cover the descrambler sequence, the search control's
+serving order and abort, and the status crossing across resets, which
+commits 336ef99, 5d65ab8 and 65a3fe8 changed. Each was run on the RTL of
+commit e6a9e29, from before those changes, with that commit's own cases and
+model and the new bench, and each failed. The same bench passes on the RTL
+of commit c0d418c. Both were run with ``signoff run --only design,bench``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - commit e6a9e29, first failure
+     - commit c0d418c
+   * - ``test=descrambler``
+     - ``zero payload, first word of a frame: bytes 7 to 15 read
+       004198f3e4d48b408c, expected 0``, and every later word nonzero
+       (``test=framer``, 36 errors)
+     - pass, three frames read 0
+   * - ``test=search_abort``
+     - ``restart 142 rx cycles after a settled restart: lanes 002 locked
+       144 rx cycles after the restart``, then ``lane 1 locked at delay
+       2673, expected 3377`` and ``lane_dropped`` of lane 1
+       (``test=monitor_global``, 11 errors)
+     - pass, 12 restarts placed
+   * - ``test=reset_status``
+     - ``cfg reset of 10.00 ns in an rx reset, read 0: RX_STATUS 00000000
+       during the rx reset``, at all 24 lengths (``test=resets``, 25
+       errors)
+     - pass
+   * - ``test=dead_lanes``
+     - ``dead lanes 03f: RX_STATUS 00010000 2001 rx cycles after the first
+       clean deskew frame, limit 2000``, with no lane locked
+       (``test=monitor_lane``)
+     - pass, lanes 6 to 9 locked after 1,260 rx cycles
+
+The model's check fails on commit e6a9e29 (``scrambler starts FF FF 0F 09
+F6 36 C7 94, G.709 gives FF FF 4E 91 05 D2 13 1F``) and passes on c0d418c.
+
+The restart must reach the search control on the one rx edge on which it
+serves a waiting lane, so the check places it from the ports. The rx reset
+ends on a fixed phase of the deskew frame and of the write slots, every
+lane is locked and settled, and restart A is taken on a fixed phase of 84
+rx cycles. The searches that follow then start on the same rx edges every
+time, 143, 276, 409 and 542 rx cycles after A on this RTL (and one edge
+later from the third search on at commit e6a9e29, whose serving order
+differs). Restart B is placed on each of these edges and on the edges on
+either side. The bench counts the edges of both clocks and places each
+write by the configuration latency with ideal sampling, so the check holds
+only where sampling is ideal, as for the latency check below. Run alone at
+commit e6a9e29, the check also failed with a restart on the search result
+edge (one edge early), which raised ``search_failed`` of lane 0. The check
+adds 65 us to ``test=monitor_global``.
+
+With these checks, ``signoff run --only design,bench,coverage,mutants`` at
+commit c0d418c passed every item. The twelve runs take 10.5 s of simulation
+on the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - design's bench alone
+     - with the test-mode bench
+   * - lines
+     - 98.9%
+     - 99.7%
+   * - branches
+     - 98.2%
+     - 99.6%
+   * - mutants, all
+     - 27 of 30
+     - 28 of 30
+   * - mutants, control
+     - 20 of 20
+     -
+
+The survivors are 27, the framer's ``found_held`` reset, which the proof
+covers, and 7, bit 19 of ``u_cfg_to_rx.held`` (lane 1's manual delay, bit
+7) cleared while ``cfg_rst`` is high. The rx side no longer takes a set
+while the cfg side is not ready, so this mutant can show only when the rx
+side takes a set in the cycle or two between the start of a cfg reset and
+its own sight of it. No run places a cfg reset there yet. Mutant 22 is
+caught only by the test-mode bench, as before.
+
+What these checks leave out:
+
+* The edges of the searches were found once with a probe build that
+  watched the search control, which is not part of the project. A change of
+  the search timing by more than one rx cycle moves them away from the
+  placed restarts, and the check then passes without meeting the case.
+* The joint resets reproduce stale cfg registers by stopping the cfg clock
+  in mid-traffic, not by random power-up content, which the bench cannot
+  give the design. At commit e6a9e29 only 2 of the 32 placements read a
+  stale lock (``cfg released 1.75 ns after rx and core 1.5 ns later, read
+  0: RX_STATUS 00010000 11 rx cycles after the rx reset``), and the false
+  ``global_search`` of a random power-up is not reached this way.
+* A change of ``DSK_DELAY`` or of ``CONTROL.bit_order`` on the serving
+  edge is not placed. It aborts the lanes as a restart does.
 
 Latency from the pins to the FIFO
 ---------------------------------

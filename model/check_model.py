@@ -11,12 +11,14 @@ from bantayan_model import (acquire, deskew_frames, fifo_words, frame_output, fr
                       monitor, order_hold, realign)
 from transmitter import (DSK_FRAME_BITS, KEY_BITS, KEY_FIRST_BIT, LANE_WORD_BITS, LANES,
                          Otu4Source, bits_value, deskew_bits, frame_key, lane_bits, lane_words,
-                         mfas_value, receive)
+                         mfas_value, receive, scrambler_sequence)
 
 FRAMES = 5
 MFAS_BASE = 254
 ORDER_SPAN = 20000
 CHANGE_WORD = 300
+# First bytes of the G.709 frame synchronous scrambler (clause 11.2), first bit most significant
+SCRAMBLER_START = [0xFF, 0xFF, 0x4E, 0x91, 0x05, 0xD2, 0x13, 0x1F]
 failures = []
 
 
@@ -34,6 +36,14 @@ def check_files(directory):
         with open(path) as handle:
             if handle.read() != "\n".join(lines) + "\n":
                 fail("%s differs from what the model writes" % path)
+
+
+def check_scrambler():
+    sequence = scrambler_sequence(8 * len(SCRAMBLER_START))
+    found = [bits_value(sequence[8 * i:8 * i + 8]) for i in range(len(SCRAMBLER_START))]
+    if found != SCRAMBLER_START:
+        fail("scrambler starts %s, G.709 gives %s" % (" ".join("%02X" % value for value in found),
+                                                      " ".join("%02X" % value for value in SCRAMBLER_START)))
 
 
 def expected_delays(directory, case_index):
@@ -218,6 +228,7 @@ def main():
     arguments = parser.parse_args()
     orders = [0, 1] if arguments.bit_order == "both" else [int(arguments.bit_order)]
     check_files(arguments.cases)
+    check_scrambler()
     source = Otu4Source(mfas_base=MFAS_BASE)
     for bit_order in orders:
         for index, case in enumerate(skew_cases()):

@@ -2867,6 +2867,450 @@ module bantayan_dsk_tb;
     settle_order(1'b1, care, "cfg reset before a change");
   endtask
 
+  // A check that follows another in the same run starts from the pins'
+  // default order with the output unchecked until its own bring-up.
+  task automatic quiet_source();
+    u_checker.mode = u_checker.OFF;
+    u_checker.check_structure = 1'b0;
+    u_source.set_order(1'b0, u_source.cycle + 1);
+    u_source.dead_lanes = '0;
+  endtask
+
+  // DESCRAMBLER AGAINST G.709
+  // The frames of this check have zero payload and are scrambled here, from
+  // the rule of ITU-T G.709, clause 11.2, and not by the model, so that the
+  // descrambled output must read zero after the MFAS byte whatever the model
+  // says.
+  localparam logic [47:0] FAS = 48'hf6f6_f628_2828;
+
+  bit     zero_payload_check = 1'b0;
+  longint zero_payload_frames = 0;
+  longint zero_payload_word = -1;
+  int     zero_payload_errors = 0;
+
+  function automatic void zero_payload_templates();
+    logic [15:0] history = 16'hffff;   // bit i holds z(n - 1 - i)
+    bit          z;
+    for (int word = 0; word < FRAME_WORDS; word++) begin
+      rx_template[word] = '0;
+    end
+    rx_template[0][127:80] = FAS;
+    for (int word = 0; word < FRAME_WORDS; word++) begin
+      tx_template[word] = rx_template[word];
+    end
+    for (int n = 0; n < FRAME_BITS - 48; n++) begin
+      z = n < 16 ? 1'b1 : history[0] ^ history[2] ^ history[11] ^ history[15];
+      history = {history[14:0], z};
+      tx_template[(48 + n) / 128][127 - (48 + n) % 128] ^= z;
+    end
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (zero_payload_check && out_valid) begin
+      if (out_sof) begin
+        if (zero_payload_word == FRAME_WORDS) begin
+          zero_payload_frames++;
+        end
+        zero_payload_word = 0;
+      end
+      if (zero_payload_word >= 0) begin
+        logic [127:0] expected;
+        logic [127:0] care;
+        expected = '0;
+        care = '1;
+        if (zero_payload_word == 0) begin
+          expected[127:80] = FAS;
+          care[79:72] = '0;
+        end
+        if (((out_data ^ expected) & care) != '0) begin
+          zero_payload_errors++;
+          if (zero_payload_word == 0) begin
+            error($sformatf("zero payload, first word of a frame: bytes 7 to 15 read %018x, expected 0", out_data[71:0]));
+          end else begin
+            error($sformatf("zero payload, word %0d of a frame reads %032x, expected 0", zero_payload_word, out_data));
+          end
+        end
+        zero_payload_word++;
+      end
+    end
+  end
+
+  task automatic run_descrambler();
+    real limit;
+
+    quiet_source();
+    keyed_frames = 1'b0;
+    zero_payload_templates();
+    load_case(0);
+    power_on(0);
+    release_rx();
+    wait_locked(10'h3ff, LOCK_TIMEOUT_NS, "zero payload lock");
+    check_delays(0, "zero payload");
+    wait_register(CORE_STATUS, IN_FRAME, IN_FRAME, 8 * FRAME_NS, "zero payload in frame");
+    zero_payload_word = -1;
+    zero_payload_frames = 0;
+    zero_payload_check = 1'b1;
+    limit = $realtime + 6 * FRAME_NS;
+    while (zero_payload_frames < 3 && zero_payload_errors == 0 && $realtime < limit) begin
+      #100;
+    end
+    zero_payload_check = 1'b0;
+    if (zero_payload_frames < 3 && zero_payload_errors == 0) begin
+      error($sformatf("zero payload: %0d whole frames out in %0.0f ns", zero_payload_frames, 6 * FRAME_NS));
+    end
+    expect_register(CORE_STATUS, 32'hffff_ffff, IN_FRAME | MF_LOCKED, "zero payload frames");
+    $display("note %0.1f ns: zero payload, %0d frames descrambled to zero", $realtime, zero_payload_frames);
+  endtask
+
+  // TIMED CONFIGURATION WRITES
+  // The abort check below places a restart on one chosen rx edge from the
+  // ports. It counts the edges of both clocks and relies on the fixed
+  // configuration latency of ideal sampling.
+  localparam longint RX_PERIOD_PS = 1431;
+
+  longint rx_edges = 0;
+  longint rx_edge_ps = 0;
+  longint cfg_edges = 0;
+  longint cfg_edge_ps = 0;
+  longint response_edge = 0;            // cfg edge on which s_axi_bvalid last rose
+  bit     response_high = 1'b0;
+  longint write_lead = -1;              // cfg edges from a write call to its response
+
+  always @(posedge rx_clk) begin
+    rx_edges++;
+    rx_edge_ps = longint'($realtime * 1000.0 + 0.5);
+  end
+
+  always @(posedge cfg_clk_out) begin
+    cfg_edges++;
+    cfg_edge_ps = longint'($realtime * 1000.0 + 0.5);
+  end
+
+  always @(negedge cfg_clk_out) begin
+    if (s_axi_bvalid && !response_high) begin
+      response_edge = cfg_edges;
+    end
+    response_high = s_axi_bvalid;
+  end
+
+  // The rx edge on which a restart sent on cfg edge `send` reaches the
+  // search control, or -1 when an rx edge falls on the send itself and the
+  // take is a race.
+  function automatic longint take_edge(longint send);
+    longint send_ps = cfg_edge_ps + (send - cfg_edges) * longint'(2000.0 * core_period + 0.5);
+    longint since = send_ps - rx_edge_ps;
+    if (since % RX_PERIOD_PS == 0) begin
+      return -1;
+    end
+    return rx_edges + since / RX_PERIOD_PS + 3;
+  endfunction
+
+  // Called on a falling cfg edge with the slave idle
+  task automatic timed_write(logic [11:0] address, logic [31:0] value, longint response, string what);
+    while (cfg_edges != response - write_lead) begin
+      @(negedge cfg_clk_out);
+    end
+    axi_write(address, value);
+    if (response_edge != response) begin
+      error($sformatf("%s: response on cfg edge %0d, planned for %0d", what, response_edge, response));
+    end
+  endtask
+
+  task automatic measure_write_lead();
+    longint called;
+    @(negedge cfg_clk_out);
+    called = cfg_edges;
+    axi_write(RX_EVENTS, 32'h0);
+    write_lead = response_edge - called;
+  endtask
+
+  // The response edge of a write that reaches the search control on rx edge
+  // `take`, or -1 when no cfg edge gives it.
+  function automatic longint response_for(longint take);
+    for (longint edge_number = cfg_edges + write_lead + 2; edge_number < cfg_edges + 4000; edge_number++) begin
+      if (take_edge(edge_number + 1) == take) begin
+        return edge_number;
+      end
+      if (take_edge(edge_number + 1) > take) begin
+        return -1;
+      end
+    end
+    return -1;
+  endfunction
+
+  // RESTART ON THE EDGE ON WHICH A SEARCH ENDS
+  // From a settled lock, restart A is taken at a fixed phase of the deskew
+  // frame and of the write slots, so the searches that follow it end on the
+  // same rx edges every time. Restart B is then placed on the rx edges
+  // around the end of one of those searches, while other lanes wait to be
+  // searched. A lane may not be searched or locked on a ring that B has
+  // unfrozen.
+  localparam int ABORT_PHASE = 0;                  // rx edge of take A, modulo 84
+
+  int abort_offsets [$];
+
+  task automatic settled_restart_pair(longint offset, bit a_only, output bit placed, output longint take);
+    longint take_a;
+    longint response_a;
+    longint response_b;
+
+    placed = 1'b0;
+    take = -1;
+    @(negedge cfg_clk_out);
+    take_a = rx_edges + 200 + (84 + ABORT_PHASE - (rx_edges + 200) % 84) % 84;
+    for (int attempt = 0; attempt < 16 && !placed; attempt++) begin
+      response_a = response_for(take_a);
+      response_b = a_only ? 0 : response_for(take_a + offset);
+      placed = response_a >= 0 && response_b >= 0;
+      if (!placed) begin
+        take_a += 84;
+      end
+    end
+    if (!placed) begin
+      return;
+    end
+    timed_write(CONTROL, 32'h3, response_a, "restart A");
+    take = take_a;
+    if (!a_only) begin
+      timed_write(CONTROL, 32'h3, response_b, "restart B");
+      take = take_a + offset;
+    end
+  endtask
+
+  // After a restart no lane can lock before it has armed, frozen and been
+  // searched, more than 250 rx cycles. Every lock seen is held to its delay.
+  task automatic watch_relock(longint take, string what);
+    logic [31:0] value;
+    logic [31:0] delay_value;
+    logic [9:0]  checked = '0;
+    bit          early = 1'b0;
+    real         limit = $realtime + LOCK_TIMEOUT_NS;
+    do begin
+      axi_read(RX_STATUS, value);
+      if (rx_edges > take + 40 && rx_edges < take + 250 && value[9:0] != 10'h000 && !early) begin
+        error($sformatf("%s: lanes %03x locked %0d rx cycles after the restart", what, value[9:0], rx_edges - take));
+        early = 1'b1;
+      end
+      for (int lane = 0; lane < 10; lane++) begin
+        if (value[lane] && !checked[lane] && rx_edges > take + 40) begin
+          logic [15:0] delay = expected_delay(case_index, lane);
+          axi_read(LANE_DELAY + 12'(4 * lane), delay_value);
+          if (delay_value[16] && delay_value[11:0] != delay[11:0]) begin
+            error($sformatf("%s: lane %0d locked at delay %0d, expected %0d", what, lane, delay_value[11:0], delay[11:0]));
+          end
+          checked[lane] = delay_value[16];
+        end
+      end
+      if ($realtime > limit) begin
+        fail_now($sformatf("%s: RX_STATUS %08x, lanes not locked again", what, value));
+      end
+    end while (checked != 10'h3ff);
+    check_delays(case_index, what);
+    expect_events(GLOBAL_SEARCH, RX_EVENT_BITS & ~FIFO_OVERFLOW, what);
+  endtask
+
+  task automatic run_search_abort();
+    bit     placed;
+    longint take;
+    int     trials = 0;
+
+    // The rx reset ends on a fixed phase of the deskew frame and of the rx
+    // edge count, so the write slots keep one phase against both.
+    quiet_source();
+    load_case(0);
+    power_on(0);
+    wait (rx_edges % 84 == 0);
+    release_rx();
+    wait_locked(10'h3ff, LOCK_TIMEOUT_NS, "abort lock");
+    check_delays(0, "abort lock");
+    wait_good_frames(1, 8 * FRAME_NS, "abort framing");
+    u_checker.tolerate(MAX_FRAMES);
+    measure_write_lead();
+    // Serving edges of the first four searches after A, found once with a
+    // probe of the search control. Each is also tried one edge either side.
+    abort_offsets = '{143, 276, 409, 542};
+
+    // The first restart after the lock from reset arms the lanes in another
+    // order, so the searches that follow it are not those of later restarts.
+    #(600 * 1.431);
+    settled_restart_pair(0, 1'b1, placed, take);
+    watch_relock(take, "first restart");
+    foreach (abort_offsets[i]) begin
+      for (int shift = -1; shift <= 1; shift++) begin
+        string what = $sformatf("restart %0d rx cycles after a settled restart", abort_offsets[i] + shift);
+        #(600 * 1.431);
+        settled_restart_pair(abort_offsets[i] + shift, 1'b0, placed, take);
+        if (placed) begin
+          watch_relock(take, what);
+          trials++;
+        end
+      end
+    end
+    $display("note %0.1f ns: %0d restarts placed at the end of a search", $realtime, trials);
+    wait_good_frames(1, 10 * FRAME_NS, "framing after the restarts");
+    hold_locked(10'h3ff, 1, "after the restarts");
+    expect_events(32'h0, RX_EVENT_BITS, "after the restarts");
+  endtask
+
+  // LANES THAT NO SEARCH FINDS
+  // The dead lanes have the lowest numbers, so a control that always served
+  // the lowest waiting lane would give the lanes above them no turn.
+  localparam logic [9:0] DEAD_LANES = 10'h03f;
+
+  task automatic run_dead_lanes();
+    logic [31:0] value;
+    longint      first_clean;
+    longint      first_clean_cycle;
+    int          limit;
+    logic [9:0]  healthy = ~DEAD_LANES;
+
+    quiet_source();
+    u_source.dead_lanes = DEAD_LANES;
+    u_source.dead_frames = 64'h7fff_ffff_ffff;
+    load_case(0);
+    power_on(0);
+    release_rx();
+    first_clean = (16 * (rx_release_cycle + 512) - u_source.dsk_arrival + 671) / 672;
+    u_source.dead_frames = first_clean;
+    first_clean_cycle = (672 * first_clean + u_source.dsk_arrival) / 16;
+    lock_limit(limit);
+
+    do begin
+      axi_read(RX_STATUS, value);
+      if (u_source.cycle - first_clean_cycle > limit) begin
+        fail_now($sformatf("dead lanes %03x: RX_STATUS %08x %0d rx cycles after the first clean deskew frame, limit %0d",
+                           DEAD_LANES, value, u_source.cycle - first_clean_cycle, limit));
+      end
+    end while ((value[9:0] & healthy) != healthy);
+    $display("note %0.1f ns: dead lanes %03x, the others locked %0d rx cycles after the first clean deskew frame",
+             $realtime, DEAD_LANES, u_source.cycle - first_clean_cycle);
+    check_delays_of(healthy, "dead lanes");
+
+    // The dead lanes stay unlocked and keep failing.
+    for (int round = 0; round < 2; round++) begin
+      axi_read(RX_EVENTS, value);
+      axi_write(RX_EVENTS, value);
+      wait_register(RX_EVENTS, {22'd0, DEAD_LANES}, {22'd0, DEAD_LANES}, 3000 * 1.431, "dead lanes searched again");
+      expect_register(RX_EVENTS, {22'd0, healthy} | LANE_DROPPED | DSK_LOCK_LOST | GLOBAL_SEARCH, 32'h0, "dead lanes searched again");
+      expect_register(RX_STATUS, 32'h0001_03ff, {15'd0, 1'b1, 6'd0, healthy}, "dead lanes searched again");
+    end
+    check_delays_of(healthy, "dead lanes searched again");
+    u_source.dead_lanes = '0;
+    u_checker.tolerate(1);
+    wait_locked(10'h3ff, LOCK_TIMEOUT_NS, "dead lanes back");
+    check_delays(0, "dead lanes back");
+
+    // Every bit of every manual delay reaches the rx domain both ways
+    foreach (MANUAL_PATTERNS[i]) begin
+      for (int lane = 0; lane < 10; lane++) begin
+        axi_write(LANE_CFG + 12'(4 * lane), {15'd0, 1'b1, 4'd0, MANUAL_PATTERNS[i]});
+      end
+      for (int lane = 0; lane < 10; lane++) begin
+        wait_register(LANE_DELAY + 12'(4 * lane), 32'hffff_ffff, {15'd0, 1'b1, 4'd0, MANUAL_PATTERNS[i]}, 500.0,
+                      $sformatf("manual delay %03x on lane %0d", MANUAL_PATTERNS[i], lane));
+      end
+    end
+    for (int lane = 0; lane < 10; lane++) begin
+      axi_write(LANE_CFG + 12'(4 * lane), 32'h0);
+    end
+    wait_locked(10'h3ff, LOCK_TIMEOUT_NS, "automatic after manual");
+    check_delays(0, "automatic after manual");
+    wait_good_frames(1, 10 * FRAME_NS, "framing after the dead lanes");
+  endtask
+
+  localparam logic [11:0] MANUAL_PATTERNS [2] = '{12'hfff, 12'h000};
+
+  task automatic check_delays_of(logic [9:0] lanes, string what);
+    for (int lane = 0; lane < 10; lane++) begin
+      logic [15:0] delay = expected_delay(case_index, lane);
+      if (lanes[lane]) begin
+        expect_register(LANE_DELAY + 12'(4 * lane), 32'hffff_ffff, {15'd0, 1'b1, 4'd0, delay[11:0]},
+                        $sformatf("%s lane %0d", what, lane));
+      end else begin
+        expect_register(LANE_DELAY + 12'(4 * lane), 32'hffff_ffff, 32'h0, $sformatf("%s lane %0d", what, lane));
+      end
+    end
+  endtask
+
+  // RX STATUS AND EVENTS ACROSS RESETS
+  // Reads start on the first cfg edge after cfg_rst_n rises and follow one
+  // another as fast as the slave allows.
+  task automatic reads_after_cfg_release(int count, longint rx_release_edge, string what);
+    logic [31:0] value;
+    for (int read = 0; read < count; read++) begin
+      axi_read(RX_STATUS, value);
+      if (rx_rst_n == 1'b0 && value != RESET_FLAG) begin
+        error($sformatf("%s, read %0d: RX_STATUS %08x during the rx reset", what, read, value));
+      end
+      if (rx_rst_n == 1'b1 && value != RESET_FLAG && ((value[16] && rx_edges < rx_release_edge + 40)
+                                                    || (value[9:0] != 0 && rx_edges < rx_release_edge + 250))) begin
+        error($sformatf("%s, read %0d: RX_STATUS %08x %0d rx cycles after the rx reset", what, read, value,
+                        rx_edges - rx_release_edge));
+      end
+    end
+  endtask
+
+  task automatic run_reset_status();
+    longint release_edge;
+
+    quiet_source();
+    bring_up(0, 1'b0);
+    wait_good_frames(1, 8 * FRAME_NS, "reset status framing");
+
+    // Cfg resets of 10 to 30 ns inside one rx reset
+    u_checker.tolerate(1);
+    expect_register(RX_STATUS, 32'hffff_ffff, ALL_LOCKED, "before the rx reset");
+    @(negedge rx_clk);
+    rx_rst_n = 1'b0;
+    #40;
+    for (int step = 0; step < 24; step++) begin
+      assert_cfg_reset();
+      #(10.0 + 20.0 * step / 23.0 - 0.1);
+      release_cfg_reset();
+      @(posedge cfg_clk_out);
+      reads_after_cfg_release(6, 0, $sformatf("cfg reset of %0.2f ns in an rx reset", 10.0 + 20.0 * step / 23.0));
+      #40;
+    end
+    release_rx();
+    wait_locked(10'h3ff, LOCK_TIMEOUT_NS, "lock after the cfg resets");
+    check_delays(0, "after the cfg resets");
+    expect_events(32'h0, RX_EVENT_BITS & ~FIFO_OVERFLOW, "after the cfg resets");
+
+    // All three resets, released rx first, then cfg, then core. The cfg
+    // clock is stopped until cfg_rst_n rises, so the cfg side holds what it
+    // had before the resets. No register is written. Each step starts once
+    // the deskew framer has locked again, which the stale status also shows.
+    u_checker.mode = u_checker.OFF;
+    for (int step = 0; step < 32; step++) begin
+      real cfg_after = 1.0 + 0.75 * (step % 16);
+      real core_after = 0.5 * (step % 7);
+      string what = $sformatf("cfg released %0.2f ns after rx and core %0.1f ns later", cfg_after, core_after);
+      wait_register(RX_STATUS, 32'h8001_0000, 32'h0001_0000, LOCK_TIMEOUT_NS, what);
+      #(100 * 1.431 + 0.29 * step);
+      u_checker.check_structure = 1'b0;
+      rx_rst_n = 1'b0;
+      core_rst_n = 1'b0;
+      assert_cfg_reset();
+      #40;
+      rx_rst_n = 1'b1;
+      release_edge = rx_edges;
+      #(cfg_after);
+      release_cfg_reset();
+      #(core_after);
+      core_rst_n = 1'b1;
+      u_checker.restart_structure();
+      u_checker.check_structure = 1'b1;
+      @(posedge cfg_clk_out);
+      reads_after_cfg_release(8, release_edge, what);
+    end
+    u_checker.tolerate(1);
+    wait_locked(10'h3ff, LOCK_TIMEOUT_NS, "lock after the joint resets");
+    check_delays(0, "after the joint resets");
+    expect_events(32'h0, RX_EVENT_BITS & ~FIFO_OVERFLOW, "after the joint resets");
+    wait_good_frames(1, 10 * FRAME_NS, "framing after the joint resets");
+    expect_register(DSK_DELAY, 32'hffff_ffff, 32'h800, "after the joint resets");
+  endtask
+
 
   // SEQUENCE
   string test;
@@ -2895,13 +3339,29 @@ module bantayan_dsk_tb;
       "skew_late":      run_skew(5, 7, 1'b1);
       "reset_lock":     run_reset_lock();
       "dsk_burst":      run_dsk_burst();
-      "resets":         run_resets();
-      "framer":         run_framer();
+      "resets": begin
+        run_resets();
+        run_reset_status();
+      end
+      "framer": begin
+        run_framer();
+        run_descrambler();
+      end
       "fas_odd":        run_fas_odd();
-      "monitor_lane":   run_monitor_lane();
-      "monitor_global": run_monitor_global();
+      "monitor_lane": begin
+        run_monitor_lane();
+        run_dead_lanes();
+      end
+      "monitor_global": begin
+        run_monitor_global();
+        run_search_abort();
+      end
       "monitor_pair":   run_monitor_pair();
       "registers":      run_registers();
+      "descrambler":    run_descrambler();
+      "search_abort":   run_search_abort();
+      "reset_status":   run_reset_status();
+      "dead_lanes":     run_dead_lanes();
       default:          fail_now($sformatf("unknown test %s", test));
     endcase
     finish_bench();

@@ -29,6 +29,7 @@ package bench_pkg;
   int          frame_expect [MAX_FRAMES];
   int          mfas_mode [MAX_FRAMES];
   int          mfas_base;
+  bit          keyed_frames = 1'b1;   // 0 leaves every frame's payload as in the templates
 
   function automatic void clear_frames();
     for (int frame = 0; frame < MAX_FRAMES; frame++) begin
@@ -40,7 +41,7 @@ package bench_pkg;
   endfunction
 
   function automatic logic [31:0] frame_key(int frame);
-    return 32'(frame) * 32'h9e3779b1;
+    return keyed_frames ? 32'(frame) * 32'h9e3779b1 : 32'd0;
   endfunction
 
   function automatic logic [7:0] mfas_count(int frame);

@@ -29,6 +29,7 @@ module lane_source (
   bit          msb_first = 1'b0;     // bit 15 of each pin word earliest, from pin cycle order_cycle on
   bit          earlier_msb_first = 1'b0;
   longint      order_cycle = 0;
+  logic [9:0]  dead_lanes = '0;     // lanes that carry noise only
 
   logic [15:0] lane_ring [10][RING];
   logic [15:0] dsk_ring [RING];
@@ -177,7 +178,11 @@ module lane_source (
       dsk <= noise(10, cycle + 1);
     end else begin
       for (int lane = 0; lane < 10; lane++) begin
-        lanes[16 * lane +: 16] <= pin_word(arriving(lane, 16 * (cycle + 1) - arrival[lane]), cycle + 1);
+        if (dead_lanes[lane]) begin
+          lanes[16 * lane +: 16] <= noise(lane, cycle + 1);
+        end else begin
+          lanes[16 * lane +: 16] <= pin_word(arriving(lane, 16 * (cycle + 1) - arrival[lane]), cycle + 1);
+        end
       end
       dsk <= pin_word(arriving(10, 16 * (cycle + 1) - dsk_arrival), cycle + 1);
     end

@@ -9,7 +9,9 @@ release 1.1, the lane bit order as a functional ECO, was reviewed the same
 way against the released design's documents and RTL and gave DR-20 to
 DR-24. The plan of release 1.2, spare cells for metal-only fixes, was
 reviewed against the requirements and the 1.1 documents, scripts and run
-records and gave DR-S1 to DR-S5.
+records and gave DR-S1 to DR-S5. Four defects of the 1.1 design, found
+after its sign-off, are DR-25 to DR-28. They are mended in ``rtl/``, and the
+design is laid out anew from it as release 1.1.1.
 Each row gives the failing case, its severity, the fix now in the
 specification, and the bench run or flow run that covers it. Bench runs are
 named by their plusargs, as the sign-off command names them.
@@ -241,6 +243,41 @@ named by their plusargs, as the sign-off command names them.
        ``make signoff`` signs off 1.0, then builds the ECO and signs it off
        with its own configuration.
      - ``make signoff`` giving ``SIGNOFF PASS`` for both configurations
+   * - DR-25
+     - high
+     - The descrambler used the time reverse of the G.709 scrambling
+       sequence, so every bit after frame byte 7 of a standard stream came
+       out wrong. The model and the bench's frames carried the same
+       sequence, so the bench could not see it.
+     - The sequence of ITU-T G.709, clause 11.2, in the specification with
+       its first bytes, the RTL and the model.
+     - ``test=descrambler`` (the bench's own scrambler) and the model check
+   * - DR-26
+     - high
+     - A restart, change of ``D`` or of bit order taken on the edge on which
+       the search control served a held lane started a search on a line
+       that the same edge unfroze, and the lane locked at a wrong delay.
+     - A lane that the edge aborts is not served, and a result locks a lane
+       only in its search state.
+     - ``test=search_abort``
+   * - DR-27
+     - medium
+     - A cfg reset during an rx reset let reads show the status from before
+       both resets, and the power-up content of the cfg registers, kept
+       while a joint core and cfg reset stops the cfg clock, reached the rx
+       domain as a configuration set and raised ``global_search``.
+     - The rx side takes the cfg reset from the cfg ready register, cleared
+       from the pin, and the status crossing sees the rx reset through a
+       chain cleared from the rx reset pin, with nothing reset by a cfg
+       reset.
+     - ``test=reset_status``
+   * - DR-28
+     - medium
+     - Lanes that never match took every search turn from the healthy
+       lanes above them, since the lowest held lane was served first.
+     - The held lanes are served in turn from the lane after the one served
+       last.
+     - ``test=dead_lanes``
    * - DR-S1
      - high
      - 1.1 signed off at +9.1 ps of FF hold against a +9 ps goal. The spare

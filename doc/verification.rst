@@ -97,9 +97,10 @@ Bench runs
        from ITU-T G.709, clause 11.2, and not by the model; after the lock
        every bit of three whole frames past the MFAS byte must read 0
    * - ``test=search_abort``, at the end of ``test=monitor_global``
-     - a restart placed on the rx edges around the ends of the first four
+     - a restart, a change of ``D`` and a change of ``CONTROL.bit_order``,
+       each placed on the rx edges around the ends of the first four
        searches after a settled restart (below); no lane may lock within
-       250 rx cycles of the restart, every lock must read its own delay in
+       250 rx cycles of the write, every lock must read its own delay in
        ``LANE_DELAY``, and no ``search_failed`` or ``lane_dropped`` is
        raised
    * - ``test=reset_status``, at the end of ``test=resets``
@@ -107,78 +108,196 @@ Bench runs
        read back to back from the first edge after each and required to be
        0x8000_0000; then 32 resets of all three domains released rx first,
        cfg 1 to 12.25 ns later and core 0 to 3 ns after that, with no lock
-       read sooner than the rx domain can have it and no event afterwards
+       read sooner than the rx domain can have it and no event afterwards;
+       then 48 more that cut a write of ``DSK_DELAY`` or of
+       ``CONTROL.bit_order`` between its response and its send, with no
+       ``global_search`` afterwards
    * - ``test=dead_lanes``, at the end of ``test=monitor_lane``
      - lanes 0 to 5 carry noise at the reset ``D``; lanes 6 to 9 must lock
        within the lock limit (2,000 rx cycles at 32 offsets) from the first
        clean deskew frame with full rings, and the dead lanes raise
        ``search_failed`` again after every clear; then every lane is set
        manual at 0xFFF and at 0x000, and ``LANE_DELAY`` must read each back
+   * - ``test=cfg_reset_take``, at the end of ``test=registers``
+     - 60 cfg resets placed around the rx domain's take of a ``LANE_CFG``
+       write of lane 1 (below); lane 1 must read its old or its new setting
+       in ``LANE_DELAY`` just after each reset, and the reset setting later
 
 The sign-off command takes twelve runs at most, and the bench has twelve.
-The last four checks are therefore run inside the related runs, after
+The last five checks are therefore run inside the related runs, after
 their own part and from a fresh reset, and each can also be run alone by
 its name. ``python3 model/check_model.py`` also checks that the model's
 scrambling sequence begins FF FF 4E 91 05 D2 13 1F.
 
 Checks of the scrambler, the search control and the crossings
--------------------------------------------------------------
+--------------------------------------------------------------
 
-These four checks cover the descrambler sequence, the search control's
-serving order and abort, and the status crossing across resets, which
-commits 336ef99, 5d65ab8 and 65a3fe8 changed. Each was run on the RTL of
-commit e6a9e29, from before those changes, with that commit's own cases and
-model and the new bench, and each failed. The same bench passes on the RTL
-of commit c0d418c. Both were run with ``signoff run --only design,bench``.
+These checks cover the descrambler sequence, the search control's serving
+order and abort, the status crossing across resets and the configuration
+crossing across cfg resets and joint resets, which commits 336ef99, 5d65ab8
+and 65a3fe8 changed. Each was run on the RTL of commit e6a9e29, from before
+those changes, with that commit's own cases and model and the bench
+described here, and on the RTL of commit e72a24c, which is that of commit
+c0d418c. Both were run with ``signoff run --only design,bench``.
 
 .. list-table::
    :header-rows: 1
 
    * - check
      - commit e6a9e29, first failure
-     - commit c0d418c
+     - commit e72a24c
    * - ``test=descrambler``
      - ``zero payload, first word of a frame: bytes 7 to 15 read
        004198f3e4d48b408c, expected 0``, and every later word nonzero
        (``test=framer``, 36 errors)
      - pass, three frames read 0
-   * - ``test=search_abort``
+   * - ``test=search_abort``, restarts
      - ``restart 142 rx cycles after a settled restart: lanes 002 locked
        144 rx cycles after the restart``, then ``lane 1 locked at delay
-       2673, expected 3377`` and ``lane_dropped`` of lane 1
-       (``test=monitor_global``, 11 errors)
+       2673, expected 3377`` and ``lane_dropped`` of lane 1, and failures
+       at 275, 409 and 542 (``test=monitor_global``, 24 errors with the
+       rows below)
      - pass, 12 restarts placed
-   * - ``test=reset_status``
+   * - ``test=search_abort``, changes of ``D``
+     - ``change of D 142 rx cycles after a settled restart: lanes 002 locked
+       151 rx cycles after the restart``, then ``lane 1 locked at delay
+       2673, expected 3441``, and failures at 275, 409 and 542
+     - pass, 12 changes placed
+   * - ``test=search_abort``, changes of bit order
+     - ``change of bit order 142 rx cycles after a settled restart: lanes
+       002 locked 144 rx cycles after the restart``, then ``lane 1 locked at
+       delay 2673, expected 3377``, and ``search_failed`` of lane 0 at 275
+     - pass, 12 changes placed
+   * - ``test=reset_status``, cfg resets in an rx reset
      - ``cfg reset of 10.00 ns in an rx reset, read 0: RX_STATUS 00000000
-       during the rx reset``, at all 24 lengths (``test=resets``, 25
-       errors)
+       during the rx reset``, at all 24 lengths (``test=resets``)
      - pass
+   * - ``test=reset_status``, joint resets over a stale set
+     - ``DSK_DELAY written, resets 1.10 ns after the response, cfg released
+       1.00 ns after rx and core 0.0 ns later: RX_EVENTS 20000000,
+       global_search with nothing written since the resets``, in all 48
+       placements (``test=resets``, 79 errors with the rows above)
+     - pass, no ``global_search`` in 48
    * - ``test=dead_lanes``
      - ``dead lanes 03f: RX_STATUS 00010000 2001 rx cycles after the first
        clean deskew frame, limit 2000``, with no lane locked
        (``test=monitor_lane``)
      - pass, lanes 6 to 9 locked after 1,260 rx cycles
+   * - ``test=cfg_reset_take``
+     - pass (see below)
+     - pass, 60 cfg resets placed
 
 The model's check fails on commit e6a9e29 (``scrambler starts FF FF 0F 09
 F6 36 C7 94, G.709 gives FF FF 4E 91 05 D2 13 1F``) and passes on c0d418c.
 
-The restart must reach the search control on the one rx edge on which it
-serves a waiting lane, so the check places it from the ports. The rx reset
-ends on a fixed phase of the deskew frame and of the write slots, every
-lane is locked and settled, and restart A is taken on a fixed phase of 84
-rx cycles. The searches that follow then start on the same rx edges every
-time, 143, 276, 409 and 542 rx cycles after A on this RTL (and one edge
-later from the third search on at commit e6a9e29, whose serving order
-differs). Restart B is placed on each of these edges and on the edges on
-either side. The bench counts the edges of both clocks and places each
-write by the configuration latency with ideal sampling, so the check holds
-only where sampling is ideal, as for the latency check below. Run alone at
-commit e6a9e29, the check also failed with a restart on the search result
-edge (one edge early), which raised ``search_failed`` of lane 0. The check
-adds 65 us to ``test=monitor_global``.
+Writes on the serving edges
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A write that aborts the lanes must reach the search control on the one rx
+edge on which it serves a waiting lane, so the check places it from the
+ports. The rx reset ends on a fixed phase of the deskew frame and of the
+write slots, every lane is locked and settled, and restart A is taken on a
+fixed phase of 84 rx cycles. The searches that follow then start on the
+same rx edges every time, 143, 276, 409 and 542 rx cycles after A on this
+RTL (and one edge later from the third search on at commit e6a9e29, whose
+serving order differs). Write B is placed on each of these edges and on the
+edges on either side, in three sweeps:
+
+* a restart,
+* a change of ``D`` from 2,048 to 2,112, after which every lane must lock
+  64 bits later than in its case. ``D`` is written back to 2,048 and every
+  lane locked at its own delay again before the next restart A, so that
+  every A starts the same searches.
+* a change of ``CONTROL.bit_order``, from 0 to 1 and back in turn. The rx
+  domain restarts the search one rx edge after it takes a new order, while
+  a restart or a change of ``D`` acts on the edge after the take, so this
+  write is taken one edge earlier than the other two. The lane source sends
+  the new order from the word that the rx domain captures on the take edge,
+  as in the bit order sweep of ``test=skew_late``, and restart A carries
+  the order in use.
+
+The bench counts the edges of both clocks and places each write by the
+configuration latency with ideal sampling, so the check holds only where
+sampling is ideal, as for the latency check below. The bench of commit
+e72a24c placed about one write B in four one rx edge early. It read the rx
+and cfg edge times through a product with ``$realtime``, which Verilator
+truncates to whole nanoseconds, and it rounded the cfg period up to 2,001
+ps. Both are corrected, and a probe build that watched the search control
+(not part of the project) saw every write B of the three sweeps take effect
+on its planned edge. Run alone at commit e6a9e29, the restart sweep also
+failed with a restart on the search result edge (one edge early), which
+raised ``search_failed`` of lane 0. The three sweeps add 196 us to
+``test=monitor_global``, 131 us of it for the changes of ``D`` and of bit
+order.
+
+Cfg reset around a take
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The cfg side of the configuration crossing never resets its held set,
+because a cfg reset can fall while the rx side is taking it. The rx side
+sees the start of a cfg reset from the ``cfg_rst_n`` pin two rx edges
+later, while the cfg side changes its held set at the earliest on the third
+cfg edge after the pin. Mutant 7 clears bit 19 of the held set (lane 1's
+manual delay, bit 7) on those edges. With ideal sampling the rx side can
+still take a set after that only when ``cfg_rst_n`` falls less than about
+0.29 ns before the send edge and after the last rx edge before it. The take
+is then on the third rx edge after the send.
+
+The check writes ``LANE_CFG`` of lane 1 with ``manual`` set and a manual
+delay of 0x0A5 (bit 7 set) while lane 1 is automatic. Each write is placed
+so that the send comes 80, 160 or 240 ps after an rx edge, and
+``cfg_rst_n`` falls 1.05 to 2.95 ns after the response in steps of 0.1 ns,
+60 placements in all. The reset is held for 60 ns, so that a snapshot
+inside it carries the setting that the rx domain took. From the first cfg
+edge after the release, three reads of ``LANE_DELAY`` of lane 1 must show
+the old setting (0x0D31 locked, or 0 while the lane is searched) or the new
+one (0x0A5 locked). 24 cfg cycles later ``LANE_CFG`` of lane 1 must read 0
+and ``LANE_DELAY`` the old setting again.
+
+On the RTL of commit e72a24c every placement passes. With mutant 7 applied
+by hand to a copy of that RTL, six placements fail, exactly those in which
+the reset falls between the last rx edge and the send (1.95 ns at 80 ps,
+1.85 and 1.95 ns at 160 ps, 1.75, 1.85 and 1.95 ns at 240 ps), with 12
+errors, the first ``cfg reset 1.95 ns after the LANE_CFG response, send 80
+ps after an rx edge, read 0: lane 1 LANE_DELAY 00010025, expected 00010d31
+or 0 or 000100a5``. The sign-off's mutants check also catches mutant 7 now
+(below). The check passes at commit e6a9e29, whose held set is not reset
+either, so it is a check of the mended crossing and not of a defect of
+that commit. It adds 23 us to ``test=registers``.
+
+Joint resets over a stale set
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cfg clock stops while ``core_rst_n`` and ``cfg_rst_n`` are both low, so
+the cfg registers keep their content until the cfg logic sees its reset.
+Commit e6a9e29 let the rx side take a set sent in that time when
+``rx_rst_n`` was released first. Writing ``DSK_DELAY`` some time before the
+resets does not show it, because the handshake is idle when the clock
+stops and nothing is due to be sent when it starts again. A trial of that
+kind (48 joint resets, each 40 cfg cycles after a write of ``DSK_DELAY``)
+failed only once at commit e6a9e29, on the status rule, and never raised
+``global_search``.
+
+The check therefore cuts the write itself. The resets fall 1.1 to 1.9 ns
+after ``s_axi_bvalid`` rises, after the bench has seen the response on the
+falling cfg edge and before the cfg edge that would send the set. The
+stopped cfg side then holds a send that is due, of registers that are not
+at their reset values. Even steps write ``DSK_DELAY`` 64 to 320 bits above
+2,048, and odd steps write ``CONTROL.bit_order`` as 1. The rx reset is
+released first, cfg 1 to 12 ns later in 24 steps, and core 0 to 3 ns after
+that in 7 steps, 48 placements in all. The status rule of the rows above is
+checked on the reads that follow, the register written must read its reset
+value, and ``RX_EVENTS.global_search`` must be clear 40 cfg cycles later.
+At commit e6a9e29 the rx side takes the stale set before it sees the cfg
+reset, and all 48 placements raise ``global_search``. On commit e72a24c the
+cfg ready register holds the rx side until the cfg side has been reset, and
+none does. The check adds 13 us to ``test=resets``.
+
+Coverage and mutants
+~~~~~~~~~~~~~~~~~~~~
 
 With these checks, ``signoff run --only design,bench,coverage,mutants`` at
-commit c0d418c passed every item. The twelve runs take 10.5 s of simulation
+commit e72a24c passed every item. The twelve runs take 10.0 s of simulation
 on the RTL.
 
 .. list-table::
@@ -194,34 +313,26 @@ on the RTL.
      - 98.2%
      - 99.6%
    * - mutants, all
-     - 27 of 30
      - 28 of 30
+     - 29 of 30
    * - mutants, control
      - 20 of 20
      -
 
-The survivors are 27, the framer's ``found_held`` reset, which the proof
-covers, and 7, bit 19 of ``u_cfg_to_rx.held`` (lane 1's manual delay, bit
-7) cleared while ``cfg_rst`` is high. The rx side no longer takes a set
-while the cfg side is not ready, so this mutant can show only when the rx
-side takes a set in the cycle or two between the start of a cfg reset and
-its own sight of it. No run places a cfg reset there yet. Mutant 22 is
-caught only by the test-mode bench, as before.
+The one survivor is 27, the framer's ``found_held`` reset, which the proof
+covers. Mutant 7 is caught by ``test=registers``, and mutant 22 only by the
+test-mode bench, as before.
 
 What these checks leave out:
 
-* The edges of the searches were found once with a probe build that
-  watched the search control, which is not part of the project. A change of
-  the search timing by more than one rx cycle moves them away from the
-  placed restarts, and the check then passes without meeting the case.
-* The joint resets reproduce stale cfg registers by stopping the cfg clock
-  in mid-traffic, not by random power-up content, which the bench cannot
-  give the design. At commit e6a9e29 only 2 of the 32 placements read a
-  stale lock (``cfg released 1.75 ns after rx and core 1.5 ns later, read
-  0: RX_STATUS 00010000 11 rx cycles after the rx reset``), and the false
-  ``global_search`` of a random power-up is not reached this way.
-* A change of ``DSK_DELAY`` or of ``CONTROL.bit_order`` on the serving
-  edge is not placed. It aborts the lanes as a restart does.
+* The edges of the searches were found with a probe build that watched the
+  search control, which is not part of the project. A change of the search
+  timing by more than one rx cycle moves them away from the placed writes,
+  and the check then passes without meeting the case.
+* The joint resets reproduce a stale cfg side by cutting a write, not by
+  random power-up content, which the bench cannot give the design.
+* Mutant 7 shows only in six of the 60 placements around a take, and only
+  with ideal sampling. A netlist with delays moves that window.
 
 Latency from the pins to the FIFO
 ---------------------------------

@@ -423,13 +423,14 @@ module bantayan_dsk_tb;
     return locks;
   endfunction
 
-  task automatic check_delays(int index, string what);
+  // A shift of D moves every found delay by the same number of bits.
+  task automatic check_delays(int index, string what, int shift = 0);
     for (int lane = 0; lane < 10; lane++) begin
       logic [15:0] delay = expected_delay(index, lane);
       if (delay == NO_DELAY) begin
         expect_register(LANE_DELAY + 12'(4 * lane), 32'h0001_0000, 32'h0, $sformatf("%s lane %0d", what, lane));
       end else begin
-        expect_register(LANE_DELAY + 12'(4 * lane), 32'hffff_ffff, {15'd0, 1'b1, 4'd0, delay[11:0]},
+        expect_register(LANE_DELAY + 12'(4 * lane), 32'hffff_ffff, {15'd0, 1'b1, 4'd0, delay[11:0] + 12'(shift)},
                         $sformatf("%s lane %0d", what, lane));
       end
     end
@@ -2078,6 +2079,7 @@ module bantayan_dsk_tb;
     expect_events(32'h0, RX_EVENT_BITS, "after the joint reset");
     check_delays(0, "after the joint reset");
     config_latency();
+    cfg_reset_during_take();
   endtask
 
   // CONFIGURATION LATENCY
@@ -2396,6 +2398,94 @@ module bantayan_dsk_tb;
     axi_write(RX_EVENTS, RX_EVENT_BITS);
     wait_good_frames(1, 10 * FRAME_NS, "framing after the latency checks");
     expect_events(32'h0, RX_EVENT_BITS, "after the latency checks");
+  endtask
+
+  // CFG RESET WHILE THE RX SIDE TAKES A SET
+  // The cfg side keeps its held set through a cfg reset, because the rx side
+  // can still be taking it. A LANE_CFG write of lane 1 is placed so that the
+  // last rx edge before the send comes a set lead ahead of it, and cfg_rst_n
+  // falls a swept time after the response. The rx side must run on the old
+  // or the new set of lane 1 during the reset, and on the reset set after it.
+  localparam logic [31:0] TAKE_MANUAL = 32'h0001_00a5;   // manual delay bit 7 set
+  localparam real         TAKE_RESET_NS = 60.0;          // a snapshot or more inside the reset
+
+  // The response edge whose next cfg edge, the send, comes lead_ps after an rx
+  // edge, within 20 ps
+  function automatic longint response_with_lead(longint lead_ps);
+    longint cfg_step = longint'(2000.0 * core_period);
+    for (longint edge_number = cfg_edges + write_lead + 2; edge_number < cfg_edges + 4000; edge_number++) begin
+      longint send_ps = cfg_edge_ps + (edge_number + 1 - cfg_edges) * cfg_step;
+      longint since = (send_ps - rx_edge_ps) % RX_PERIOD_PS;
+      if (since > lead_ps - 20 && since < lead_ps + 20) begin
+        return edge_number;
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic check_take_read(logic [31:0] value, bit settled, string what);
+    logic [31:0] automatic_lock = {15'd0, 1'b1, 4'd0, expected_delay(0, 1)[11:0]};
+    logic [31:0] manual_lock = {15'd0, 1'b1, 4'd0, TAKE_MANUAL[11:0]};
+    string       allowed = $sformatf("%08x or 0", automatic_lock);
+    if (!settled) begin
+      allowed = {allowed, $sformatf(" or %08x", manual_lock)};
+    end
+    if (value != 32'h0 && value != automatic_lock && (settled || value != manual_lock)) begin
+      error($sformatf("%s: lane 1 LANE_DELAY %08x, expected %s", what, value, allowed));
+    end
+  endtask
+
+  task automatic cfg_reset_during_take();
+    longint      leads [3] = '{80, 160, 240};
+    logic [31:0] value;
+    longint      response;
+    int          trials = 0;
+
+    u_checker.tolerate(MAX_FRAMES);
+    measure_write_lead();
+    foreach (leads[i]) begin
+      for (int step = 0; step < 20; step++) begin
+        real   after = 1.05 + 0.1 * step;
+        string what = $sformatf("cfg reset %0.2f ns after the LANE_CFG response, send %0d ps after an rx edge",
+                                after, leads[i]);
+
+        repeat (QUIET_CFG_CYCLES) @(negedge cfg_clk_out);
+        response = response_with_lead(leads[i]);
+        if (response < 0) begin
+          error($sformatf("%s: not placed", what));
+          continue;
+        end
+        fork
+          timed_write(LANE_CFG + 12'h004, TAKE_MANUAL, response, what);
+          begin
+            @(posedge s_axi_bvalid);
+            #(after);
+            assert_cfg_reset();
+          end
+        join
+        #(TAKE_RESET_NS);
+        release_cfg_reset();
+        @(posedge cfg_clk_out);
+
+        // The first reads show the snapshots from inside the reset
+        for (int read = 0; read < 3; read++) begin
+          axi_read(LANE_DELAY + 12'h004, value);
+          check_take_read(value, 1'b0, $sformatf("%s, read %0d", what, read));
+        end
+        repeat (24) @(negedge cfg_clk_out);
+        expect_register(LANE_CFG + 12'h004, 32'hffff_ffff, 32'h0, what);
+        axi_read(LANE_DELAY + 12'h004, value);
+        check_take_read(value, 1'b1, $sformatf("%s, after the reset", what));
+        trials++;
+      end
+    end
+    $display("note %0.1f ns: %0d cfg resets placed around the take of a LANE_CFG write", $realtime, trials);
+
+    wait_locked(10'h3ff, LOCK_TIMEOUT_NS, "after the cfg resets around a take");
+    check_delays(0, "after the cfg resets around a take");
+    expect_events(32'h0, GLOBAL_SEARCH | DSK_LOCK_LOST | LANE_DROPPED | FIFO_OVERFLOW,
+                  "after the cfg resets around a take");
+    wait_good_frames(1, 10 * FRAME_NS, "framing after the cfg resets around a take");
   endtask
 
   // BIT ORDER
@@ -2976,14 +3066,21 @@ module bantayan_dsk_tb;
   bit     response_high = 1'b0;
   longint write_lead = -1;              // cfg edges from a write call to its response
 
+  // The time is copied to a real first, because Verilator truncates
+  // $realtime to whole nanoseconds when it is multiplied in place. A cast
+  // from real rounds to the nearest integer, so no half is added.
   always @(posedge rx_clk) begin
+    real now;
+    now = $realtime;
     rx_edges++;
-    rx_edge_ps = longint'($realtime * 1000.0 + 0.5);
+    rx_edge_ps = longint'(now * 1000.0);
   end
 
   always @(posedge cfg_clk_out) begin
+    real now;
+    now = $realtime;
     cfg_edges++;
-    cfg_edge_ps = longint'($realtime * 1000.0 + 0.5);
+    cfg_edge_ps = longint'(now * 1000.0);
   end
 
   always @(negedge cfg_clk_out) begin
@@ -2997,7 +3094,7 @@ module bantayan_dsk_tb;
   // search control, or -1 when an rx edge falls on the send itself and the
   // take is a race.
   function automatic longint take_edge(longint send);
-    longint send_ps = cfg_edge_ps + (send - cfg_edges) * longint'(2000.0 * core_period + 0.5);
+    longint send_ps = cfg_edge_ps + (send - cfg_edges) * longint'(2000.0 * core_period);
     longint since = send_ps - rx_edge_ps;
     if (since % RX_PERIOD_PS == 0) begin
       return -1;
@@ -3041,15 +3138,18 @@ module bantayan_dsk_tb;
   // RESTART ON THE EDGE ON WHICH A SEARCH ENDS
   // From a settled lock, restart A is taken at a fixed phase of the deskew
   // frame and of the write slots, so the searches that follow it end on the
-  // same rx edges every time. Restart B is then placed on the rx edges
-  // around the end of one of those searches, while other lanes wait to be
-  // searched. A lane may not be searched or locked on a ring that B has
-  // unfrozen.
-  localparam int ABORT_PHASE = 0;                  // rx edge of take A, modulo 84
+  // same rx edges every time. Write B, a restart or a change of D or of bit
+  // order, is then placed on the rx edges around the end of one of those
+  // searches, while other lanes wait to be searched. A lane may not be
+  // searched or locked on a ring that B has unfrozen.
+  localparam int          ABORT_PHASE = 0;           // rx edge of take A, modulo 84
+  localparam logic [31:0] ABORT_DELAY_STEP = 32'h40; // change of D by write B
 
   int abort_offsets [$];
+  bit abort_order = 1'b0;                          // bit order in use
 
-  task automatic settled_restart_pair(longint offset, bit a_only, output bit placed, output longint take);
+  task automatic settled_restart_pair(longint offset, bit a_only, output bit placed, output longint take,
+                                      input logic [11:0] address_b = CONTROL, input logic [31:0] value_b = 32'h3);
     longint take_a;
     longint response_a;
     longint response_b;
@@ -3069,17 +3169,26 @@ module bantayan_dsk_tb;
     if (!placed) begin
       return;
     end
-    timed_write(CONTROL, 32'h3, response_a, "restart A");
+    timed_write(CONTROL, control_value(abort_order) | 32'h2, response_a, "restart A");
     take = take_a;
     if (!a_only) begin
-      timed_write(CONTROL, 32'h3, response_b, "restart B");
+      fork
+        timed_write(address_b, value_b, response_b, "write B");
+        if (address_b == CONTROL && value_b[8] != abort_order) begin
+          @(posedge s_axi_bvalid);
+          @(posedge cfg_clk_out);
+          order_edge = (rx_clk ? u_source.cycle + 1 : u_source.cycle) + 2;
+          u_source.set_order(value_b[8], order_edge);
+          abort_order = value_b[8];
+        end
+      join
       take = take_a + offset;
     end
   endtask
 
   // After a restart no lane can lock before it has armed, frozen and been
   // searched, more than 250 rx cycles. Every lock seen is held to its delay.
-  task automatic watch_relock(longint take, string what);
+  task automatic watch_relock(longint take, string what, int shift = 0);
     logic [31:0] value;
     logic [31:0] delay_value;
     logic [9:0]  checked = '0;
@@ -3093,10 +3202,10 @@ module bantayan_dsk_tb;
       end
       for (int lane = 0; lane < 10; lane++) begin
         if (value[lane] && !checked[lane] && rx_edges > take + 40) begin
-          logic [15:0] delay = expected_delay(case_index, lane);
+          logic [11:0] delay = expected_delay(case_index, lane)[11:0] + 12'(shift);
           axi_read(LANE_DELAY + 12'(4 * lane), delay_value);
-          if (delay_value[16] && delay_value[11:0] != delay[11:0]) begin
-            error($sformatf("%s: lane %0d locked at delay %0d, expected %0d", what, lane, delay_value[11:0], delay[11:0]));
+          if (delay_value[16] && delay_value[11:0] != delay) begin
+            error($sformatf("%s: lane %0d locked at delay %0d, expected %0d", what, lane, delay_value[11:0], delay));
           end
           checked[lane] = delay_value[16];
         end
@@ -3105,7 +3214,7 @@ module bantayan_dsk_tb;
         fail_now($sformatf("%s: RX_STATUS %08x, lanes not locked again", what, value));
       end
     end while (checked != 10'h3ff);
-    check_delays(case_index, what);
+    check_delays(case_index, what, shift);
     expect_events(GLOBAL_SEARCH, RX_EVENT_BITS & ~FIFO_OVERFLOW, what);
   endtask
 
@@ -3147,6 +3256,47 @@ module bantayan_dsk_tb;
       end
     end
     $display("note %0.1f ns: %0d restarts placed at the end of a search", $realtime, trials);
+
+    // A change of D on the same edges. D goes back to its reset value after
+    // each, so that every restart A starts the same searches.
+    trials = 0;
+    foreach (abort_offsets[i]) begin
+      for (int shift = -1; shift <= 1; shift++) begin
+        string what = $sformatf("change of D %0d rx cycles after a settled restart", abort_offsets[i] + shift);
+        #(600 * 1.431);
+        settled_restart_pair(abort_offsets[i] + shift, 1'b0, placed, take, DSK_DELAY, 32'h800 + ABORT_DELAY_STEP);
+        if (placed) begin
+          watch_relock(take, what, ABORT_DELAY_STEP);
+          trials++;
+        end
+        axi_write(DSK_DELAY, 32'h800);
+        wait_delays(case_index, LOCK_TIMEOUT_NS, {what, ", D back"});
+        expect_events(GLOBAL_SEARCH, RX_EVENT_BITS & ~FIFO_OVERFLOW, {what, ", D back"});
+      end
+    end
+    $display("note %0.1f ns: %0d changes of D placed at the end of a search", $realtime, trials);
+
+    // A change of bit order restarts the search one rx edge after it is
+    // taken, so its write is taken one edge before the restart above.
+    trials = 0;
+    foreach (abort_offsets[i]) begin
+      for (int shift = -1; shift <= 1; shift++) begin
+        string what = $sformatf("change of bit order %0d rx cycles after a settled restart", abort_offsets[i] + shift);
+        #(600 * 1.431);
+        settled_restart_pair(abort_offsets[i] + shift - 1, 1'b0, placed, take, CONTROL, control_value(!abort_order));
+        if (placed) begin
+          watch_relock(take, what);
+          trials++;
+        end
+      end
+    end
+    $display("note %0.1f ns: %0d changes of bit order placed at the end of a search", $realtime, trials);
+    if (abort_order) begin
+      write_order(1'b0);
+      abort_order = 1'b0;
+      wait_delays(case_index, LOCK_TIMEOUT_NS, "bit order back to 0");
+      expect_events(GLOBAL_SEARCH, RX_EVENT_BITS & ~FIFO_OVERFLOW, "bit order back to 0");
+    end
     wait_good_frames(1, 10 * FRAME_NS, "framing after the restarts");
     hold_locked(10'h3ff, 1, "after the restarts");
     expect_events(32'h0, RX_EVENT_BITS, "after the restarts");
@@ -3303,6 +3453,7 @@ module bantayan_dsk_tb;
       @(posedge cfg_clk_out);
       reads_after_cfg_release(8, release_edge, what);
     end
+    joint_resets_over_stale_set();
     u_checker.tolerate(1);
     wait_locked(10'h3ff, LOCK_TIMEOUT_NS, "lock after the joint resets");
     check_delays(0, "after the joint resets");
@@ -3311,6 +3462,69 @@ module bantayan_dsk_tb;
     expect_register(DSK_DELAY, 32'hffff_ffff, 32'h800, "after the joint resets");
   endtask
 
+
+  // JOINT RESETS OVER A STALE SET
+  // A write of DSK_DELAY, or of CONTROL.bit_order on odd steps, is cut by
+  // all three resets between its response and its send, so the stopped cfg
+  // side holds a send of a set that is not the reset set. The rx domain must
+  // run on the reset set throughout, so no global_search may follow. The
+  // resets fall after the bench has seen the response, and the write ends
+  // once the cfg clock runs again.
+  localparam int STALE_STEPS = 48;
+
+  task automatic joint_resets_over_stale_set();
+    logic [31:0] value;
+    longint      release_edge;
+    int          raised = 0;
+
+    for (int step = 0; step < STALE_STEPS; step++) begin
+      real         reset_after = 1.1 + 0.8 * ((5 * step) % 16) / 15.0;
+      real         cfg_after = 1.0 + 11.0 * ((7 * step) % 24) / 23.0;
+      real         core_after = 0.5 * (step % 7);
+      logic [11:0] stale_delay = 12'h800 + 12'(64 * (1 + step % 5));
+      logic [11:0] address = step % 2 ? CONTROL : DSK_DELAY;
+      logic [31:0] stale_value = step % 2 ? control_value(1'b1) : {20'd0, stale_delay};
+      string       what = $sformatf("%s written, resets %0.2f ns after the response, cfg released %0.2f ns after rx and core %0.1f ns later",
+                                    step % 2 ? "bit order" : "DSK_DELAY", reset_after, cfg_after, core_after);
+
+      wait_register(RX_STATUS, 32'h8001_0000, 32'h0001_0000, LOCK_TIMEOUT_NS, what);
+      axi_write(RX_EVENTS, RX_EVENT_BITS);
+      expect_register(RX_EVENTS, GLOBAL_SEARCH, 32'h0, {what, ", before the resets"});
+
+      u_checker.check_structure = 1'b0;
+      fork
+        axi_write(address, stale_value);
+      join_none
+      @(posedge s_axi_bvalid);
+      #(reset_after);
+      rx_rst_n = 1'b0;
+      core_rst_n = 1'b0;
+      assert_cfg_reset();
+      #40;
+      rx_rst_n = 1'b1;
+      release_edge = rx_edges;
+      #(cfg_after);
+      release_cfg_reset();
+      #(core_after);
+      core_rst_n = 1'b1;
+      u_checker.restart_structure();
+      u_checker.check_structure = 1'b1;
+      @(posedge cfg_clk_out);
+      wait (!write_request);
+      reads_after_cfg_release(8, release_edge, what);
+
+      // Long enough for a set taken after the resets to show in a snapshot
+      repeat (40) @(negedge cfg_clk_out);
+      expect_register(address, 32'hffff_ffff, address == CONTROL ? 32'h1 : 32'h800, what);
+      axi_read(RX_EVENTS, value);
+      if (value & GLOBAL_SEARCH) begin
+        error($sformatf("%s: RX_EVENTS %08x, global_search with nothing written since the resets", what, value));
+        raised++;
+      end
+    end
+    $display("note %0.1f ns: %0d joint resets over a stale set, %0d raised global_search", $realtime, STALE_STEPS,
+             raised);
+  endtask
 
   // SEQUENCE
   string test;
@@ -3362,6 +3576,11 @@ module bantayan_dsk_tb;
       "search_abort":   run_search_abort();
       "reset_status":   run_reset_status();
       "dead_lanes":     run_dead_lanes();
+      "cfg_reset_take": begin
+        bring_up(0, 1'b0);
+        wait_good_frames(1, 8 * FRAME_NS, "framing before the cfg resets around a take");
+        cfg_reset_during_take();
+      end
       default:          fail_now($sformatf("unknown test %s", test));
     endcase
     finish_bench();

@@ -960,14 +960,14 @@ Known gaps
   48-bit matches 1,020 words apart.
 
 
-Release 1.1: bit order
-----------------------
+Bit order
+---------
 
-The bench of release 1.1 is ``eco/bit_order/bench.patch`` on the 1.0 bench,
-with the reference model given the bit order by ``eco/bit_order/model.patch``.
-``make bit_order_src`` applies both, with the RTL patch, to a copy in
-``build/bit_order/src``, and ``signoff/bantayan_dsk_bit_order.toml`` runs
-that copy. The twelve runs keep their names: each does its 1.0 part at
+The bench's bit order parts were written for release 1.1, as a patch on the
+1.0 bench with the model given the bit order by a patch of its own, and are
+now part of ``tb/`` and ``model/``. The runs and figures below at commits
+bbe0a27 and 3ca7a70 ran that patched copy with the configuration of the
+bit order ECO (``eco/bit_order/``). The twelve runs keep their names: each does its 1.0 part at
 ``bit_order`` 0 and then its 1.1 part, so every 1.0 check still runs and
 the figures that the limits read come from the 1.0 part. The lane source
 can send each word with bit 15 first from a chosen rx cycle on.
@@ -1117,7 +1117,7 @@ bbe0a27: 98.8% of lines and 98.2% of branches by the design's bench alone,
 28 of 30 mutants by it alone and 29 of 30 with both benches (survivor 27),
 and 20 of 20 in control logic.
 
-What the 1.1 bench leaves out:
+What the bit order checks leave out:
 
 * Monitor drops, global searches, deskew error bursts, FAS loss and FIFO
   overflow run at ``bit_order`` 0 only.

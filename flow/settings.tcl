@@ -54,7 +54,10 @@ set tie_lo {TIELOx1_ASAP7_75t_L L}
 set assign_buffer {BUFx2_ASAP7_75t_L A Y}
 
 # FLOORPLAN
-set target_utilization 0.53
+# At 53% the cells of the design with the bit order setting give a core of
+# 172.9 x 78.8 um and a die of 14,738 um2, over the limit of 14,700. The
+# outline is therefore drawn at 53.2%, which gives 14,686 um2.
+set target_utilization 0.532
 set aspect_ratio 2.2
 # 2.16 um is 8 rows and 45 M4 pitches, so the core's south edge puts the
 # SRAMs' M4 pins on track when they sit flush on it.

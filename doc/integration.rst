@@ -3,30 +3,29 @@ Integration notes
 
 These notes are for the chip team that places four copies of Bantayan-DSK,
 one per line port. Ports and registers are in :doc:`interface`, behaviour in
-:doc:`specification`. Figures are from run r15 (commit db10662) unless a
-row says otherwise. The release runs r16 (commit 4dfae1b) and r19 (commit
-cbb94f9) built the same layout byte for byte.
+:doc:`specification`. Layout figures are from run r28 (commit 5a69965)
+unless a row says otherwise.
 
 Outline and pins
 ----------------
 
-The block's outline is 176.904 x 82.89 um, with its long edge south, and
-holds a core of 172.6 x 78.6 um inside a margin of 2.16 um. The wide
+The block's outline is 177.174 x 82.89 um, with its long edge south, and
+holds a core of 172.85 x 78.57 um inside a margin of 2.16 um. The wide
 interfaces sit on the south edge in the pin order of the line-side strip,
 the register and test pins on the north edge, and ``core_clk`` with
 ``core_rst_n`` on the east edge. The west edge has no pins. Every signal
 pin is a 0.024 x 0.3 um shape on the die edge, on M5 for the south and
 north edges and on M4 for the east edge.
 
-.. image:: ../runs/images/r15_pins.png
+.. image:: ../runs/images/r28_pins.png
    :width: 700
 
-The picture is drawn from the routed database of run r15 by
+The picture is drawn from the routed database of run r28 by
 ``scripts/pin_map.py``, which also prints the table below::
 
   klayout -zz -r scripts/pin_map.py -rd def_file=build/flow/final/bantayan_dsk.def \
     -rd sram_lef=$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef \
-    -rd image=runs/images/r15_pins.png
+    -rd image=runs/images/r28_pins.png
 
 Positions are x from the block's west edge (y for the east edge) in um.
 Each run is placed in the order given, from west to east, with the most
@@ -103,8 +102,8 @@ significant bit first.
        ``scan_out[15:0]``, ``rx_rst_n``
      - 36
      - M5
-     - 35.820
-     - 52.620
+     - 35.916
+     - 52.716
      - 0.48
    * - north
      - ``s_axi_awaddr[11:0]``, ``awvalid``, ``awready``,
@@ -115,8 +114,8 @@ significant bit first.
        ``cfg_clk_out``, ``cfg_rst_n``
      - 108
      - M5
-     - 107.004
-     - 158.364
+     - 107.196
+     - 158.556
      - 0.48
    * - east
      - ``core_clk``, ``core_rst_n``
@@ -135,18 +134,15 @@ pitches before ``rx_clk``. The 138 output pins follow ``rx_clk`` at
 Line side
 ---------
 
-* Release 1.0 expects bit 0 of each 16-bit word to be the earliest bit in
-  time, on all ten data lanes and the deskew lane. With a SerDes that puts
-  the earliest bit on bit 15 the deskew framer never finds ``0xF628`` and no
-  lane locks, unless the words are reversed at the chip level.
-* Release 1.1 takes either order. ``CONTROL.bit_order`` (bit 8) selects it
+* The block takes either lane bit order. ``CONTROL.bit_order`` (bit 8) selects it
   for all eleven lanes: 0, the reset value, for bit 0 earliest, and 1 for
   bit 15 earliest. Software sets it with ``search_enable`` in the same write
   after every cfg reset, since a cfg reset returns it to 0. A change restarts
   the search of all lanes, keeps the deskew framer out of lock for 256
   ``rx_clk`` cycles, and the lanes lock again within 2,000 ``rx_clk``
   cycles. Manual lane delays must be programmed for the order in use. ``ID``
-  reads 0x4253_4B02 in release 1.1, so software can tell the releases apart.
+  reads 0x4253_4B02. Release 1.0 read 0x4253_4B01 and took bit 0 earliest
+  only.
 * The lane inputs are timed against the ``rx_clk`` pin with 60 ps to 570 ps
   of input delay. The SerDes must sit beside the south edge, in the pin
   order of the strip: lanes 0 to 9, the deskew lane, ``rx_clk``.
@@ -200,8 +196,8 @@ block's sign-off.
    * - ``out_*``, output
      - ``core_clk``
      - 450 / 30
-     - the mean clock arrival at the output registers (172.2 ps at SS,
-       134.0 at TT, 114.1 at FF)
+     - the mean clock arrival at the output registers (given per corner
+       under "Clocks")
      - all three
    * - ``s_axi_*``, input and output
      - ``cfg_clk_out``
@@ -212,8 +208,8 @@ block's sign-off.
      - ``scan_clk``
      - 2,000 / 0
      - the mean arrival of ``scan_clk`` at its registers, the clock
-       controllers' ``double_pulse_reg`` (92.8 ps at SS, 75.1 at TT,
-       65.3 at FF)
+       controllers' ``double_pulse_reg`` (95.1 ps at SS, 77.1 at TT,
+       67.1 at FF)
      - all three
    * - ``scan_in*`` input, ``scan_out*`` output
      - ``scan_clk``
@@ -241,8 +237,9 @@ uncertainty 10 ps, with 5% OCV on cells and 10% on the SRAMs.
 Clocks
 ------
 
-The chip's clock trees must allow for the block's own latency. The project's
-clock report of run r15 gives these arrivals from each clock pin to the
+The chip's clock trees must allow for the block's own latency. The clock
+report (``make clock_report_final``, which runs ``scripts/clock_report.tcl``
+in a session per corner) gives these arrivals from each clock pin to the
 block's registers and SRAM clock pins, after routing and without OCV
 derate. The fifth column is the mean arrival at the registers behind the
 ports, as the sign-off command's port skew check gives it, from which the
@@ -258,29 +255,29 @@ port budgets count.
      - port registers' mean, SS / TT / FF (ps)
      - skew, SS / TT / FF (ps)
    * - ``rx_clk``
-     - 222.4 to 254.4
-     - 173.5 to 200.0
-     - 148.2 to 171.8
-     - 227.2 / 179.4 / 154.8 (lane capture)
-     - 32.0 / 26.6 / 23.6
+     - 222.9 to 250.2
+     - 174.5 to 196.9
+     - 149.3 to 169.2
+     - 226.8 / 179.4 / 154.8 (lane capture)
+     - 27.4 / 22.4 / 19.9
    * - ``core_clk``
-     - 168.5 to 187.3
-     - 130.3 to 147.3
-     - 110.0 to 126.7
-     - 172.2 / 134.0 / 114.1 (outputs)
-     - 18.8 / 17.0 / 16.7
+     - 169.7 to 188.3
+     - 131.2 to 147.7
+     - 110.8 to 126.7
+     - 173.5 / 135.0 / 114.7 (outputs)
+     - 18.6 / 16.5 / 15.9
    * - ``cfg_clk``, from ``core_clk``
-     - 212.4 to 222.2
-     - 165.5 to 173.2
-     - 141.0 to 149.0
-     - 210.5 / 164.3 / 140.3 (AXI4-Lite)
-     - 9.7 / 7.7 / 8.0
+     - 202.1 to 230.4
+     - 157.0 to 180.4
+     - 133.4 to 155.3
+     - 215.3 / 168.5 / 144.2 (AXI4-Lite)
+     - 28.3 / 23.4 / 21.9
 
 The specification's caps are 350 ps of insertion on ``rx_clk`` and
 ``core_clk``, 420 ps on ``cfg_clk`` and 80 ps of skew in each domain.
 
 In shift, ``scan_clk`` reaches each domain through that domain's clock
-controller. The sign-off run r15 gives these mean arrivals at the registers
+controller. The sign-off run gives these mean arrivals at the registers
 behind the ports in the shift mode:
 
 .. list-table::
@@ -291,17 +288,17 @@ behind the ports in the shift mode:
      - TT (ps)
      - FF (ps)
    * - rx
-     - 296.3
-     - 236.4
-     - 205.3
+     - 298.8
+     - 238.8
+     - 207.7
    * - core
-     - 240.2
-     - 190.1
-     - 163.8
+     - 244.0
+     - 193.2
+     - 166.4
    * - cfg
-     - 258.3
-     - 205.5
-     - 178.0
+     - 264.9
+     - 211.2
+     - 183.2
 
 Test
 ----
@@ -316,15 +313,16 @@ Test
   for cfg) between the fall and the rise of ``scan_en``.
 * The tester changes ``scan_en`` and ``test_mode`` no earlier than the mean
   arrival of ``scan_clk`` at its registers, the clock controllers'
-  ``double_pulse_reg``, and no later than 2 ns after it. In run r15 that
-  arrival is 92.8 ps after the ``scan_clk`` pin at SS and 65.3 ps at FF.
-* The run record "Run r16: scan_en in shift" times ``scan_en`` from the
-  tester's change in run r16. At SS it reaches the scan flop SE pins at
-  most 1,852.3 ps after the change, the clock gates' SE pins at 1,710.2 ps,
-  and the synchronizers of the rx, core and cfg controllers at 108.1, 104.3
-  and 104.3 ps. Its earliest arrival at FF is 280.9 ps, at a scan flop. The
-  worst slacks are +266.2 ps of setup at SS, at the core controller's
-  synchronizer, and +117.7 ps of hold at FF, at a scan flop, and no
+  ``double_pulse_reg``, and no later than 2 ns after it. That arrival is
+  given per corner under "Port budgets".
+* ``scripts/scan_enable_report.py`` times ``scan_en`` on the routed
+  database from the tester's change, under the shift constraints and their
+  derates. At SS it reaches the scan flop SE pins at most 1,909.3 ps after
+  the change, the clock gates' SE pins at 1,624.8 ps, and the
+  synchronizers of the rx, core and cfg controllers at 132.2, 127.7 and
+  127.5 ps. Its earliest arrival at FF is 292.3 ps, at a scan flop. The
+  worst slacks are +239.2 ps of setup at SS, at the core controller's
+  synchronizer, and +128.1 ps of hold at FF, at a scan flop, and no
   endpoint is violated.
 * In test mode the reset pins bypass their synchronizers, so the test
   program changes ``rx_rst_n``, ``core_rst_n`` and ``cfg_rst_n`` only while
@@ -339,14 +337,15 @@ Test
 Spare cells
 -----------
 
-Release 1.2 adds 26 clusters of spare cells to the 1.1 layout, so that a
-later fix can be made in the metal layers alone. Every 1.1 cell keeps its
+Release 1.2 adds 26 clusters of spare cells to the 1.1.1 layout, so that a
+later fix can be made in the metal layers alone. Every 1.1.1 cell keeps its
 place. The function, the registers and ``ID`` (0x4253_4B02) are those of
-release 1.1, so software cannot tell 1.1 and 1.2 apart.
+release 1.1.1, so software cannot tell 1.1.1 and 1.2 apart.
 
 Release 1.2 is not signed off yet. The placement, counts and chain lengths
-below are those of run r25, whose database is to be rebuilt with fixes to
-the scan stitching of one cfg cluster and to hold.
+of release 1.2 below are those of run r25, on the 1.1 layout, and will
+change with the build on the 1.1.1 layout. The chain lengths without
+spares are those of run r28.
 
 Each cluster holds 16 cells, all LVT and, except the buffer, at the
 smallest drive that the flow uses, since a metal fix cannot resize them:
@@ -428,7 +427,7 @@ With the spare flops the chains hold:
      - flops in 1.2
    * - 0 to 9
      - rx
-     - 559 to 569
+     - 560 and 561
      - 560 to 569
    * - 10 to 14
      - core
@@ -446,7 +445,7 @@ Power
 
 The supply pins are full-length straps on M8, the power grid's top layer:
 eight ``VSS`` and seven ``VDD`` straps, 1.0 um wide, from x = 2.16 um to
-174.744 um. Each net repeats every 10.8 um, and a ``VSS`` strap lies 0.6 um
+175.014 um. Each net repeats every 10.8 um, and a ``VSS`` strap lies 0.6 um
 below each ``VDD`` strap. The chip's grid must drop onto these straps from
 M9, since the abstract blocks M1 to M8 over the block.
 
@@ -455,7 +454,7 @@ Inside the block (``flow/pdn.tcl``) the grid has rails on M1 and M2, a
 (0.288 um) under the M8 straps. Over each SRAM, M5 straps at 2.4 um pick up
 the macro's M4 supply bars.
 
-With the block fed at the M8 straps, the sign-off run r15 measured these
+With the block fed at the M8 straps, the sign-off run measures these
 figures on the full-rate workload (``test=workload``, functional mode, TT).
 The SRAMs' power is what their typical Liberty view gives plus the 2 mW
 per SRAM that the specification counts, so both power and drop are
@@ -465,7 +464,7 @@ estimates.
    :header-rows: 1
 
    * - figure
-     - r15
+     - r28
    * - total power
      - 50.4 mW
    * - of it in the SRAMs
@@ -475,9 +474,9 @@ estimates.
    * - leakage
      - 1.5 mW
    * - static IR drop, ``VDD``
-     - 1.36% (9.5 mV)
+     - 1.38% (9.7 mV)
    * - static IR drop, ``VSS``
-     - 1.11%
+     - 1.11% (7.7 mV)
 
 The limit is 3% per rail, shared between the levels of the chip, since
 their drops add. The chip's own grid drop comes on top of these figures.
@@ -491,13 +490,10 @@ corner for the timing models and one per mode for the constraints. The
 abstract, the timing models and the constraints are committed in
 ``views/``. The netlists, the SPEF and the GDS are not, and
 ``views/checksums.sha256`` holds their SHA-256 instead. The views of
-release 1.1 are written the same way by ``make bit_order_views`` into
-``build/bit_order/views`` and committed in ``views/bit_order/``. Their
-abstract is that of release 1.0 byte for byte, and the timing models differ
-by the ECO's cells and wires. Those of release 1.2 come from ``make
-spares_views`` in ``build/spares/views`` and are committed in
-``views/spares/`` with the list of spare cells. Their abstract is again
-that of release 1.0 byte for byte.
+release 1.2 will come from ``make spares_views`` in ``build/spares/views``
+and be committed in ``views/spares/`` with the list of spare cells. The
+spare cell ECO keeps the outline and the pins, so their abstract will be
+that of release 1.1.1.
 
 .. list-table::
    :header-rows: 1
@@ -505,7 +501,7 @@ that of release 1.0 byte for byte.
    * - file
      - contents
    * - ``bantayan_dsk.lef``
-     - abstract, 176.904 x 82.89 um, 461 signal pins and the two supply
+     - abstract, 177.174 x 82.89 um, 461 signal pins and the two supply
        pins
    * - ``bantayan_dsk_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - timing models, one OpenROAD session per corner
@@ -544,24 +540,26 @@ or 0.5 ps and holds every other file to its committed bytes.
   ``cfg_clk_out`` edge with a two-cycle multicycle path, as
   ``bantayan_dsk_model_top.sdc`` does.
 * The models take the latest clock-to-output for hold as well, so hold at
-  the outputs reads up to 10.8 ps better than the netlist gives (run r15).
+  the outputs reads up to 10.6 ps better than the netlist gives.
   Keep 15 ps of hold margin on ``out_*`` and the AXI4-Lite outputs, or time
   them with the netlist and parasitics.
 * The models leave out common-path pessimism removal, which costs up to
-  9.3 ps of setup at the AXI4-Lite inputs (run r15).
+  9.5 ps of setup at the AXI4-Lite inputs.
 * The SRAM view is typical only, so the models' paths through the SRAMs are
   estimates at SS and FF.
-* Inside the block the worst hold slack at FF is +9.1 ps (run r15), in
-  lane 8's front end from a capture register to the packed word
-  (``captured[15]`` to ``packed_word[63]``), after the hold ECO on the
-  routed design. A chip that times the block flat, with its own parasitics
-  and derates around it, should expect a few ps less there and check that
-  path.
+* In the functional mode the worst hold slack inside the block at FF is
+  +9.5 ps, after the hold ECO on the routed design, as the clock report's
+  session at FF gives it. The path is the scan connection between two FIFO
+  words, from ``u_fifo.memory[3][153]_reg/QN`` to
+  ``u_fifo.memory[2][153]_reg/SI``. A chip that times the block flat, with
+  its own parasitics and derates around it, should expect a few ps less
+  there and check that path. The sign-off of run r28 gives +9.5 ps at FF in
+  shift and capture too.
 
 ``make views_trial`` puts one instance of the model in a top whose ports
 carry the block's budgets, and compares each interface's worst slack with
 the flat routed design under the block's own constraints, both without OCV
-derate. Run r15 gave these slacks in ps:
+derate. On run r28 it gives these slacks in ps:
 
 .. list-table::
    :header-rows: 1
@@ -571,21 +569,21 @@ derate. Run r15 gave these slacks in ps:
      - hold SS, flat / model
      - hold FF, flat / model
    * - lane inputs
-     - 553.9 / 553.9
-     - 105.9 / 105.9
-     - 46.5 / 46.5
+     - 559.8 / 559.8
+     - 100.9 / 100.9
+     - 43.9 / 43.9
    * - framer outputs
-     - 338.4 / 334.9
-     - 143.6 / 154.4
-     - 88.3 / 94.2
+     - 342.3 / 338.3
+     - 141.9 / 152.6
+     - 87.4 / 93.3
    * - AXI4-Lite inputs
-     - 711.6 / 702.3
-     - 39.7 / 40.6
-     - 15.6 / 16.3
+     - 713.7 / 704.3
+     - 40.3 / 40.9
+     - 16.7 / 16.8
    * - AXI4-Lite outputs
-     - 650.7 / 651.5
-     - 79.1 / 85.0
-     - 31.5 / 34.6
+     - 667.2 / 673.7
+     - 76.5 / 82.5
+     - 29.7 / 33.1
 
 The trial fails when a difference exceeds 12 ps or a model slack is
 negative.
@@ -605,5 +603,5 @@ Known limits
   antennas.
 * The abstract's obstructions start at x = 2.16 um, so the empty margin
   along the west edge is left open to the chip's router.
-* Release 1.0 needs the SerDes lane bit order confirmed; release 1.1 takes
-  either order by ``CONTROL.bit_order`` (see Line side).
+* The SerDes lane bit order must be set in ``CONTROL.bit_order`` after
+  every cfg reset (see Line side).

@@ -168,7 +168,7 @@ says = "capture: 2 fast pulses, 1 expected"
 name = "swap_scan_inputs"
 build = "openroad -no_init -exit tests/faults/swap_scan_inputs.tcl"
 command = "python3 tests/scan/run.py --odb build/flow/final/bantayan_dsk.odb"
-says = "mismatches in 39813 bits compared"
+says = "mismatches in 39910 bits compared"
 needs = ["$flow/final/bantayan_dsk.odb", "$flow/scan_chains.txt"]
 
 [[fault]]

@@ -8,56 +8,157 @@ never reached it.
 Release 1.2 (in progress)
 -------------------------
 
-Release 1.2 is to add 26 clusters of spare cells to the 1.1 layout, so that a
-fix after tape-out can be made in the metal layers alone. Each cluster
-holds two scan flops, a clock gate, two NAND2, two NOR2, two inverters, an
-AO22, an AOI21, an OAI21, an XOR2, a buffer of drive 4 and a tie-high and
-tie-low pair, 416 cells in all: 16 clusters in rx, 5 in core and 5 in cfg.
-Every register on a scan chain lies within 25 um of a cluster of its own
-domain. The spare flops are clocked on an ungated leaf net of their
-domain and sit on its scan chains, so they are timed in every mode. The
-function, the registers and ``ID`` (0x4253_4B02) are those of release 1.1.
+Release 1.2 is to add 26 clusters of spare cells to the 1.1.1 layout, so
+that a fix after tape-out can be made in the metal layers alone. Each
+cluster holds two scan flops, a clock gate, two NAND2, two NOR2, two
+inverters, an AO22, an AOI21, an OAI21, an XOR2, a buffer of drive 4 and a
+tie-high and tie-low pair, 416 cells in all: 16 clusters in rx, 5 in core
+and 5 in cfg. Every register on a scan chain lies within 25 um of a cluster
+of its own domain. The spare flops are clocked on an ungated leaf net of
+their domain and sit on its scan chains, so they are timed in every mode.
+The function, the registers and ``ID`` are those of release 1.1.1.
 
-It is an ECO on the 1.1 final database. ``rtl/``, the 1.0 flow and the 1.1
-ECO scripts are unchanged, so ``make`` still builds releases 1.0 and 1.1.
-The scripts in ``eco/spares/`` place the clusters with every 1.1 cell
-locked, route every wire again, repair hold on the extracted wires in a
-session for each mode and route once more, and the 1.0 final stage and
-view rules finish it in ``build/spares``. Its sign-off configuration is
+It is an ECO on the final database of the flow. The scripts in
+``eco/spares/`` place the clusters with every cell of the flow locked,
+route every wire again, repair hold on the extracted wires in a session for
+each mode and route once more. The final stage and view rules of the flow
+finish it in
+``build/spares``. Its sign-off configuration is
 ``signoff/bantayan_dsk_spares.toml``, with the same locked limits, a
-``[frozen]`` table against the 1.1 database and its own goals. The views
-and the list of spares will be in ``views/spares/``, and the integration notes
-(section "Spare cells") say how a metal-only fix uses them.
+``[frozen]`` table against the flow's database and its own goals.
 
-Release 1.2 is not signed off yet. The first full build, run r25, placed
-the clusters with no 1.1 cell moved and every register within 20.4 um of
-a cluster of its domain, but its sign-off failed on FF hold (+8.5 ps
-against +9.0), on the slew of one scan hop, and on five undecided
-equivalence points, and its scan shift failed on the cfg chain. The scan
-and slew causes are fixed in the insert script, the hold fix is planned,
-and the equivalence points are not yet explained. ``runs/r25_spares.rst``
-gives the run, and ``signoff/pending`` lists the open items.
+Release 1.2 is not signed off yet. The first full build, run r25, was made
+on the 1.1 database. It placed the clusters with no 1.1 cell moved and
+every register within 20.4 um of a cluster of its domain, but its sign-off
+failed on FF hold (+8.5 ps against +9.0), on the slew of one scan hop, and
+on five undecided equivalence points, and its scan shift failed on the cfg
+chain. The scan and slew causes are fixed in the insert script, and the
+equivalence points are not yet explained.
 
-The review of release 1.1 also made the bench sweep the instant of a
-change of bit order over a deskew frame and over the search rotation, in
-both directions, at ``D`` = 0, 2,048 and 4,095 (96 cases). The worst lock
-after a change is 1,920 rx cycles, at ``D`` = 4,095, against the limit of
-2,000, and the specification derives a bound of 1,921 (1,963 with a false
-framing word in the frame before the lock). The 1.1 sign-off with the new
-bench passed in run r25 and recorded 1,920 in place of 1,885.
+The ECO was tried once more on the database of run r27, the first layout
+of release 1.1.1, which has the outline that the die limit rules out but
+the same logic. The insert placed 416 spares in 26 clusters with one scan
+hop buffer and every register within 20.8 um of a cluster of its domain.
+Hold does not close: the func session on the extracted wires left -8.9 ps
+that it could not repair, and after the full reroute the worst hold at FF
+was -0.89 ps at the deskew SRAM's ``wdata_in[63]``. A last session that
+buffered the endpoints under 9.5 ps and routed only the nets that the
+buffers split stopped in detailed routing, which found pins of untouched
+nets not visited by their guides, so it was taken out again. The full
+reroute after the sessions, which builds every guide anew, is the cause of
+the lost hold. The next build is to route the buffered nets along the kept
+guides, as the flow's own hold sessions do. ``runs/r25_spares.rst`` and
+``runs/r28_release_1_1_1.rst`` give the runs, and ``signoff/pending`` lists
+the open items.
 
 Open in release 1.2
 ~~~~~~~~~~~~~~~~~~~
 
 * The 1.2 sign-off and own checks do not pass yet (see above).
-* No clean-checkout ``make signoff`` of all three releases has been run, so
-  the 5 hour budget is not yet measured.
+* No clean-checkout ``make signoff`` of releases 1.1.1 and 1.2 has been
+  run, so its time is not yet measured.
 * The lock after a change of bit order can reach about 1,993 rx cycles in
   the bench's reading at ``D`` = 4,095 when a false framing word delays the
   deskew framer by a frame, and two such words in a row would exceed 2,000,
   as they would for the lock from reset. The sweep does not provoke them.
-* The rest of the open items of release 1.1 stand, apart from the spare
-  cells.
+
+Release 1.1.1
+-------------
+
+Release 1.1.1 mends four defects of release 1.1 and is laid out anew from
+``rtl/``. ``ID`` still reads 0x4253_4B02, so software cannot tell it from
+1.1 by the register.
+
+* The descrambler, the model and the bench's frames used the time reverse
+  of the G.709 scrambling sequence, so every bit after frame byte 7 of a
+  standard stream came out wrong. They now take the sequence of ITU-T
+  G.709, clause 11.2 (bytes FF FF 4E 91 05 D2 13 1F).
+* A restart, change of ``D`` or of bit order taken on the edge on which the
+  search control served a held lane started a search on a line that the
+  same edge unfroze, and the lane could lock at a wrong delay. A lane that
+  the edge aborts is no longer served, and a result locks a lane only in
+  its search state.
+* A cfg reset during an rx reset let reads show the status from before
+  both resets, and cfg registers that kept their content while a joint
+  core and cfg reset stopped the cfg clock could reach the rx domain as a
+  configuration set and raise ``global_search``. The rx side now takes the
+  cfg reset from the cfg ready register, cleared from the pin, and the
+  status crossing sees the rx reset through a chain cleared from the rx
+  reset pin.
+* Lanes that never matched took every search turn, since the lowest held
+  lane went first. Held lanes are now served in turn.
+
+The RTL, bench and model of release 1.1, which were patches in
+``eco/bit_order/`` on those of 1.0, are now ``rtl/``, ``tb/`` and
+``model/`` themselves, with the mends, and the flow builds the design from
+them. The bit order ECO's scripts, patches and sign-off configuration stay
+in ``eco/bit_order/`` and run at commit 08b80a7, where ``make
+bit_order_views`` and ``make signoff-bit-order-checks`` build and sign off
+release 1.1. Each mend has a bench check that failed on the RTL of commit
+e6a9e29, before the mends, and passes now (:doc:`verification`). The bench
+also counts the lock from reset from the rx reset release, as it always
+should have: 1,820 rx cycles at 32 offsets, 3,640 at 16, for releases 1.0,
+1.1 and 1.1.1 alike, where ``runs/signoff.csv`` held 2,435.
+
+At 53% utilization the larger cell area of the bit order logic gave a die of
+14,738 um2 (run r27), over the limit of 14,700, so the outline is drawn at
+53.2%.
+
+Sign-off of release 1.1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run r28 built the design from an empty build folder at commit 5a69965, and
+``make release-checks SIGNOFF_ARGS=--record`` on that build, with the files
+of commit 9362f3f, gave ``SIGNOFF PASS`` (30 passed; frozen, antenna,
+levels and record not applicable), and every check of the project passed.
+The release bars were not applied, and no clean-checkout ``make signoff``
+has run on it. ``runs/r28_release_1_1_1.rst`` is the record, and the README
+gives the figures against the targets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1.1 (r28)
+   * - setup at SS, core / rx / cfg
+     - +288.7 / +269.7 / +588.6 ps
+   * - worst setup in shift, SS
+     - +102.8 ps
+   * - worst hold at FF, every mode
+     - +9.5 ps
+   * - die and core
+     - 177.174 x 82.89 um (14,685.9 um2), core 172.85 x 78.57 um
+   * - cells, synthesized and routed
+     - 33,449 and 39,144
+   * - utilization, floorplan and routed
+     - 53.2% and 63.1%
+   * - insertion rx / core / cfg at SS
+     - 250 / 188 / 230 ps
+   * - skew rx / core / cfg at SS
+     - 27 / 19 / 28 ps
+   * - power on the workload, IR drop
+     - 50.4 mW, 1.38%
+   * - duty, lock at 16 offsets from the first clean frame and from reset
+     - 87.35%, 3,086 and 3,640 rx cycles
+   * - lock after a change of bit order
+     - 1,920 rx cycles
+   * - coverage, the design's bench alone
+     - 98.9% and 98.2%
+   * - mutants, the design's bench alone
+     - 28 of 30, 20 of 20
+
+Open in release 1.1.1
+~~~~~~~~~~~~~~~~~~~~~
+
+* The bench cannot give the design random power-up content, so the false
+  ``global_search`` after a power-up is reproduced with a write that the
+  resets cut before its send, and the search abort checks are placed on
+  serving edges that a probe build found (:doc:`verification`).
+* ``ID`` does not tell release 1.1.1 from 1.1.
+* Mutant 22 is caught only by the test-mode bench, and mutant 27 is proven
+  to change no output.
+* No run with delays measures the configuration latency, and no chip-level
+  run has used the views.
 
 Release 1.1
 -----------
@@ -72,19 +173,20 @@ the lanes lock again within 2,000 rx cycles (1,920 at worst in the sweep of
 96 changes of run r25; 1,885 in the four cases that run r22 measured).
 
 It is a functional ECO on the 1.0 final database, as the statement of work
-prescribes for a change after freeze. ``rtl/``, the 1.0 flow and the 1.0
-sign-off configuration are unchanged, and ``make`` still builds release
-1.0. The change to the RTL, the bench and the model is a set of patches in
+prescribes for a change after freeze. Up to commit 08b80a7, ``rtl/``, the
+1.0 flow and the 1.0 sign-off configuration are unchanged, and ``make``
+builds release 1.0. The change to the RTL, the bench and the model is a set of patches in
 ``eco/bit_order/``, applied to a copy; the ECO scripts in the same folder
 add 434 cells to the 1.0 database (272 by the script, 162 hold buffers)
 with no 1.0 cell moved, removed or resized, route every wire again, and the
 1.0 final stage and view rules finish it in ``build/bit_order``. Its
 sign-off configuration is ``signoff/bantayan_dsk_bit_order.toml``, with the
 same locked limits, a ``[frozen]`` table against the 1.0 database and its
-own goals. The views are in ``views/bit_order/``.
+own goals (``eco/bit_order/bantayan_dsk_bit_order.toml`` since). The views
+were in ``views/bit_order/`` up to commit 08b80a7.
 
 The design, flow and bench of release 1.1 are those of commit e1c8935, and
-the commits after it change only documents and run records.
+the commits after it up to 08b80a7 change only documents and run records.
 
 Sign-off of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -294,3 +294,26 @@ judged. Area is the standard-cell area without the SRAMs.
      - 0 (router and deck)
      - 39,989
      - 6,029
+   * - :doc:`r28_release_1_1_1` (r27)
+     - e6a9e29 to 59af5e7, mended ``rtl/`` with the bit order setting
+     - release 1.1.1 from an empty build folder to views; sign-off
+       FAIL on the die area alone (14,738 um2); 1.2 spare ECO trial on
+       its database, hold -0.89 ps at FF after the final reroute
+     - +244.7 / +327.1 / +589.7
+     - 0
+     - +9.6 at FF
+     - 0
+     - 0 (router and deck)
+     - 39,213
+     - 5,929
+   * - :doc:`r28_release_1_1_1`
+     - 5a69965, floorplan at 53.2%
+     - release 1.1.1 from an empty build folder to views, SIGNOFF PASS
+       (30 passed) and every own check
+     - +288.7 / +269.7 / +588.6
+     - 0
+     - +9.5 at FF
+     - 0
+     - 0 (router and deck)
+     - 39,144
+     - 5,924
